@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readers
+who had no part in it. They worked concrete cases through it and reported only
+faults they could show. A second reading of the plan later added R13 to R16.
+Each row gives the failing case, its severity, the fix now in the design (or
+the reason for none) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An update 100 ns before a frame start reaches instances 0 to 4 before
+       it and 5 to 7 after it, because the ring takes 140 ns end to end. If it
+       turns bypass on, three stripes leave six lines after the others.
+     - serious
+     - The host issues no update in the line time before a frame start.
+     - Three-instance test, updates just before and just after the guard
+       window.
+   * - R2
+     - Row 0 leaves at line 6 and its kernels need rows -5 to -1, which came
+       from SRAM words of the previous frame or from unknown values after
+       power-up.
+     - serious
+     - The window's row select puts fill rows in place of rows outside the
+       frame, built only from rows already received and keeping each color.
+       The count leaves rows outside the frame out.
+     - Bench: first frame after power-up, first and last six rows at every
+       phase.
+   * - R3
+     - With a toggle handshake reset to 0 in each domain, a pixel reset after
+       two updates gives defaults and after one restores the last
+       configuration.
+     - serious
+     - Four-phase handshake whose levels clear only through their own
+       domain's reset. A pixel reset requests the holding register again, and
+       a ring reset alone sends nothing.
+     - Bench: each reset alone after one and after two updates.
+   * - R4
+     - A second update while the pixel domain is in reset was dropped, while a
+       read-back of the ring showed it.
+     - serious
+     - Every update goes into a staging register, the last one wins, and it
+       is loaded into the holding register whenever no transfer is in flight.
+     - Bench: two updates while the pixel domain is in reset, two within one
+       frame.
+   * - R5
+     - Synchronous resets behind a gate that opens only for lines never see a
+       clock edge during reset.
+     - serious
+     - Every clock gate is forced open while its domain's synchronized reset is
+       asserted, and a reset lasts at least two clocks.
+     - Four-state reset simulation, bench reset in mid-line.
+   * - R6
+     - The stock grid put straps on M2, M5, M6 and M7, which are signal layers
+       here, and would block 8% of M5 and 15% of M6 in the center.
+     - serious
+     - Straps on M8 and M9 only, with cell rails and via stacks below.
+     - Floorplan and layer check in CI.
+   * - R7
+     - Two instances that each spend 600 ps on their side of a halo link pass
+       their own checks and need 1,200 ps against 970 ps when abutted.
+     - moderate
+     - At most 350 ps from clock to a halo output pin and from a halo input
+       pin to its register, with the halo registers at the pins.
+     - Own halo budget script on the routed block, flat timing of three
+       instances.
+   * - R8
+     - The 3x3 count at own columns 0 and 2039 needed stripe columns -1 and
+       2048, which no instance sends.
+     - moderate
+     - The count takes only neighbors inside the own columns.
+     - Bench checks of columns 0 and 2039 at every phase, three-instance seams.
+   * - R9
+     - An odd SRAM count had no place in the paired row.
+     - moderate
+     - The odd hypothesis SRAM stands alone at the east end with its own
+       channel. Five is chosen only after a global route at five.
+     - Trial synthesis record.
+   * - R10
+     - 50 ps of hold on each of about 2,000 SRAM inputs would need 4,000 to
+       10,000 buffers.
+     - moderate
+     - The SRAM clock pins are scheduled early within the skew target, and
+       the remaining buffers are budgeted in the pin channels.
+     - Clock tree and hold figures of the first full run.
+   * - R11
+     - The kit's SRAM view charges 1.345 pJ on every clock edge, so an
+       ungated SRAM draws about 2.7 mW at 1 GHz.
+     - minor
+     - Each SRAM's clock is gated by its own access.
+     - Power report of the first full run.
+   * - R12
+     - The block's 2% IR budget leaves nothing for the chip's grid above it.
+     - not taken
+     - The block has one level, and 2% is its own requirement at its M9
+       pins. The integration notes give the measured drop.
+     - IR result of the first full run.
+   * - R13
+     - Halo and ring registers face each other across the abutment with 0 ps
+       of minimum input and output delay, so the only hold margin is the
+       launching flop's clock-to-output. A receiving instance whose clock
+       arrives 60 ps late takes the next pixel.
+     - serious
+     - The integration notes bound the clock skew between neighbors for both
+       clocks, and the halo and ring ports carry that much negative minimum
+       delay in the constraints.
+     - Hold at FF in sign-off, flat three-instance timing with clocks offset
+       both ways.
+   * - R14
+     - An update issued 100 ns before frame N, meant for frame N+1, is legal
+       under a rule that only guards the target frame, and still splits frame
+       N between two configurations.
+     - serious
+     - No update in the line time before any frame start, whatever frame it
+       is meant for.
+     - Interface specification, three-instance test.
+   * - R15
+     - A frame that starts right after a pixel reset ran on the defaults,
+       because the reload handshake takes 20 to 40 clocks.
+     - serious
+     - The pixel domain stays in reset until the reload is complete, and its
+       inputs are accepted from the 128th clock edge after the reset input
+       rises.
+     - Bench: frame start in the first cycle after a pixel reset, with a
+       non-default configuration.
+   * - R16
+     - A ring reset cleared the holding register, so a later pixel reset
+       reloaded cleared values.
+     - serious
+     - The staging and holding registers clear only while both domains are in
+       reset.
+     - Bench: ring reset followed by a pixel reset.

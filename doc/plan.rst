@@ -1,0 +1,405 @@
+Tamworth-RMS block specification
+================================
+
+Tamworth-RMS converts one stripe of a Tetra2 sensor into standard Bayer at full
+resolution. The sensor's color filter repeats in 4x4 same-color clusters. Eight
+identical instances stand side by side on the logic die, and each owns 2,040 of
+the array's 16,320 columns. An instance receives its own columns from the north,
+trades four edge columns of every row with each neighbor across the west and
+east edges, and sends Bayer pixels south at one pixel per clock.
+
+The block is hardened on ASAP7 as one flat level, ``tamworth_rms``, with eight
+``fakeram7_256x256`` SRAMs, and is closed at 1.0 GHz at the SS corner (0.63 V,
+100 C). The port list, the configuration fields and the cycle timing seen at
+the ports are given in the interface specification (:doc:`interface`). This
+document describes the function, the units and the physical plan.
+
+Conventions
+-----------
+
+A *cycle* is a rising edge of ``clk``. An input is sampled in the cycle of the
+edge that samples it, and an output carries a value in the cycle of the edge at
+which a receiver samples it. Own columns are numbered 0 to 2039 from west to
+east. Rows are numbered from 0 at the first row of a frame. ``LS(r)`` is the
+cycle in which row r's ``raw_line_start`` is sampled.
+
+The engine works on a 2,048-column *stripe row*. Stripe column s holds own
+column x = s - 4, so stripe columns 0 to 3 are the west halo (own columns -4 to
+-1) and 2044 to 2047 are the east halo (own columns 2040 to 2043).
+
+Color filter and cluster phase
+------------------------------
+
+The configuration gives a row phase ``ro`` and a column phase ``co``, each 0 to
+7. They are the offsets of the 8x8 color period. The color at row r and own
+column x is
+
+.. code-block:: text
+
+   ci = ((r + ro) mod 8) div 4          cluster row, 0 or 1
+   cj = ((x + co) mod 8) div 4          cluster column, 0 or 1
+   color(r, x) = T[ci][cj]              T = [[G, R], [B, G]]
+
+and the position of the pixel inside its cluster is ``i = (r + ro) mod 4`` and
+``j = (x + co) mod 4``. Because 2,040 is a multiple of 8, every instance uses the
+same phase and the pattern is continuous across the seams. The Bayer color of
+an output pixel is ``T[(r + ro) mod 2][(x + co) mod 2]``.
+
+Stripe and line timing
+----------------------
+
+The pixel clock is scaled to the line rate, so a line time is always 2,560
+cycles. Within a frame, row r starts exactly 2,560 cycles after row r-1, and its
+2,040 own pixels arrive on consecutive cycles, own column x in cycle LS(r) + x.
+The first row also has ``raw_frame_start``. The first missing
+``raw_line_start`` at its slot ends the frame, and the number of rows received
+is the frame height H. H must be at least 8.
+
+The west neighbor's last four columns arrive at the end of its line, so a stripe
+row is complete only at line end. Row R is therefore processed during line time
+R+1, while row R+1 arrives. During that line the window holds rows R down to
+R-9. The reconstruction works on the *newest* row n = R-4 and the *center* row
+c = R-5, and row c leaves during line time c+6.
+
+After the last row of a frame the line timer keeps running at 2,560 cycles, and
+five *flush lines* process rows H to H+4 as if they had arrived. Fill rows stand
+in for the rows past the frame, so every row leaves within the latency bound.
+The engine is idle again 6 line times after LS(H-1) + 2,560, and only then
+accepts a new frame start. Vertical blanking must therefore last at least six
+line times.
+
+Latency
+-------
+
+The latency bound is six line times plus 48 cycles, 6 x 2,560 + 48 = 15,408
+cycles from north input to south output. The engine uses exactly this figure:
+output pixel (c, x) leaves in cycle LS(c) + 15,408 + x, which is 48 cycles
+after own column x of row c+6 arrives.
+
+The 48 cycles are spent as follows. Output column x needs stripe columns up to
+x+9 (own column x+5), because the reconstruction of a neighbor at own column
+x+1 reads four columns to its east. Own column x+5 arrives in cycle LS + x + 5.
+The line store writes the arriving row and reads the window rows of the same
+word one pair of columns at a time, and presents stripe column s to the window
+in cycle LS + s + 6. Stripe column x+9 therefore reaches the window in cycle
+LS + x + 15, which leaves 33 cycles for the window, the reconstruction, the
+homogeneity count, the selection and the output register. The datapath pads
+its pipeline to exactly that figure.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   raw_* --> rms_input --> rms_line_store (4 SRAMs) --> rms_window (10 x 9)
+                 |               ^                          |
+                 v               |                          v
+             rms_halo <--> halo ports              rms_recon x 2 per hypothesis
+                                                            |
+                                                            v
+                                     rms_homog (1 SRAM each) --> rms_select --> bayer_*
+   ring_* --> rms_ring --(handshake)--> rms_config --> all units
+
+Units
+-----
+
+The RTL is parameterized by ``NUM_HYP``, the hypothesis count (3 to 5, default
+4). Hypotheses are ordered horizontal, vertical, diagonal 45, diagonal 135, and
+a fifth non-directional one when ``NUM_HYP`` is 5. With 3, diagonal 135 is left
+out. This order is also the tie order.
+
+==================  ===================  ============================================================
+Unit                Module               Job
+==================  ===================  ============================================================
+Input               ``rms_input``        Registers the raw input, tracks the line slots and frame height
+Halo                ``rms_halo``         Sends own columns 0-3 west and 2036-2039 east, receives both
+                                         halos, fills them by mirroring at end instances or for a
+                                         missing beat
+Sequencer           ``rms_sequencer``    Line timer, flush lines, processing column, row selects,
+                                         SRAM addresses and enables
+Line store          ``rms_line_store``   Four SRAMs holding eleven raw rows, read staging, write
+                                         merging, west halo merge and east halo holding flops
+Window              ``rms_window``       Row select with fill rows, 10-row by 9-column window of flops
+Reconstruction      ``rms_recon``        Operand selects by cluster phase, fixed-weight shift-add
+                                         estimates, round half up and clamp; two per hypothesis
+Homogeneity         ``rms_homog``        Chroma differences, a two-row chroma SRAM, the 3x3 count
+Select              ``rms_select``       Winner with tie order, Bayer color pick, bypass, output
+                                         register
+Control ring        ``rms_ring``         Ring shift register on ``ring_clk``, staging and holding
+                                         registers, handshake into the pixel domain
+Configuration       ``rms_config``       Pixel-domain copy of the configuration, applied at frame start
+Wrappers            ``rms_sram``,        The only modules that name kit cells or the SRAM macro
+                    ``rms_clock_gate``,
+                    ``rms_sync``,
+                    ``rms_reset_sync``
+==================  ===================  ============================================================
+
+Line store
+----------
+
+All eight SRAMs are ``fakeram7_256x256``: 256 words of 256 bits, single port,
+no write mask, read data one cycle after the access. The line store keeps one
+word for every two stripe columns, so its 1,024 words fill the four SRAMs, and
+SRAM b holds stripe columns 512b to 512b+511. A word holds ten rows of its two
+columns (200 bits), newest row first.
+
+During line time R+1 the word of columns 2p and 2p+1 holds rows R down to R-9.
+The line store reads it for the window and writes it back one row down, with
+row R+1 in the newest slot and row R-9 dropped. This read-modify-write takes one
+read and one write every two cycles, in one SRAM at a time, so the SRAMs hold
+eleven rows at any moment. The SRAM that is not being accessed gets no clock
+edge.
+
+Words 0 and 1 hold the west halo. When they are rewritten early in the line,
+the west halo of row R+1 has not arrived, so their newest slot is written with
+zeros. The halo arrives at the end of the line, and a second read-modify-write
+in the line blanking places it in the newest slot of words 0 and 1. Words 1022
+and 1023 hold the east halo, which arrives at line start and waits in flops
+until those words are written.
+
+Rows outside the frame are never read as data. The SRAMs may still hold an
+older frame, or unknown values after power-up.
+
+Window and fill rows
+--------------------
+
+The window holds ten rows by nine stripe columns of 10-bit pixels. Its row
+select maps each window row to a slot of the word as read. Rows outside the
+frame are replaced by *fill rows*, built only from rows already received and
+keeping every position's color:
+
+- Above the frame, row r < 0 is replaced by row 0 if it has the same cluster
+  row as row 0, and otherwise by row ``4 - (ro mod 4)``, the first row of the
+  next cluster row. Both are at most row 4, which has arrived when row 0 is
+  first reconstructed.
+- Below the frame, row r >= H is replaced by the last row q <= H-1 with the
+  same cluster row ``ci``.
+
+A mirror about the first cluster cannot be used at the top edge, because it
+would need rows up to 8 when row 0 is reconstructed.
+
+Halo columns and mirroring
+--------------------------
+
+At a seam, the west halo of a row is the west neighbor's own columns 2036 to
+2039 of that row, and the east halo is the east neighbor's own columns 0 to 3.
+An end instance mirrors its own columns instead. The mirror keeps every
+position's color by reflecting about the center of the first (or last) cluster:
+
+.. code-block:: text
+
+   a = (3 - 2 * co) mod 8                  one of 1, 3, 5, 7
+   west:  own column -1-k    takes own column a+1+k        (k = 0 to 3)
+   east:  own column 2040+k  takes own column 2032+a-k     (k = 0 to 3)
+
+A halo column whose beat does not arrive in its slot (valid low) is filled by
+the same rule, column by column. West mirroring and east mirroring are
+configuration bits, and while one is set the corresponding halo input is not
+used.
+
+Reconstruction
+--------------
+
+Every hypothesis rebuilds full RGB at the newest and the center row of the
+window at once, so there are two ``rms_recon`` instances per hypothesis. At a
+pixel of color C the channel C is the pixel itself, P. Each missing channel
+comes from a *directional estimate*.
+
+A directional estimate along direction d reads two taps A and B of another
+color on either side of P, and the own-color pixels Sa and Sb next to them on
+P's side of the cluster edge. With (i, j) the pixel's place in its cluster, the
+taps are, as (row, column) offsets from P:
+
+========  ==============  ==============  ==============  ==============  ==============
+Dir.      A               Sa              B               Sb              weight index
+========  ==============  ==============  ==============  ==============  ==============
+H         (0, -j-1)       (0, -j)         (0, 4-j)        (0, 3-j)        W4[j]
+V         (-i-1, 0)       (-i, 0)         (4-i, 0)        (3-i, 0)        W4[i]
+D135      (-i-1, -j-1)    (-i, -j)        (4-i, 4-j)      (3-i, 3-j)      W7[i+j]
+D45       (4-i, -j-1)     (3-i, -j)       (-i-1, 4-j)     (-i, 3-j)       W7[j-i+3]
+========  ==============  ==============  ==============  ==============  ==============
+
+with W4 = {6, 5, 3, 2} and W7 = {6, 6, 5, 4, 3, 2, 2}. The weight of A is
+wa, the weight of B is 8 - wa, and the estimate is
+
+.. code-block:: text
+
+   E = clamp(floor((wa*A + (8-wa)*B + 4*P - 2*Sa - 2*Sb + 4) / 8), 0, 1023)
+
+The first two terms interpolate between the neighboring clusters, and the last
+three add P's deviation from its own cluster's edge pixels. The sum can go
+below zero or above 8,191, so the clamp is needed. The +4 rounds half up. All
+taps lie within four rows and four columns of P.
+
+The color of an estimate follows from the cluster: H gives ``T[ci][1-cj]``, V
+gives ``T[1-ci][cj]``, and both diagonals give ``T[1-ci][1-cj]``. Each
+hypothesis takes every missing channel from the first direction in its own
+list whose estimate has that color:
+
+==========  ==========================
+Hypothesis  Direction list
+==========  ==========================
+H           H, V, D135, D45
+V           V, H, D135, D45
+D45         D45, D135, H, V
+D135        D135, D45, H, V
+==========  ==========================
+
+The fifth, non-directional hypothesis takes a missing channel K as the average
+of all directional estimates of color K, rounded half up:
+``(E1 + E2 + 1) div 2`` when two directions give K, or the single estimate.
+
+At a green pixel, H gives the missing red or blue and V the other, for every
+directional hypothesis. At a red or blue pixel, H and V both give green and the
+diagonals give the remaining color.
+
+Homogeneity
+-----------
+
+For every hypothesis and pixel the engine forms two chroma differences:
+
+.. code-block:: text
+
+   dr = sat8(floor((G - R + 1) / 2))
+   db = sat8(floor((G - B + 1) / 2))       sat8 limits to -128 .. 127
+
+The count of hypothesis h at (c, x) is the number of its eight neighbors
+(c+dr, x+dc), with dr and dc in {-1, 0, 1} and not both zero, for which
+
+.. code-block:: text
+
+   |dr(nb) - dr(c, x)| + |db(nb) - db(c, x)| <= threshold
+
+Only neighbors inside the frame (rows 0 to H-1) and inside the instance's own
+columns (0 to 2039) are counted. The count therefore never needs a
+reconstruction at stripe column 3 or 2044, whose kernels would reach past the
+stripe, and output column x needs stripe columns up to x+9, or x+8 at own
+column 2039. The same rule holds at every seam, so an interior seam differs
+slightly from an undivided image.
+
+Each hypothesis SRAM holds the chroma of the two rows above the newest one, 16
+bits a pixel, which is 2 x 2,048 x 16 bits, exactly the macro's 65,536 bits.
+
+Selection and output
+--------------------
+
+The hypothesis with the highest count wins, and ties go to the first in the
+order H, V, D45, D135, non-directional. The output is the winner's channel at
+the Bayer color of (c, x). Where the Bayer color equals the Tetra2 color, every
+hypothesis gives P.
+
+Bypass
+------
+
+For the binned modes, bypass passes the raw input straight to the Bayer output
+4 cycles later, with the same valid, line start and frame start. Bypass is part
+of the configuration and so changes only at a frame start. In a bypass frame
+the engine's clock gate stays closed, the SRAMs are not accessed and the halo
+outputs stay idle.
+
+Configuration and control ring
+------------------------------
+
+The configuration is set over a daisy-chained ring on its own clock,
+``ring_clk``, through all eight instances. Each instance holds an 18-bit shift
+register. The three ring signals are registered on entry and again on exit, so
+a hop takes two ``ring_clk`` cycles and the stream keeps its alignment. The
+field layout and the shift order are in the interface specification.
+
+An update copies the shift register into a staging register, so the last
+update always wins. Whenever no transfer is in flight, the staging register is
+loaded into a holding register, which stays frozen while a four-phase request
+and acknowledge pass through two-flop synchronizers. The pixel domain copies
+the holding register on the request into its *next* configuration, and applies
+it as the *active* configuration at the next accepted frame start. An update
+that meets a busy or reset pixel domain is delayed, never lost.
+
+The update travels 140 ns from the first instance to the last. The host must
+therefore issue no update in the line time before any ``raw_frame_start``,
+whichever frame the update is meant for. Otherwise one frame can be split
+between two configurations across the instances.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_n`` and ``ring_rst_n``,
+asserted asynchronously and released through a synchronizer in its own domain.
+Functional registers use synchronous resets, because ASAP7's scan flops have no
+asynchronous reset. Every clock gate is forced open while its domain's
+synchronized reset is asserted, so that those registers see clock edges.
+
+- Both resets together, as at power-up, clear everything. The configuration is
+  then the default, all fields zero.
+- A reset of the pixel domain alone drops the frame in progress and clears the
+  pixel domain's copies to the defaults. The pixel domain then requests the
+  holding register again, so the last configuration returns. The reset ends
+  only when that reload is complete, and the input ports accept their first
+  transfer exactly 128 cycles after ``rst_n`` rises. The first frame after the
+  reset therefore runs on the last configuration.
+- A reset of the ring domain alone clears the shift register, the entry and
+  exit registers, the pending update and the handshake, and sends nothing. The
+  staging and holding registers are cleared only while both domains are in
+  reset, so the pixel domain keeps its configuration, and a later pixel reset
+  still reloads it.
+
+Each handshake level returns to zero only through its own domain's reset. No
+port accepts a transfer while the logic behind it is in reset, and outputs
+stay at zero.
+
+Test and clock gating
+---------------------
+
+Every flop except those of the reset and clock-domain synchronizers is a scan
+flop. There are 16 chains, 15 on ``clk`` and one on ``ring_clk``, with ports
+``scan_in[15:0]`` and ``scan_out[15:0]``. ``scan_en`` selects shift, and
+``test_mode`` forces every clock gate open and hands reset control to the
+ports. Chains are stitched by placement after global placement.
+
+Clock gates (``ICGx1`` behind ``rms_clock_gate``) sit near the root of each
+large group. The engine's gate opens only while a line is being processed, so
+the window, the reconstruction and the homogeneity units stop during line
+blanking, frame blanking and bypass. Each SRAM's clock is gated by its own
+access, because the kit's view charges 1.345 pJ on every clock edge whether or
+not the SRAM is enabled.
+
+Floorplan
+---------
+
+The outline is twice as wide as tall, sized so that cells and macros fill 53%
+of the core at the floorplan. An SRAM is 84 um tall and 33.25 um wide, so the
+eight SRAMs (266 um of width) stand in one row across the north half, and the
+logic takes the south half.
+
+The SRAM pins are all on one vertical edge (M4), so the SRAMs stand in facing
+pairs, the west one mirrored (MY) and the east one unmirrored (R0), with a
+shared pin channel between them. From west to east: hypothesis SRAMs 0 and 1,
+line-store SRAMs 0 and 1, line-store SRAMs 2 and 3, hypothesis SRAMs 2 and 3.
+With an odd count the last hypothesis SRAM stands alone at the east end,
+unmirrored, with its own channel to its west. The line store sits in the
+middle, under the raw input pins. The window sits in the south half below the
+line store, with the eight reconstruction datapaths to either side of it. Each
+homogeneity unit sits below its SRAM pair's channel, and the select and output
+registers sit at the south middle beside the Bayer pins. The halo logic sits at
+the west and east edges of the south half, beside its pins. Signals cross the
+SRAMs on M5 to M7.
+
+Pins are on vertical layers (M5, M7) on the north and south edges and on
+horizontal layers (M4, M6) on the west and east edges. The halo and ring pins
+are in the south half, and each west pin sits at its east partner's offset and
+layer, so that abutted instances connect pin to pin.
+
+Power and clock tree
+--------------------
+
+Signals use M1 to M7, and the power grid's straps use M8 and M9 only. Below
+them, power is carried by the cell rails (M1, with M2 followpins) and by the via
+stacks that join the rails and the SRAMs' M4 supply stripes to the straps. The
+block's M9 straps are its supply pins. Static IR drop must stay within 2% of
+the supply on each rail at the workload's power, with each SRAM counted at 1.5
+mW.
+
+The clock enters at the south middle. The tree's insertion delay must be at
+most 350 ps and its skew at most 80 ps at every corner, SRAM clock pins
+included. The SRAM clock pins are scheduled early within the skew target, to
+save hold buffers on their inputs. SLVT may be at most 25% of cells, and LVT is
+the main flavor.
