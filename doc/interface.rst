@@ -145,8 +145,9 @@ Resets
 ------
 
 ``rst_n`` resets the pixel domain and ``ring_rst_n`` the ring domain. Both are
-asserted asynchronously, and while either is low its domain's inputs are not
-accepted and its outputs are zero.
+asserted asynchronously. From the first rising edge of its clock after a reset
+input falls, that domain's inputs are not accepted and its outputs are zero,
+until the release described below.
 
 - **Pixel domain.** Count the rising edges of ``clk`` after ``rst_n`` rises as
   1, 2, 3 and so on. The raw and halo inputs are accepted from edge 128 on, so

@@ -239,9 +239,9 @@ list whose estimate has that color:
 ==========  ==========================
 Hypothesis  Direction list
 ==========  ==========================
-H           H, V, D135, D45
+H           H, V, D45, D135
 V           V, H, D135, D45
-D45         D45, D135, H, V
+D45         D45, D135, V, H
 D135        D135, D45, H, V
 ==========  ==========================
 
@@ -251,7 +251,17 @@ of all directional estimates of color K, rounded half up:
 
 At a green pixel, H gives the missing red or blue and V the other, for every
 directional hypothesis. At a red or blue pixel, H and V both give green and the
-diagonals give the remaining color.
+diagonals give the remaining color, so the four directional hypotheses are the
+four pairings of a green estimate (H or V) with a diagonal one (D45 or D135):
+
+==========  ===========  ================
+Hypothesis  Green from   Other color from
+==========  ===========  ================
+H           H            D45
+V           V            D135
+D45         V            D45
+D135        H            D135
+==========  ===========  ================
 
 Homogeneity
 -----------
