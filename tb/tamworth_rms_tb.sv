@@ -937,7 +937,7 @@ module tamworth_rms_tb;
     finish_run();
   endtask
 
-  // Pixel resets in mid-traffic after one and after two updates, and one that meets an update
+  // Pixel resets in mid-traffic after one and after two updates, one that meets an update, and a short one
   task automatic run_reset_pixel();
     int unsigned ls0;
     stray_inputs = 1;
@@ -964,6 +964,15 @@ module tamworth_rms_tb;
 
     // An update that meets a reset pixel domain is copied after the reload, so wait a microsecond beyond edge 128
     start_frame(8, ready_from + 1000, ls0);
+
+    // Pulse rst_n for two cycles just after a ring edge. The reset then ends
+    // before the ring domain can sample the reload request, so the reload of
+    // the last configuration must be requested after the reset.
+    wait_cycle(next_free);
+    @(posedge ring_clk);
+    $display("[%0d] two-cycle pixel reset between ring edges", now());
+    pixel_reset(now() + 1, 2);
+    start_frame(8, ready_from, ls0);
     finish_run();
   endtask
 
