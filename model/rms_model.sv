@@ -1,6 +1,6 @@
 // Tamworth-RMS reference model
 
-module rms_model #(parameter int NUM_HYP = 4) (
+module rms_model #(parameter int NUM_HYP = 5) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [9:0] raw_pixel,

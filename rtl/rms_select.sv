@@ -1,7 +1,7 @@
 // Winner select and Bayer output
 
 module rms_select #(
-  parameter int NUM_HYP = 4
+  parameter int NUM_HYP = 5
 ) (
   input  logic                    clk,
   input  logic                    engine_clk,

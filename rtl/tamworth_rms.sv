@@ -1,7 +1,7 @@
 // Tamworth-RMS remosaic block
 
 module tamworth_rms #(
-  parameter int NUM_HYP = 4
+  parameter int NUM_HYP = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@ module tamworth_rms_tb;
   timeprecision 1ps;
 
   // The model must run with the design's own hypothesis count
-  parameter int NUM_HYP = 4;
+  parameter int NUM_HYP = 5;
 
   localparam int unsigned LINE = 2560;
   localparam int unsigned WIDTH = 2040;

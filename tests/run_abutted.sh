@@ -24,7 +24,7 @@ fi
 
 # Build the three instances, the models and the kit cell models
 mkdir -p "$out"
-num_hyp=${NUM_HYP:-4}
+num_hyp=${NUM_HYP:-5}
 echo "abutted: building NUM_HYP $num_hyp with $(verilator --version | head -1) into $out"
 start=$(date +%s)
 if ! verilator --binary --timing -j "$threads" --threads 1 \

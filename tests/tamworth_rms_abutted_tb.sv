@@ -3,7 +3,7 @@ module tamworth_rms_abutted_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  parameter int NUM_HYP = 4;
+  parameter int NUM_HYP = 5;
 
   localparam int INSTANCES = 3;
   localparam int unsigned LINE = 2560;
