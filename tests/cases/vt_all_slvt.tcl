@@ -1,0 +1,12 @@
+# Every RVT cell swapped for its SLVT twin
+
+set db [ord::get_db]
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_R$} $name _SL twin]} {
+    set master [$db findMaster $twin]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+    }
+  }
+}
