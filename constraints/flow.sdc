@@ -1,0 +1,23 @@
+# Tamworth-RMS flow constraints
+
+# The flow reads a copy of this file, so the files beside it are found through FLOW_SDC
+set constraints [file dirname $::env(FLOW_SDC)]
+
+set clk_period 1000
+source $constraints/clocks.sdc
+source $constraints/boundary.sdc
+source $constraints/derates.sdc
+
+source /opt/signoff/sdc.tcl
+source $constraints/pixel_ports.sdc
+source $constraints/halo_ports.sdc
+source $constraints/ring_ports.sdc
+
+# Leave scan shift and test mode free, so that shift paths are timed and repaired at the functional clock
+set test_budget 200
+source $constraints/scan_ports.sdc
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+source $constraints/crossings.sdc

@@ -1,0 +1,217 @@
+# Scan insertion
+
+source [file join [file dirname [info script]] netlist.tcl]
+
+# Swap the plain flops for scan flops, except the synchronizer stages
+proc scan_swap {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Collect the plain flops
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx[123]_ASAP7_75t_} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  # Find the synchronizer stages, which stay plain flops
+  # A first stage takes its data straight from a flop of the other clock, and a later stage straight
+  # from a stage that feeds nothing else.
+  set synchronizers [dict create]
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst $flops {
+      set name [$inst getName]
+      if {[dict exists $synchronizers $name]} {
+        continue
+      }
+      set source [net_driver [[$inst findITerm D] getNet]]
+      if {$source eq "" || ![string match *dbITerm $source]} {
+        continue
+      }
+      set source_inst [$source getInst]
+      if {[$source_inst findITerm CLK] eq "NULL" || [$source_inst isBlock]} {
+        continue
+      }
+      set clock [clock_port $inst]
+      set first [expr {$clock ne [clock_port $source_inst]}]
+      set later [expr {[dict exists $synchronizers [$source_inst getName]]
+        && [llength [net_sinks [$source getNet]]] == 1}]
+      if {$first || $later} {
+        dict set synchronizers $name $clock
+        set found 1
+      }
+    }
+  }
+
+  # Swap every other flop for the scan flop of the same size and flavor
+  # The kit's flops have no scan twin of the same pins, so each one is replaced by a new instance of its name.
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $synchronizers $name]} {
+      continue
+    }
+    regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavor
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavor]
+    set nets [dict create]
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan findITerm $pin] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+  }
+
+  puts "scan: $swapped flops swapped, [dict size $synchronizers] synchronizer flops kept"
+  dict for {name clock} $synchronizers {
+    puts "scan: synchronizer $name on $clock"
+  }
+}
+
+# Stitch the scan flops into chains by placement
+# The clock with most flops gets every chain but the last, and the other clock the last one. Each
+# chain takes a slice of its flops from west to east, up the west half of the slice and down the east half.
+proc scan_stitch {} {
+  set block [ord::get_db_block]
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_in\[*\]} [$bterm getName]]} {
+      incr chains
+    }
+  }
+
+  # Group the scan flops by clock
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFHx* [[$inst getMaster] getName]]} {
+      dict lappend domains [clock_port $inst] $inst
+    }
+  }
+  if {[dict size $domains] != 2} {
+    error "scan: expected scan flops on two clocks, found [dict keys $domains]"
+  }
+  set clocks [dict keys $domains]
+  if {[llength [dict get $domains [lindex $clocks 0]]] < [llength [dict get $domains [lindex $clocks 1]]]} {
+    set clocks [lreverse $clocks]
+  }
+  lassign $clocks main_clock other_clock
+
+  # Order each chain
+  set order {}
+  set main_flops [lsort -command scan_compare_x [dict get $domains $main_clock]]
+  set main_chains [expr {$chains - 1}]
+  set count [llength $main_flops]
+  for {set chain 0} {$chain < $main_chains} {incr chain} {
+    set slice [lrange $main_flops [expr {$chain * $count / $main_chains}] \
+      [expr {($chain + 1) * $count / $main_chains - 1}]]
+    lappend order [scan_serpentine $slice]
+  }
+  lappend order [scan_serpentine [lsort -command scan_compare_x [dict get $domains $other_clock]]]
+
+  # Connect each chain from its scan input to its scan output
+  set unused {}
+  set unused_cells {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops [lindex $order $chain]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set loads [$previous getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net $inst]
+    }
+
+    # Drive the scan output from the last flop, through the port buffer if there is one
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set driver [scan_net_driver $port_net]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      lappend unused [$input getNet]
+      $input disconnect
+      $input connect $previous
+    } else {
+      if {$driver ne ""} {
+        $driver disconnect
+        lappend unused_cells [$driver getInst]
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+      $buffer setLocation {*}[[lindex $flops end] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+    }
+    set clock [expr {$chain < $main_chains ? $main_clock : $other_clock}]
+    puts "scan: chain $chain on $clock, [llength $flops] flops"
+  }
+
+  # Remove the tie cells that drove the scan outputs
+  foreach net $unused {
+    set driver [scan_net_driver $net]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && $driver ne ""} {
+      lappend unused_cells [$driver getInst]
+    }
+  }
+  foreach inst $unused_cells {
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Return the output pin that drives a net
+proc scan_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Compare two instances by their x position
+proc scan_compare_x {a b} {
+  expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+}
+
+# Compare two instances by their y position
+proc scan_compare_y {a b} {
+  expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}
+
+# Order a slice of flops sorted by x up its west half and down its east half
+proc scan_serpentine {flops} {
+  set half [expr {[llength $flops] / 2}]
+  set west [lsort -command scan_compare_y [lrange $flops 0 [expr {$half - 1}]]]
+  set east [lsort -decreasing -command scan_compare_y [lrange $flops $half end]]
+  return [concat $west $east]
+}
+
+# Return the net on a flop's output, creating one if the output is unused
+proc scan_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+    $iterm connect $net
+  }
+  return $net
+}

@@ -1,0 +1,69 @@
+# Setup timing at the slow corner
+
+set mode $::env(TIMING_MODE)
+set database [expr {[info exists ::env(TIMING_ODB)] ? $::env(TIMING_ODB) : "3_place.odb"}]
+set report_file $::env(REPORTS_DIR)/timing_${mode}.txt
+
+# Load the slow corner and the mode's own constraints, which are read from the project root
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$database
+cd [file dirname [file dirname $::env(FLOW_SDC)]]
+read_sdc constraints/$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Summarize the worst paths with the places of their ends
+set block [ord::get_db_block]
+set report [open $report_file w]
+puts $report "mode $mode, slow corner, $database"
+puts $report [format "wns %.1f ps" [sta::worst_slack -max]]
+puts $report [format "tns %.1f ps" [sta::total_negative_slack -max]]
+puts $report ""
+
+# Worst slack of each port group
+foreach {group from to} {
+  "raw inputs" raw_* "" "Bayer outputs" "" bayer_* "halo inputs" halo_*_in_* "" "halo outputs" "" halo_*_out_*
+  "ring inputs" ring_in_* "" "ring outputs" "" ring_out_* "scan inputs" scan_in* "" "scan outputs" "" scan_out*
+} {
+  set options {}
+  if {$from ne ""} {
+    lappend options -from [get_ports $from]
+  }
+  if {$to ne ""} {
+    lappend options -to [get_ports $to]
+  }
+  set worst [lindex [find_timing_paths -path_delay max {*}$options -group_path_count 1 -sort_by_slack] 0]
+  if {$worst ne ""} {
+    puts $report [format "%-14s worst slack %8.1f ps at %s" $group [expr {[$worst slack] * 1e12}] \
+      [get_full_name [$worst pin]]]
+  }
+}
+puts $report ""
+puts $report [format "%-8s %-60s %-60s %s" slack startpoint endpoint "start (um) / end (um)"]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+  set ends {}
+  set names {}
+  foreach pin [list [[[$path_end path] start_path] pin] [$path_end pin]] {
+    set name [get_full_name $pin]
+    lappend names $name
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend ends [format "%.1f,%.1f" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    } else {
+      lappend ends port
+    }
+  }
+  puts $report [format "%-8.1f %-60s %-60s %s" [expr {[$path_end slack] * 1e12}] {*}$names [join $ends " / "]]
+}
+puts $report ""
+close $report
+
+# Append the worst paths in full
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 >> $report_file
+puts "timing: $mode [format {wns %.1f ps, tns %.1f ps} [sta::worst_slack -max] [sta::total_negative_slack -max]]"
+puts "timing: $report_file"
