@@ -75,3 +75,8 @@ clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Checks of every landing: function, abutted test and the flow through placement
+.PHONY: ci
+ci:
+	tests/ci.sh
