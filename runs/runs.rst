@@ -1,0 +1,77 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS with 5%
+OCV, 10% on the SRAMs and 30 ps uncertainty, in the functional mode unless
+marked, and ideal clocks before the tree. Area is the synthesized or placed
+standard-cell area plus the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - NUM_HYP
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-3
+     - c4a9b96
+     - 3
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 22,742
+     - :doc:`sizing`
+   * - synth-4
+     - c4a9b96
+     - 4
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 26,068
+     - :doc:`sizing`
+   * - synth-5
+     - c4a9b96
+     - 5
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 29,639
+     - :doc:`sizing`
+   * - grt-probe-5
+     - c4a9b96
+     - 5
+     - global route, no clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - n/a
+     - 30,679
+     - :doc:`sizing`
+   * - place-5
+     - d532e82
+     - 5
+     - detailed placement
+     - +175.2 (shift +321.4)
+     - 0 (shift 0)
+     - not timed
+     - 1.34% of tiles (placer estimate)
+     - n/a
+     - 30,734
+     - :doc:`placement`
