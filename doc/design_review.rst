@@ -22,8 +22,8 @@ the reason for none) and the test or run that covers it.
        turns bypass on, three stripes leave six lines after the others.
      - serious
      - The host issues no update in the line time before a frame start.
-     - Three-instance test, updates just before and just after the guard
-       window.
+     - ``tests/run_abutted.sh``: updates just before the guard window and just
+       after the frame start; ``+fault=guard`` shows the split.
    * - R2
      - Row 0 leaves at line 6 and its kernels need rows -5 to -1, which came
        from SRAM words of the previous frame or from unknown values after
@@ -32,8 +32,8 @@ the reason for none) and the test or run that covers it.
      - The window's row select puts fill rows in place of rows outside the
        frame, built only from rows already received and keeping each color.
        The count leaves rows outside the frame out.
-     - Bench: first frame after power-up, first and last six rows at every
-       phase.
+     - Bench runs ``phases`` (both halves) and ``workload``: first frame after
+       power-up, first and last six rows at every phase.
    * - R3
      - With a toggle handshake reset to 0 in each domain, a pixel reset after
        two updates gives defaults and after one restores the last
@@ -42,28 +42,30 @@ the reason for none) and the test or run that covers it.
      - Four-phase handshake whose levels clear only through their own
        domain's reset. A pixel reset requests the holding register again, and
        a ring reset alone sends nothing.
-     - Bench: each reset alone after one and after two updates.
+     - Bench runs ``reset_pixel`` and ``reset_ring``, each reset alone after one
+       and after two updates.
    * - R4
      - A second update while the pixel domain is in reset was dropped, while a
        read-back of the ring showed it.
      - serious
      - Every update goes into a staging register, the last one wins, and it
        is loaded into the holding register whenever no transfer is in flight.
-     - Bench: two updates while the pixel domain is in reset, two within one
-       frame.
+     - Bench run ``ring``: two updates while the pixel domain is in reset, two
+       within one frame.
    * - R5
      - Synchronous resets behind a gate that opens only for lines never see a
        clock edge during reset.
      - serious
      - Every clock gate is forced open while its domain's synchronized reset is
        asserted, and a reset lasts at least two clocks.
-     - Four-state reset simulation, bench reset in mid-line.
+     - ``tests/reset_xcheck.sh`` (four-state, gated clocks watched), bench run
+       ``reset_pixel`` with a reset in mid-line.
    * - R6
      - The stock grid put straps on M2, M5, M6 and M7, which are signal layers
        here, and would block 8% of M5 and 15% of M6 in the center.
      - serious
      - Straps on M8 and M9 only, with cell rails and via stacks below.
-     - Floorplan and layer check in CI.
+     - ``tests/floorplan_check.tcl`` in CI.
    * - R7
      - Two instances that each spend 600 ps on their side of a halo link pass
        their own checks and need 1,200 ps against 970 ps when abutted.
@@ -77,13 +79,15 @@ the reason for none) and the test or run that covers it.
        2048, which no instance sends.
      - moderate
      - The count takes only neighbors inside the own columns.
-     - Bench checks of columns 0 and 2039 at every phase, three-instance seams.
+     - Bench runs ``phases`` (columns 0 and 2039 at every phase),
+       ``tests/run_abutted.sh`` (720 seam pixels).
    * - R9
      - An odd SRAM count had no place in the paired row.
      - moderate
      - The odd hypothesis SRAM stands alone at the east end with its own
        channel. Five is chosen only after a global route at five.
-     - Trial synthesis record.
+     - Sizing record (``runs/sizing.rst``): global route at five with no
+       overflow.
    * - R10
      - 50 ps of hold on each of about 2,000 SRAM inputs would need 4,000 to
        10,000 buffers.
@@ -121,7 +125,7 @@ the reason for none) and the test or run that covers it.
      - serious
      - No update in the line time before any frame start, whatever frame it
        is meant for.
-     - Interface specification, three-instance test.
+     - Interface specification, ``tests/run_abutted.sh +fault=guard``.
    * - R15
      - A frame that starts right after a pixel reset ran on the defaults,
        because the reload handshake takes 20 to 40 clocks.
@@ -129,12 +133,12 @@ the reason for none) and the test or run that covers it.
      - The pixel domain stays in reset until the reload is complete, and its
        inputs are accepted from the 128th clock edge after the reset input
        rises.
-     - Bench: frame start in the first cycle after a pixel reset, with a
-       non-default configuration.
+     - Bench run ``reset_pixel``: frame start at edge 128 after a pixel reset,
+       on a non-default configuration.
    * - R16
      - A ring reset cleared the holding register, so a later pixel reset
        reloaded cleared values.
      - serious
      - The staging and holding registers clear only while both domains are in
        reset.
-     - Bench: ring reset followed by a pixel reset.
+     - Bench run ``reset_ring``: ring reset followed by a pixel reset.
