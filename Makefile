@@ -79,4 +79,4 @@ FORCE:
 # Checks of every landing: function, abutted test and the flow through placement
 .PHONY: ci
 ci:
-	tests/ci.sh
+	bash tests/ci.sh

@@ -35,8 +35,8 @@ mkdir -p build
 
 check function signoff_partial build/ci-function.log signoff/tamworth_rms.toml \
   --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci
-check abutted tests/run_abutted.sh
-check flow .ci/flow.sh
+check abutted bash tests/run_abutted.sh
+check flow bash .ci/flow.sh
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
