@@ -1,0 +1,149 @@
+# Halo port budgets
+
+cd [file dirname [file dirname [file normalize [info script]]]]
+source tests/corner_liberty.tcl
+
+set limit_ps 350.0
+set odb [expr {[info exists ::env(HALO_ODB)] ? $::env(HALO_ODB) : "build/flow/results/6_final.odb"}]
+set spef [expr {[info exists ::env(HALO_SPEF)] ? $::env(HALO_SPEF) : "[file rootname $odb].spef"}]
+set corner [expr {[info exists ::env(HALO_CORNER)] ? $::env(HALO_CORNER) : "SS"}]
+
+# Stop with a failure that names the cause
+proc give_up {message} {
+  puts "halo_budget: $message"
+  puts "halo_budget: FAIL"
+  exit 1
+}
+
+# Convert seconds to picoseconds
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# Load the block at one corner
+if {![file readable $odb]} {
+  give_up "cannot read the database $odb"
+}
+if {[catch {read_corner_liberty $corner} message]} {
+  give_up $message
+}
+read_db $odb
+puts "halo_budget: database $odb at $corner"
+
+# Count the loads on the clock port to tell a built tree from a placed netlist
+set clock_loads [llength [[[ord::get_db_block] findNet clk] getITerms]]
+set tree_built [expr {$clock_loads <= 64}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+  puts "halo_budget: clock tree found, clk drives $clock_loads pins, clocks are propagated"
+} else {
+  puts "halo_budget: note: no clock tree, clk drives $clock_loads pins, so clocks stay ideal and the output figures leave out the insertion delay"
+}
+
+# Read parasitics before the constraints, so that the port references follow the extracted tree
+if {$spef eq "estimate"} {
+  source [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts "halo_budget: note: wires estimated from placement, not extracted"
+} elseif {[file readable $spef]} {
+  read_spef $spef
+  puts "halo_budget: parasitics from $spef"
+} else {
+  give_up "cannot read the parasitics $spef (HALO_SPEF=estimate takes placement estimates)"
+}
+
+if {[catch {read_sdc constraints/func.sdc} message]} {
+  give_up "constraints/func.sdc: $message"
+}
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+if {[info exists ::env(HALO_CASE)]} {
+  puts "halo_budget: case $::env(HALO_CASE)"
+  source $::env(HALO_CASE)
+}
+
+set failures 0
+set worst_output {0 none}
+set worst_input {0 none}
+
+# Time clock port to each halo output pin
+set output_ports [get_ports {halo_w_out_* halo_e_out_*}]
+if {[llength $output_ports] != 22} {
+  give_up "expected 22 halo output pins, found [llength $output_ports]"
+}
+puts "halo_budget: clock port to halo output pin, latency plus clock to output plus path, limit $limit_ps ps"
+foreach port [lsort -dictionary [lmap pin $output_ports {get_full_name $pin}]] {
+  set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    puts "  $port  no timed path"
+    incr failures
+    continue
+  }
+  set end [lindex $ends 0]
+  set figure [ps [$end data_arrival_time]]
+  set start [[$end path] start_path]
+  set verdict [expr {$figure > $limit_ps ? "over" : "ok"}]
+  if {$figure > $limit_ps} {
+    incr failures
+  }
+  puts [format "  %-22s %7.1f ps  %-4s register output at %.1f ps (%s)" $port $figure $verdict [ps [$start arrival]] \
+    [get_full_name [$start pin]]]
+  if {$figure > [lindex $worst_output 0]} {
+    set worst_output [list $figure $port]
+  }
+}
+
+# Time each halo input pin to its registers, setup included
+set input_ports [get_ports {halo_w_in_* halo_e_in_*}]
+if {[llength $input_ports] != 22} {
+  give_up "expected 22 halo input pins, found [llength $input_ports]"
+}
+puts "halo_budget: halo input pin to register, path plus setup, limit $limit_ps ps"
+foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
+  set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    puts "  $port  no timed path"
+    incr failures
+    continue
+  }
+  set figure -1
+  foreach end $ends {
+    set endpoint [get_full_name [$end pin]]
+    if {![$end is_check]} {
+      puts "  $port  reaches $endpoint, which is no register"
+      incr failures
+      continue
+    }
+    # Count from the outside driver's edge, so that the pin's own transition is included
+    set path_delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+    set this [ps [expr {$path_delay + [$end margin]}]]
+    if {$this > $figure} {
+      set figure $this
+      set setup [ps [$end margin]]
+      set register $endpoint
+    }
+  }
+  if {$figure < 0} {
+    continue
+  }
+  set verdict [expr {$figure > $limit_ps ? "over" : "ok"}]
+  if {$figure > $limit_ps} {
+    incr failures
+  }
+  puts [format "  %-22s %7.1f ps  %-4s setup %.1f ps at %s, %d registers" $port $figure $verdict $setup $register [llength $ends]]
+  if {$figure > [lindex $worst_input 0]} {
+    set worst_input [list $figure $port]
+  }
+}
+
+puts [format "halo_budget: worst output %.1f ps at %s, worst input %.1f ps at %s, limit %.0f ps at %s" \
+  {*}$worst_output {*}$worst_input $limit_ps $corner]
+if {$failures > 0} {
+  puts "halo_budget: $failures pins over the limit or untimed"
+  puts "halo_budget: FAIL"
+  exit 1
+}
+puts "halo_budget: PASS"
+exit 0
