@@ -80,3 +80,12 @@ FORCE:
 .PHONY: ci
 ci:
 	bash tests/ci.sh
+
+# Own checks on the routed block, and the whole sign-off from a clean checkout
+.PHONY: checks signoff
+checks:
+	bash tests/own_checks.sh
+
+signoff: finish
+	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms
+	bash tests/own_checks.sh
