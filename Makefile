@@ -56,6 +56,11 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 
+# Run the engine's steps of one stage without remaking what they depend on, to restart from a saved
+# database (for example make stage-route after a change to the routing scripts)
+stage-%:
+	$(ORFS) do-$*
+
 # Check the placed design against the flow's rules
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check.tcl RUN_LOG_NAME_STEM=check_place

@@ -65,3 +65,6 @@ export HOLD_SLACK_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/legalize.tcl
