@@ -8,8 +8,8 @@ the array's 16,320 columns. An instance receives its own columns from the north,
 trades four edge columns of every row with each neighbor across the west and
 east edges, and sends Bayer pixels south at one pixel per clock.
 
-The block is hardened on ASAP7 as one flat level, ``tamworth_rms``, with eight
-``fakeram7_256x256`` SRAMs, and is closed at 1.0 GHz at the SS corner (0.63 V,
+The block is hardened on ASAP7 as one flat level, ``tamworth_rms``, with nine
+``fakeram7_256x256`` SRAMs (five hypotheses), and is closed at 1.0 GHz at the SS corner (0.63 V,
 100 C). The port list, the configuration fields and the cycle timing seen at
 the ports are given in the interface specification (:doc:`interface`). This
 document describes the function, the units and the physical plan.
@@ -137,7 +137,7 @@ Wrappers            ``rms_sram``,        The only modules that name kit cells or
 Line store
 ----------
 
-All eight SRAMs are ``fakeram7_256x256``: 256 words of 256 bits, single port,
+All SRAMs are ``fakeram7_256x256``: 256 words of 256 bits, single port,
 no write mask, read data one cycle after the access. The line store keeps one
 word for every two stripe columns, so its 1,024 words fill the four SRAMs, and
 SRAM b holds stripe columns 512b to 512b+511. A word holds ten rows of its two
@@ -376,16 +376,31 @@ Floorplan
 ---------
 
 The outline is twice as wide as tall, sized so that cells and macros fill 53%
-of the core at the floorplan. An SRAM is 84 um tall and 33.25 um wide, so the
-eight SRAMs (266 um of width) stand in one row across the north half, and the
-logic takes the south half.
+of the core at the floorplan. At ``NUM_HYP`` 5 the first synthesis gave 35,825
+cells. Once the scan flops are swapped in at the floorplan, the standard cells
+take 5,373 um2, and the nine SRAMs add 9 x 2,793 = 25,137 um2. The core
+therefore needs 30,510 / 0.53 = 57,566 um2, and the flow fits a 2:1 die to
+the placement grid:
+
+==============  ===================  ===========
+Item            Size (um)            Area (um2)
+==============  ===================  ===========
+Die             345.60 x 172.80      59,720
+Core            341.28 x 168.48      57,499
+Cells + SRAMs                        30,510
+==============  ===================  ===========
+
+This gives 53.06% at the floorplan. An SRAM is 84 um tall and 33.25 um wide,
+so the nine SRAMs (299 um of width) stand in one row across the north half,
+and the logic takes the south half. The 42 um that remain leave pin channels
+of about 8 um.
 
 The SRAM pins are all on one vertical edge (M4), so the SRAMs stand in facing
 pairs, the west one mirrored (MY) and the east one unmirrored (R0), with a
 shared pin channel between them. From west to east: hypothesis SRAMs 0 and 1,
-line-store SRAMs 0 and 1, line-store SRAMs 2 and 3, hypothesis SRAMs 2 and 3.
-With an odd count the last hypothesis SRAM stands alone at the east end,
-unmirrored, with its own channel to its west. The line store sits in the
+line-store SRAMs 0 and 1, line-store SRAMs 2 and 3, hypothesis SRAMs 2 and 3,
+and hypothesis SRAM 4. With an odd count the last hypothesis SRAM stands alone
+at the east end, unmirrored, with its own channel to its west. The line store sits in the
 middle, under the raw input pins. The window sits in the south half below the
 line store, with the eight reconstruction datapaths to either side of it. Each
 homogeneity unit sits below its SRAM pair's channel, and the select and output
