@@ -1,10 +1,14 @@
 include = "signoff/tamworth_rms.limits.toml"
 design = "design.json"
 
+# Flow build folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/1_2_yosys.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
