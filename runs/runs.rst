@@ -75,3 +75,14 @@ standard-cell area plus the SRAMs.
      - n/a
      - 30,734
      - :doc:`placement`
+   * - route-5
+     - 03c036d
+     - 5
+     - detailed route, stopped in iteration 1
+     - +0.3 (global route, flow SDC)
+     - 0
+     - -32.3 ps, 20 endpoints
+     - 0 (global route)
+     - 12,660 after iteration 0
+     - 31,276
+     - :doc:`route`
