@@ -13,12 +13,12 @@ block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 ## Targets and results
 
 Figures come from the runs named beside them (commit in brackets). The block
-is not signed off: it has not yet been routed and run through the whole
-sign-off.
+is not signed off. It has been taken through the clock tree and global route,
+but not yet through detailed routing, GDS and the whole sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Setup WNS +175.2 ps (func), +321.4 ps (shift), after placement with ideal clocks | `make timing` (d532e82) |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Setup WNS +175.2 ps (func), +321.4 ps (shift), after placement with ideal clocks; +0.3 ps after global route (flow SDC), hold -32.3 ps on 20 halo inputs | `make timing` (d532e82), [runs/route.rst](runs/route.rst) (03c036d) |
 | Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (e4e97a3) |
 | Latency | at most 15,408 clocks | 15,408 | bench `workload` (e4e97a3) |
 | Size | about 50,000 cells, 3 to 5 hypotheses | 35,825 cells at synthesis, 36,197 placed, `NUM_HYP` 5 | `make synth`, [runs/sizing.rst](runs/sizing.rst) (e4e97a3) |
@@ -26,7 +26,7 @@ sign-off.
 | Vt mix | SLVT at most 25% of cells | 9.4% (placed) | `tests/vt_mix.tcl` (d532e82) |
 | Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs | `tests/pin_match.tcl` (d532e82) |
 | Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check (75 of 75) | `tests/floorplan_check.tcl` (d532e82) |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | not built yet | |
+| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | first tree: insertion 614.2 ps (SS), 466.1 (TT), 385.4 (FF); `clk` skew 68 to 71 ps; `ring_clk` skew 98.2 ps (SS), before routing | `tests/clock_tree.tcl`, [runs/route.rst](runs/route.rst) (03c036d) |
 | Idle power | at most 12% of full load | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Liberty views | SS, TT and FF, arcs within 10 ps of the block | not built yet | |
@@ -38,9 +38,27 @@ sign-off.
 The RTL, the reference model, the testbench and the three-instance test are
 complete at full size and pass. The design has been synthesized and placed on
 the planned floorplan, with scan flops and sixteen chains, and meets setup at
-SS after placement in both modes. The clock tree, routing, GDS and the whole
-sign-off are the next stage, and every target that depends on them is still
-open.
+SS after placement in both modes.
+
+Open:
+
+- The first clock tree is far over the 350 ps insertion target, and the ring
+  clock's skew is over 80 ps ([runs/route.rst](runs/route.rst) gives the next
+  changes).
+- Detailed routing of the first run had 12,660 violations after its first
+  iteration and did not finish. No GDS, LEF or Liberty view exists yet, and no
+  whole sign-off run has been made.
+- Twenty halo input registers miss hold by up to 32 ps after global route,
+  against the 50 ps neighbor skew that the constraints allow for.
+- The power grid has straps on M9 only. M8 straps are allowed but not yet
+  built.
+- RVT makes up 64% of the cells, although the plan names LVT the main flavor
+  (SLVT is 9.4%, within its limit).
+- The RTL is not frozen.
+
+The own checks and what each still misses are listed in `signoff/pending`.
+`make checks` runs them on the routed block, and `make signoff` builds from a
+clean checkout to GDS, runs the whole sign-off and then the own checks.
 
 ## Layout of the repository
 
