@@ -8,25 +8,27 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 `fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
 
-![Placed block](runs/place.png)
+![Routed block](runs/route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (commit in brackets). The block
-is not signed off. It has been taken through the clock tree and global route,
-but not yet through detailed routing, GDS and the whole sign-off.
+is not signed off. A first routed block and its GDS exist, and the sign-off's
+timing and layout checks have been run on it, but no whole sign-off run has
+been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Setup WNS +175.2 ps (func), +321.4 ps (shift), after placement with ideal clocks; +0.3 ps after global route (flow SDC), hold -32.3 ps on 20 halo inputs | `make timing` (d532e82), [runs/route.rst](runs/route.rst) (03c036d) |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +28.1 ps (func SS), +318.7 ps (shift SS); hold -42.7 ps at FF on 162 endpoints (halo inputs) | signoff `timing`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
 | Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (e4e97a3) |
 | Latency | at most 15,408 clocks | 15,408 | bench `workload` (e4e97a3) |
 | Size | about 50,000 cells, 3 to 5 hypotheses | 35,825 cells at synthesis, 36,197 placed, `NUM_HYP` 5 | `make synth`, [runs/sizing.rst](runs/sizing.rst) (e4e97a3) |
 | Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um, 53.06% | `tests/outline.tcl` (d532e82) |
-| Vt mix | SLVT at most 25% of cells | 9.4% (placed) | `tests/vt_mix.tcl` (d532e82) |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs | `tests/pin_match.tcl` (d532e82) |
+| Vt mix | SLVT at most 25% of cells | 9.0% (routed) | `tests/vt_mix.tcl` (03c036d) |
+| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs (placed and routed) | `tests/pin_match.tcl` (d532e82, 03c036d) |
+| Halo links | 350 ps each side, three instances abutted | flat setup +443 ps and hold +21.9 ps across the seams with 50 ps neighbor skew, routed | `tests/abutted_timing.tcl`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
 | Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check (75 of 75) | `tests/floorplan_check.tcl` (d532e82) |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | first tree: insertion 614.2 ps (SS), 466.1 (TT), 385.4 (FF); `clk` skew 68 to 71 ps; `ring_clk` skew 98.2 ps (SS), before routing | `tests/clock_tree.tcl`, [runs/route.rst](runs/route.rst) (03c036d) |
+| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 580.3 ps (SS), 451.0 (TT), 381.1 (FF); `clk` skew 108 to 112 ps; `ring_clk` skew 51 to 61 ps | `tests/clock_tree.tcl`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
 | Idle power | at most 12% of full load | not measured yet | |
 | Static IR drop | at most 2% per rail | not measured yet | |
 | Liberty views | SS, TT and FF, arcs within 10 ps of the block | not built yet | |
@@ -42,14 +44,14 @@ SS after placement in both modes.
 
 Open:
 
-- The first clock tree is far over the 350 ps insertion target, and the ring
-  clock's skew is over 80 ps ([runs/route.rst](runs/route.rst) gives the next
-  changes).
-- Detailed routing of the first run had 12,660 violations after its first
-  iteration and did not finish. No GDS, LEF or Liberty view exists yet, and no
-  whole sign-off run has been made.
-- Twenty halo input registers miss hold by up to 32 ps after global route,
-  against the 50 ps neighbor skew that the constraints allow for.
+- The first clock tree is far over the 350 ps insertion target and 80 ps
+  skew, and from it come the hold misses at the halo inputs (-42.7 ps at FF),
+  the port-register skew (72 ps against 50) and the slew at the line-store
+  SRAM clock gates ([runs/signoff_first.rst](runs/signoff_first.rst) gives the
+  next changes).
+- The first route reached no violations and a GDS, but function, logic,
+  power, IR drop, DRC and LVS have not been run on it, no whole sign-off run
+  has been made, and no LEF or Liberty view exists yet.
 - The power grid has straps on M9 only. M8 straps are allowed but not yet
   built.
 - RVT makes up 64% of the cells, although the plan names LVT the main flavor
