@@ -2,11 +2,11 @@ First clock tree and route at five hypotheses
 =============================================
 
 The placed design of :doc:`placement` was taken through the clock tree,
-global route and into detailed route with ``make stage-route NUM_CORES=8`` in
-a build folder of its own, on the flow of commit 03c036d. The run did not
-reach the end of detailed routing before the working session closed, so there
-is no routed database, GDS or sign-off run yet. This record keeps what the
-finished stages showed, because they decide the next changes.
+global route and detailed route with ``make stage-route NUM_CORES=8`` in a
+build folder of its own, on the flow of commit 03c036d. This record covers
+the stages up to global route and the first router iterations. Detailed
+routing ended with no violations, and the checks made on the routed block are
+in :doc:`signoff_first`.
 
 Two flow faults were found and fixed on the way (commit 03c036d):
 
@@ -50,8 +50,9 @@ Detailed routing was much slower than global routing suggested:
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 60% with 6615 violations.
 
-The 0th iteration took 30 minutes at 8 threads. Where the violations lie was
-not read before the run was stopped.
+The 0th iteration took 30 minutes at 8 threads and the first 20 more; the
+router then cleared the rest and ended with no violations after about 85
+minutes in all. Where the early violations lay was not read.
 
 Clock tree
 ----------
@@ -88,5 +89,5 @@ Open, and the next changes
   the ECO stage (delay cells inserted on the load pins) if the repair still
   leaves them after the tree is rebuilt.
 - Detailed routing: read the violation map of the first iterations before
-  the next run. The SRAM pin channels (about 8 um) and the dense center are
-  the suspects.
+  the next run, to shorten it. The SRAM pin channels (about 8 um) and the
+  dense center are the suspects.

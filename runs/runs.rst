@@ -78,11 +78,11 @@ standard-cell area plus the SRAMs.
    * - route-5
      - 03c036d
      - 5
-     - detailed route, stopped in iteration 1
-     - +0.3 (global route, flow SDC)
+     - GDS; sign-off timing and layout checks
+     - +28.1 (extracted, sign-off)
      - 0
-     - -32.3 ps, 20 endpoints
+     - -42.7 ps at FF, 162 endpoints
      - 0 (global route)
-     - 12,660 after iteration 0
-     - 31,276
-     - :doc:`route`
+     - 0 (router, after 12,660 at iteration 0)
+     - 31,276 (global route)
+     - :doc:`route`, :doc:`signoff_first`
