@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	ADDER_MAP_FILE=
 
-.PHONY: synth floorplan place cts route finish eco check-place timing picture clean-flow
+.PHONY: synth floorplan place cts route finish eco scan-chains check-place timing picture views clean-flow
 
 # Rebuild from synthesis when the hypothesis count changes
 $(BUILD)/num_hyp: FORCE
@@ -50,16 +50,23 @@ route: cts
 
 finish: route
 	$(ORFS) finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains
 
-# Apply the edits in ECO_EDITS to the routed database, with the parasitics in ECO_SPEF_DIR
+# Run the ECO round on the detailed-routed database again, and fill
+# ECO_EDITS names a script of edits and ECO_SPEF_DIR the sign-off parasitics, else the round repairs
+# what the extracted wires show.
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc \
+	  $(if $(ECO_EDITS),ECO_EDITS=$(abspath $(ECO_EDITS))) $(if $(ECO_SPEF_DIR),ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)))
 
 # Run the engine's steps of one stage without remaking what they depend on, to restart from a saved
 # database (for example make stage-route after a change to the routing scripts)
 stage-%:
 	$(ORFS) do-$*
+
+# Write the scan chain list of the final database, or of SCAN_ODB
+scan-chains:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_chains.tcl RUN_LOG_NAME_STEM=scan_chains
 
 # Check the placed design against the flow's rules
 check-place:
@@ -70,11 +77,28 @@ timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func TIMING_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_shift TIMING_MODE=shift
 
-# Draw the placement, colored by unit
+# Draw a stage's database, colored by unit (PICTURE_STAGE=3_place for the placement)
+PICTURE_STAGE ?= 6_final
 picture:
-	PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(BUILD)/place_boxes.txt \
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(BUILD)/$(PICTURE_STAGE)_boxes.txt \
 	  openroad -exit -no_init flow/picture.tcl
-	PICTURE_BOXES=$(BUILD)/place_boxes.txt PICTURE_PNG=$(BUILD)/place.png klayout -b -r flow/picture.py
+	PICTURE_BOXES=$(BUILD)/$(PICTURE_STAGE)_boxes.txt PICTURE_PNG=$(BUILD)/$(PICTURE_STAGE).png \
+	  klayout -b -r flow/picture.py
+
+# Write the hand-off views of the final database: the abstract and the extracted wires, then the
+# Liberty model of each corner in a session of its own, and check their pins. VIEWS_SPEF names the
+# sign-off's parasitics (one file, or its parasitics folder) in place of a fresh extraction.
+VIEWS_SPEF ?=
+VIEWS_TABLE ?= $(CURDIR)/build/checks/pin_match_views.txt
+VIEWS_RUN = VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(BUILD)/views VIEWS_SPEF=$(VIEWS_SPEF) FLOW_HOME=$(FLOW_HOME) \
+	openroad -exit -no_init -threads $(NUM_CORES) flow/views.tcl
+views:
+	VIEWS_STEP=abstract $(VIEWS_RUN)
+	VIEWS_STEP=SS $(VIEWS_RUN)
+	VIEWS_STEP=TT $(VIEWS_RUN)
+	VIEWS_STEP=FF $(VIEWS_RUN)
+	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_VIEWS=$(BUILD)/views CHECK_PIN_TABLE=$(VIEWS_TABLE) \
+	  openroad -exit -no_init tests/pin_match.tcl
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,9 +1,93 @@
-# Timing repair after the clock tree
+# Clock branches and timing repair after the clock tree
+
+source [file join [file dirname [info script]] clock_branch.tcl]
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+
+# Ring clock tree
+# The ring clock reaches its entry registers at the west pins, its exit registers at the east pins and
+# the ring itself near the middle. The tree builder tied the exit registers to a branch 170 um away,
+# 90 ps after the rest, so the tree is built here as a root at the pin and three runs of equal depth.
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# Group the ring clock's pins by side
+set groups [dict create west {} middle {} east {}]
+foreach iterm $::ring_pins {
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set side [expr {$x < 0.25 * $die_width ? "west" : ($x > 0.75 * $die_width ? "east" : "middle")}]
+  dict lappend groups $side $iterm
+}
+
+# Run from the pin to the pins' mean height, then to each group
+lassign [clock_port_place ring_clk] pin_x pin_y
+set root [list $pin_x [expr {$core_bottom + $row_height}]]
+set hub_y [lindex [clock_centroid [concat {*}[dict values $groups]]] 1]
+set hub [clock_run ring_clock_hub $root [list $pin_x $hub_y] 2 $ring_net]
+dict for {side pins} $groups {
+  set leaf [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 3 $hub]
+  foreach pin $pins {
+    $pin connect $leaf
+  }
+  puts "clock: ring clock $side branch, [llength $pins] pins"
+}
+
+# SRAM clock branch
+# The gates stand at the top of the pin channels, up to 300 um from the clock pin. A trunk runs north
+# from the pin to below the SRAMs, and a run of equal depth goes to each channel. Its depth puts the
+# SRAM clock pins about 25 ps ahead of the flops' mean at every corner, which saves hold buffers on
+# their inputs and keeps the skew under 80 ps.
+set clock_net [[$block findBTerm clk] getNet]
+lassign [clock_port_place clk] pin_x pin_y
+set sram_bottom [ord::dbu_to_microns [$core yMax]]
+set gates {}
+foreach entry $::sram_gates {
+  lassign $entry gate pin
+  set box [[$pin getInst] getBBox]
+  set sram_bottom [expr {min($sram_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  lappend gates [list [ord::dbu_to_microns [lindex [$gate getLocation] 0]] $gate]
+}
+
+# Group the gates by channel, where gates stand less than 10 um apart
+set channels [dict create]
+set channel_index -1
+set last_x -1000.0
+foreach entry [lsort -real -index 0 $gates] {
+  lassign $entry x gate
+  if {$x - $last_x > 10.0} {
+    incr channel_index
+  }
+  dict lappend channels $channel_index $gate
+  set last_x $x
+}
+
+# Run the trunk, then a run and a buffer up each channel
+set spine_y [expr {$sram_bottom - 4.0 * $row_height}]
+set trunk [clock_run sram_clock_trunk [list $pin_x [expr {$core_bottom + $row_height}]] [list $pin_x $spine_y] 2 $clock_net]
+dict for {channel_index gates} $channels {
+  set pins [lmap gate $gates {$gate findITerm CLK}]
+  lassign [clock_centroid $pins] gate_x gate_y
+  set foot [clock_run sram_clock_run_$channel_index [list $pin_x $spine_y] [list $gate_x $spine_y] 2 $trunk]
+  set leaf [clock_buffer sram_clock_channel_$channel_index $gate_x [expr {($spine_y + $gate_y) / 2.0}] $foot]
+  foreach pin $pins {
+    $pin connect $leaf
+  }
+  puts "clock: SRAM clock branch to [llength $gates] gates at x [format %.1f $gate_x] um"
+}
+detailed_placement
 
 # Read the constraints again, so that the port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 
+# Report the latency of each clock
+estimate_parasitics -placement
+clock_report
+
+# Repair setup and hold
 repair_timing_helper
 detailed_placement
 check_placement

@@ -1,34 +1,106 @@
 # ECO round on the routed database
 
-set edits $::env(ECO_EDITS)
-set start $::env(RESULTS_DIR)/6_final.odb
-set finish $::env(RESULTS_DIR)/7_eco.odb
+# The fill stage sources this on the detailed-routed database, before it places the fillers. With
+# ECO_EDITS the round applies those edits, otherwise it repairs what the extracted wires show.
+source [file join [file dirname [info script]] legalize.tcl]
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+define_process_corner -ext_model_index 0 X
 
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
+# Extract the routed wires and annotate every corner with them
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
-read_db $start
-read_sdc $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Read the sign-off parasitics of each corner
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+# Read the sign-off parasitics of each corner, or extract the routed wires
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+  puts "eco: parasitics from $::env(ECO_SPEF_DIR)"
+} else {
+  eco_extract $spef
+  puts "eco: parasitics extracted from the routed wires"
+}
+set_propagated_clock [all_clocks]
+puts [format "eco: before the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Note each cell's master, place and nets, to find what the round changes
+set before [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# Open the routing, apply the edits and legalize them
-remove_fillers
+# Apply the edits, or repair slew, capacitance, setup and hold
 global_route -start_incremental
-source $edits
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+  puts "eco: edits from $::env(ECO_EDITS)"
+} else {
+  repair_design_helper
+  repair_timing_helper -hold_margin $::env(ECO_HOLD_MARGIN)
+}
 detailed_placement
 check_placement
 
-# Route what changed and fill again
+# Find the nets of every cell that was added, resized, moved or removed
+set changed 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    dict unset before $name
+    continue
+  }
+  incr changed
+  foreach net $nets {
+    dict set touched $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach net [lindex [dict get $before $name] 2] {
+      dict set touched $net 1
+    }
+    dict unset before $name
+  }
+}
+dict for {name old} $before {
+  incr changed
+  foreach net [lindex $old 2] {
+    dict set touched $net 1
+  }
+}
+
+# Open their wires and route them again
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $finish
-puts "eco: $edits applied, $finish written"
+if {$changed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  global_connect
+  puts "eco: $changed cells added, resized, moved or removed, [dict size $touched] nets routed again"
+  eco_extract $spef
+  puts [format "eco: after the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  puts "eco: nothing to fix"
+}

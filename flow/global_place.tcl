@@ -10,3 +10,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Stitch the scan chains once the flops have their places
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch
+scan_write $::env(WORK_HOME)/scan_chains.txt "global placement"

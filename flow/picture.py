@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 import os
 import re
@@ -21,6 +21,7 @@ units = [
     ("u_ring", "#bfef45"),
     ("u_config", "#bfef45"),
     ("other registers", "#000000"),
+    ("clock buffers", "#ffa500"),
     ("gates and buffers", "#c8c8c8"),
 ]
 
@@ -48,6 +49,8 @@ with open(listing) as lines:
             sheet.shapes(sram_layer).insert(box)
         elif kind.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
+        elif re.search(r"clkbuf|clkload|delaybuf|clock", name):
+            sheet.shapes(layers[dict(units)["clock buffers"]]).insert(box)
         elif re.match(r"(SDF|DFF)", kind):
             unit = re.split(r"[.\\\[]", name.lstrip("\\"))[0]
             sheet.shapes(layers[dict(units).get(unit, dict(units)["other registers"])]).insert(box)
@@ -82,6 +85,6 @@ for index, color, pattern in styles:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_box(pya.DBox(die.left * drawing.dbu - 2, die.bottom * drawing.dbu - 2,
-                       (die.right + row * 9) * drawing.dbu, die.top * drawing.dbu + 2))
+                       (die.right + row * 12) * drawing.dbu, die.top * drawing.dbu + 2))
 view.save_image(picture, 2400, 1100)
 print(f"picture: {picture}")

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 # List the die, the cells and the pins for the drawing
 read_db $::env(PICTURE_ODB)

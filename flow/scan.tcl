@@ -177,6 +177,82 @@ proc scan_stitch {} {
   }
 }
 
+# Trace each chain back from its scan output to its scan input
+# Returns one entry a chain: its clock, the flops in shift order, the inverting stages and the port it
+# started from. Tracing backwards sees one driver a pin, whatever else a flop's output drives, and
+# passes the buffers and inverters that repair added.
+proc scan_trace {} {
+  set block [ord::get_db_block]
+  set limit [llength [$block getInsts]]
+  set chains {}
+  for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set flops {}
+    set inversions 0
+    set start ""
+    set steps 0
+    while {$start eq ""} {
+      set driver [scan_net_driver $net]
+      if {$driver eq ""} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set start [$bterm getName]
+          }
+        }
+        if {$start eq ""} {
+          set start "undriven net [$net getName]"
+        }
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        set flops [linsert $flops 0 $inst]
+        set input [$inst findITerm SI]
+        incr inversions
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set input [$inst findITerm A]
+        if {[string match INV* $master]} {
+          incr inversions
+        }
+      } else {
+        set start "cell [$inst getName] ($master)"
+        break
+      }
+      set net [$input getNet]
+      if {$net eq "NULL" || [incr steps] > $limit} {
+        set start "open or looped at [$inst getName]"
+        break
+      }
+    }
+    set clock [expr {[llength $flops] ? [clock_port [lindex $flops 0]] : ""}]
+    lappend chains [list $clock $flops $inversions $start]
+  }
+  return $chains
+}
+
+# Write the order of flops in every chain, for the scan shift simulation
+proc scan_write {file_name source} {
+  set chains [scan_trace]
+  set output [open $file_name w]
+  puts $output "# Scan chains of [[ord::get_db_block] getName], traced in $source"
+  puts $output "# A line gives chain, position from scan_in and flop. Every flop shifts SI to QN inverted, and"
+  puts $output "# inversions counts every inverting stage from the scan input to the scan output."
+  set chain 0
+  foreach entry $chains {
+    lassign $entry clock flops inversions start
+    puts $output "chain $chain clock $clock flops [llength $flops] inversions $inversions from $start"
+    set position 0
+    foreach inst $flops {
+      puts $output "$chain $position [string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+    incr chain
+  }
+  close $output
+  puts "scan: [llength $chains] chains written to $file_name"
+}
+
 # Return the output pin that drives a net
 proc scan_net_driver {net} {
   foreach iterm [$net getITerms] {

@@ -25,7 +25,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "The flow swaps in scan flops at the floorplan and stitches the chains after global placement. Shift and test mode are off in operation."
+reason = "The flow swaps every flop but the six synchronizer stages for a scan flop at the floorplan, and after global placement stitches sixteen chains by place, fifteen on clk and one on ring_clk, with scan_out (tied low in the RTL) rewired to each chain's last flop. Shift and test mode are held off in operation."
 
 # Ring to pixel domain
 [[crossing]]

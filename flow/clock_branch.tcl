@@ -1,0 +1,82 @@
+# Hand-built clock branches
+
+# Add a clock buffer at a point, driven by a net, and return the net that it drives
+proc clock_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Buffer a run from one point to another in equal steps, and return the net at its end
+proc clock_run {name from to stages input} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$from_x + ($to_x - $from_x) * $stage / double($stages)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $stage / double($stages)}]
+    set net [clock_buffer ${name}_$stage $x $y $net]
+  }
+  return $net
+}
+
+# Return the mean place of some pins in microns
+proc clock_centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr {round($sum_x / $count)}]] [ord::dbu_to_microns [expr {round($sum_y / $count)}]]]
+}
+
+# Return the place of a port's pin in microns
+proc clock_port_place {name} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Print the latency of each clock at each corner, flops and SRAMs apart
+proc clock_report {} {
+  set srams {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master isBlock]} {
+        lappend srams [$master getName]
+      }
+    }
+  }
+  sta::worst_slack_cmd max
+  foreach corner [sta::scenes] {
+    set latencies [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+      set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $srams ? "SRAMs" : "flops"}]
+      set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner clock]
+            && $path_corner eq $corner} {
+          dict lappend latencies "$clock $kind" [expr {[$path arrival] * 1e12}]
+        }
+      }
+      $paths finish
+    }
+    foreach group [lsort [dict keys $latencies]] {
+      set values [lsort -real [dict get $latencies $group]]
+      puts [format "clock: %-5s %-15s %5d pins, latency %6.1f to %6.1f ps, mean %6.1f, skew %5.1f" $corner \
+        $group [llength $values] [lindex $values 0] [lindex $values end] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {[lindex $values end] - [lindex $values 0]}]]
+    }
+  }
+}
