@@ -24,6 +24,7 @@ check() {
 }
 
 check reset_xcheck bash tests/reset_xcheck.sh
+check scan_shift bash tests/scan_shift.sh
 check vt_mix openroad -exit -no_init tests/vt_mix.tcl
 check pin_match openroad -exit -no_init tests/pin_match.tcl
 check outline openroad -exit -no_init tests/outline.tcl
