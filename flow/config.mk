@@ -64,10 +64,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Repair slew inside the limit
+# The extracted wires put four scan-enable pins 1 ps over the limit that the flow's estimate had passed.
+export SLEW_MARGIN = 10
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 
 # ECO round and fill

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the edits, or repair slew, capacitance, setup and hold
+# The router's guides are read back first. Without them the incremental route of a fresh session
+# gives the detailed router guides that miss the existing wires, and it reported a million violations.
+if {![grt::have_routes]} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+}
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
