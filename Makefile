@@ -115,6 +115,8 @@ ci:
 checks:
 	bash tests/own_checks.sh
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_ARGS ?=
 signoff: finish
-	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms
+	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS)
 	bash tests/own_checks.sh

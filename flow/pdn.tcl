@@ -34,4 +34,4 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 # top row under each SRAM had the block's worst VSS drop (1.66%).
 define_pdn_grid -macro -cells fakeram7_256x256 -name sram -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) 2.0 $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid sram -layers {M4 M9} -max_columns 2 -cut_pitch {0.114 0.114}
