@@ -86,3 +86,14 @@ standard-cell area plus the SRAMs.
      - 0 (router, after 12,660 at iteration 0)
      - 31,276 (global route)
      - :doc:`route`, :doc:`signoff_first`
+   * - route-5b
+     - 04b0dc5
+     - 5
+     - GDS, no ECO round; whole sign-off run
+     - +4.9 (extracted, sign-off)
+     - 0
+     - -6.6 ps at FF, 38 endpoints
+     - 0 (global route)
+     - 0 (router); 622 V6 markers (deck, 126 of 630 windows)
+     - 30,926 (routed)
+     - :doc:`clock_tree`
