@@ -50,3 +50,104 @@ update in the line time before any ``raw_frame_start``, whichever frame the
 update is meant for. After a pixel-domain reset the block accepts a frame
 start from the 128th ``clk`` edge after ``rst_n`` rises, and the first frame
 then runs on the last configuration.
+
+Hand-off views
+--------------
+
+The block is handed over as its GDS and netlist from the flow (``6_final.gds``
+and ``6_final.v``), an abstract LEF, Liberty models at three corners and the
+pin-match result. You build the abstract and the models from the final
+database with ``make views``. They are written to ``build/flow/views``, or to
+the ``views`` folder of the flow folder that ``BUILD`` names:
+
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``tamworth_rms.lef``        Abstract: outline, pins and obstructions
+``tamworth_rms_ss.lib``     Timing model at SS, 0.63 V, 100 C
+``tamworth_rms_tt.lib``     Timing model at TT, 0.70 V, 25 C
+``tamworth_rms_ff.lib``     Timing model at FF, 0.77 V, 0 C
+``tamworth_rms.spef``       Extracted wires that the models are built on
+==========================  ==================================================
+
+The target extracts the routed wires with the platform's RCX rules. ASAP7 has
+one set of rules, so one SPEF serves every corner. If you set ``VIEWS_SPEF`` to
+the sign-off's parasitics (one file, or its ``parasitics`` folder with one SPEF
+a corner), no extraction is run and the models are built on those wires
+instead. Each model is written by OpenSTA (``write_timing_model``) in an
+openroad session of its own, with only that corner's LVT, RVT and SLVT
+libraries and the SRAM loaded. With several corners in one session the fast
+model would carry the slow clock-to-output delays.
+
+Abstract
+~~~~~~~~
+
+The abstract has the die outline (345.6 x 172.8 um), every pin as placed and
+the drawn shapes of each layer merged into obstructions. It is written without
+``-bloat_occupied_layers``, which would obstruct every layer in use over the
+whole die and leave no pin reachable. The VDD and VSS straps on M9 are pins.
+The LEF writer merges them into one obstruction over their bounding box, and
+the target removes that obstruction, so the supply pins can be reached and the
+M9 tracks between the straps are free. Only the short strap ends beyond the
+pins stay obstructed. Nothing else in the block uses M8 or M9.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models describe the functional mode, with the clocks of the block's
+constraints, ``scan_en`` and ``test_mode`` held low and the clock-domain
+crossing exceptions (``constraints/views.sdc``). They contain:
+
+- setup and hold constraints of every data input against ``clk`` or
+  ``ring_clk``, counted from the clock pin, so they include the block's own
+  clock insertion delay,
+- a clock-to-output table of every output over the load on the pin. The wire
+  from the block's output buffer to the pin is given as the pin's capacitance,
+  which the timer adds to the load,
+- the insertion delay from ``clk`` and ``ring_clk`` to the registers, as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, for the chip's clock
+  tree to balance against. The arcs already count from the clock pin, so you
+  must not add this latency to them again,
+- VDD and VSS as supply pins at the corner's voltage.
+
+The models leave out:
+
+- derates and clock uncertainty, which the chip's constraints must apply,
+  as the block's own sign-off does with 5% on-chip variation,
+- any driving cell. The input constraints are taken with an ideal edge at the
+  pins, and the chip's driver delay and slew come on top,
+- the earliest path to each output. Every clock-to-output arc is the latest
+  path, and the earliest one can be shorter (by up to 14 ps at FF on the scan
+  outputs and 7 ps on the halo outputs of the current routed block). Keep that
+  much hold margin on chip paths that start at the block's outputs,
+- power and leakage. The area in the models is the standard-cell area, not the
+  footprint, which the abstract gives,
+- the scan shift mode. The scan ports have arcs, but they are taken with
+  ``scan_en`` and ``test_mode`` low.
+
+The ``fakeram7_256x256`` SRAM has a typical view only, which is read at every
+corner. No port path of the routed block starts or ends at an SRAM, so the
+models do not depend on it.
+
+Pin match
+~~~~~~~~~
+
+The last step of ``make views`` checks the views against the routed database
+(``tests/pin_match.tcl`` with ``CHECK_VIEWS`` set). It fails when:
+
+- a west halo or ring pin of the abstract is not at its east partner's offset,
+  layer and height, not on its own edge, or not in the south half,
+- a pin shape is covered whole by obstructions on its layer,
+- the abstract's size differs from the die,
+- a port is missing from, or has another direction in, the database, the
+  abstract, one of the three models or the netlist. The netlist has no supply
+  connections, so VDD and VSS may be missing there.
+
+The result table is written to ``build/checks/pin_match_views.txt``. Two
+cases show the check failing. ``tests/cases/views_port_faults.tcl`` moves a
+pin and changes port directions in copies of the views, and
+``tests/cases/views_bloated_lef.tcl`` writes the abstract with
+``-bloat_occupied_layers``::
+
+   CHECK_CASE=tests/cases/views_port_faults.tcl CHECK_VIEWS=build/flow/views \
+     CHECK_PIN_TABLE=build/checks/pin_match_case.txt openroad -exit -no_init tests/pin_match.tcl
