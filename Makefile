@@ -119,4 +119,5 @@ checks:
 SIGNOFF_ARGS ?=
 signoff: finish
 	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS)
+	$(MAKE) views
 	bash tests/own_checks.sh

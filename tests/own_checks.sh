@@ -27,6 +27,7 @@ check reset_xcheck bash tests/reset_xcheck.sh
 check scan_shift bash tests/scan_shift.sh
 check vt_mix openroad -exit -no_init tests/vt_mix.tcl
 check pin_match openroad -exit -no_init tests/pin_match.tcl
+check pin_match_views env CHECK_VIEWS=build/flow/views CHECK_PIN_TABLE=build/checks/pin_match_views.txt openroad -exit -no_init tests/pin_match.tcl
 check outline openroad -exit -no_init tests/outline.tcl
 check halo_budget openroad -exit -no_init tests/halo_budget.tcl
 check abutted_timing sta -exit -no_init tests/abutted_timing.tcl
