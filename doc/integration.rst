@@ -89,7 +89,8 @@ whole die and leave no pin reachable. The VDD and VSS straps on M9 are pins.
 The LEF writer merges them into one obstruction over their bounding box, and
 the target removes that obstruction, so the supply pins can be reached and the
 M9 tracks between the straps are free. Only the short strap ends beyond the
-pins stay obstructed. Nothing else in the block uses M8 or M9.
+pins stay obstructed, and so do the M8 straps, which join the M9 straps
+over the cell rows and the pin channels. No signal of the block uses M8 or M9.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -117,8 +118,9 @@ The models leave out:
 - any driving cell. The input constraints are taken with an ideal edge at the
   pins, and the chip's driver delay and slew come on top,
 - the earliest path to each output. Every clock-to-output arc is the latest
-  path, and the earliest one can be shorter (by up to 14 ps at FF on the scan
-  outputs and 7 ps on the halo outputs of the current routed block). Keep that
+  path, and the earliest one can be shorter (on the routed block of the
+  second clock tree, by up to 26.6 ps at SS and 14.0 ps at FF on the scan
+  outputs, and 6.6 ps at FF on the halo outputs). Keep that
   much hold margin on chip paths that start at the block's outputs,
 - power and leakage. The area in the models is the standard-cell area, not the
   footprint, which the abstract gives,
