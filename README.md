@@ -8,59 +8,62 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 `fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
 
-![Routed block](runs/route.png)
+![Routed block](runs/clock_tree.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (commit in brackets). The block
-is not signed off. A first routed block and its GDS exist, and the sign-off's
-timing and layout checks have been run on it, but no whole sign-off run has
-been made.
+is not signed off. The whole sign-off has been run once on a routed block, the
+one pictured, and its misses are being closed (see Status). The block has one
+level, so its sign-off timing is already flat timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +28.1 ps (func SS), +318.7 ps (shift SS); hold -42.7 ps at FF on 162 endpoints (halo inputs) | signoff `timing`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
-| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (e4e97a3) |
-| Latency | at most 15,408 clocks | 15,408 | bench `workload` (e4e97a3) |
-| Size | about 50,000 cells, 3 to 5 hypotheses | 35,825 cells at synthesis, 36,197 placed, `NUM_HYP` 5 | `make synth`, [runs/sizing.rst](runs/sizing.rst) (e4e97a3) |
-| Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um, 53.06% | `tests/outline.tcl` (d532e82) |
-| Vt mix | SLVT at most 25% of cells | 9.0% (routed) | `tests/vt_mix.tcl` (03c036d) |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs (placed and routed) | `tests/pin_match.tcl` (d532e82, 03c036d) |
-| Halo links | 350 ps each side, three instances abutted | flat setup +443 ps and hold +21.9 ps across the seams with 50 ps neighbor skew, routed | `tests/abutted_timing.tcl`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
-| Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check (75 of 75) | `tests/floorplan_check.tcl` (d532e82) |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 580.3 ps (SS), 451.0 (TT), 381.1 (FF); `clk` skew 108 to 112 ps; `ring_clk` skew 51 to 61 ps | `tests/clock_tree.tcl`, [runs/signoff_first.rst](runs/signoff_first.rst) (03c036d) |
-| Idle power | at most 12% of full load | not measured yet | |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | not built yet | |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (e4e97a3) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (e4e97a3) |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +4.9 ps (func SS), +322.4 ps (shift SS); hold -6.6 ps at FF on 38 endpoints | signoff `slack`, [runs/clock_tree.rst](runs/clock_tree.rst) (04b0dc5) |
+| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (04b0dc5) |
+| Latency | at most 15,408 clocks | 15,408 | bench `workload` (04b0dc5) |
+| Size | about 50,000 cells, 3 to 5 hypotheses | 35,816 cells at synthesis, 38,851 routed, `NUM_HYP` 5 | signoff `size`, `placement` (04b0dc5) |
+| Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (59,719.68 um2), 53.06% | `tests/outline.tcl` (d532e82) |
+| Vt mix | SLVT at most 25% of cells | 10.81% (routed) | `tests/vt_mix.tcl` (04b0dc5) |
+| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, Liberty and netlist | `tests/pin_match.tcl` (04b0dc5) |
+| Halo links | 350 ps each side, three instances abutted | inputs 294.8 ps; outputs 455.8 ps from the clock port, the tree's 290 ps counted in full (fail); three instances flat: setup +432.1 ps (SS) and hold +65.0 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (04b0dc5) |
+| Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | `tests/floorplan_check.tcl` (22af49a) |
+| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 303.9 ps (SS), 240.9 (TT), 208.0 (FF); skew 55.1 to 56.7 ps; SRAM pins about 20 ps early | `tests/clock_tree.tcl`, [runs/clock_tree.rst](runs/clock_tree.rst) (04b0dc5) |
+| Idle power | at most 12% of full load | 9.1% (2.059 of 22.599 mW, routed) | `tests/idle_power.tcl` (04b0dc5) |
+| Static IR drop | at most 2% per rail | VSS 2.83%, VDD 0.44% (fail, fixed in the grid of 22af49a, not yet measured by the sign-off) | signoff `ir` (04b0dc5) |
+| Liberty views | SS, TT and FF, arcs within 10 ps of the block | built; arcs not yet compared by a committed script | `make views` (04b0dc5) |
+| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (04b0dc5) |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (04b0dc5) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (04b0dc5) |
 
 ## Status
 
 The RTL, the reference model, the testbench and the three-instance test are
-complete at full size and pass. The design has been synthesized and placed on
-the planned floorplan, with scan flops and sixteen chains, and meets setup at
-SS after placement in both modes.
+complete at full size and pass. The RTL is frozen: it has not changed since
+commit e4e97a3, and a change now needs a reason from a report, a review or a
+failing test. At the specification's 53% starting utilization the die is
+345.6 x 172.8 um (`die_area_um2` 59,719.68).
 
-Open:
+The second clock tree meets its targets at every corner, and the whole
+sign-off run on its routed block ([runs/clock_tree.rst](runs/clock_tree.rst))
+passed every check but these:
 
-- The first clock tree is far over the 350 ps insertion target and 80 ps
-  skew, and from it come the hold misses at the halo inputs (-42.7 ps at FF),
-  the port-register skew (72 ps against 50) and the slew at the line-store
-  SRAM clock gates ([runs/signoff_first.rst](runs/signoff_first.rst) gives the
-  next changes).
-- The first route reached no violations and a GDS, but function, logic,
-  power, IR drop, DRC and LVS have not been run on it, no whole sign-off run
-  has been made, and no LEF or Liberty view exists yet.
-- The power grid has straps on M9 only. M8 straps are allowed but not yet
-  built.
-- RVT makes up 64% of the cells, although the plan names LVT the main flavor
-  (SLVT is 9.4%, within its limit).
-- The RTL is not frozen.
+- hold at FF (-6.6 ps, 38 endpoints) and slew on four scan-enable pins (1 ps
+  over), answered by wider repair margins at global route and the ECO round,
+- IR drop on one VSS rail under the SRAMs (2.83%), answered by the grid of
+  commit 22af49a,
+- DRC on the V6 cuts of the SRAM via stacks, answered by commit e099537.
+
+A rebuild from a clean checkout with these changes is the next sign-off run.
+The halo output budget, read from the clock port, is over 350 ps, and no tree
+within the port-skew rule can meet it (the three abutted instances meet
+timing flat). RVT makes up 65% of the cells, although the plan names LVT the
+main flavor.
 
 The own checks and what each still misses are listed in `signoff/pending`.
 `make checks` runs them on the routed block, and `make signoff` builds from a
-clean checkout to GDS, runs the whole sign-off and then the own checks.
+clean checkout to GDS, runs the whole sign-off, writes the views and then runs
+the own checks.
 
 ## Layout of the repository
 
@@ -79,7 +82,7 @@ clean checkout to GDS, runs the whole sign-off and then the own checks.
 ## Tools
 
 The project needs OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform,
-Yosys with `read_slang`, Verilator, KLayout and the `signoff` command, which is
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and the `signoff` command, which is
 the project's sign-off. `.ci/run` installs the Debian packages that the checks
 use.
 
