@@ -7,6 +7,12 @@ set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 define_process_corner -ext_model_index 0 X
 
+# Read the global router's guides back
+# A fresh session's global router holds no routes, although the database has guides, so without
+# them its incremental route gave the detailed router guides that missed the existing wires, and it
+# reported half a million violations at 30% of its first pass.
+read_guides $::env(RESULTS_DIR)/route.guide
+
 # Extract the routed wires and annotate every corner with them
 proc eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -42,11 +48,6 @@ foreach inst [$block getInsts] {
 }
 
 # Apply the edits, or repair slew, capacitance, setup and hold
-# The router's guides are read back first. Without them the incremental route of a fresh session
-# gives the detailed router guides that miss the existing wires, and it reported a million violations.
-if {![grt::have_routes]} {
-  read_guides $::env(RESULTS_DIR)/route.guide
-}
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
