@@ -33,6 +33,7 @@ check halo_budget openroad -exit -no_init tests/halo_budget.tcl
 check abutted_timing sta -exit -no_init tests/abutted_timing.tcl
 check clock_tree openroad -exit -no_init tests/clock_tree.tcl
 check idle_power openroad -exit -no_init tests/idle_power.tcl
+check views_timing openroad -exit -no_init tests/views_timing.tcl
 
 echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
