@@ -75,9 +75,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 
 # ECO round and fill
-# The fill stage drops the hold margin of the earlier stages, so the round names its own.
+# The round repairs only what misses, with no hold margin: on the routed block its extracted wires
+# read the same worst hold as the sign-off's (-6.6 ps at FF), and each round that changes a cell
+# costs a pass of the detailed router over the whole block.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 0
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl
