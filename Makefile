@@ -86,8 +86,9 @@ picture:
 	  klayout -b -r flow/picture.py
 
 # Write the hand-off views of the final database: the abstract and the extracted wires, then the
-# Liberty model of each corner in a session of its own, and check their pins. VIEWS_SPEF names the
-# sign-off's parasitics (one file, or its parasitics folder) in place of a fresh extraction.
+# late and early Liberty models of each corner in a session of its own, and check their pins.
+# VIEWS_SPEF names the sign-off's parasitics (one file, or its parasitics folder) in place of a
+# fresh extraction.
 VIEWS_SPEF ?=
 VIEWS_TABLE ?= $(CURDIR)/build/checks/pin_match_views.txt
 VIEWS_RUN = VIEWS_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(BUILD)/views VIEWS_SPEF=$(VIEWS_SPEF) FLOW_HOME=$(FLOW_HOME) \

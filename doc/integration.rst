@@ -55,29 +55,33 @@ Hand-off views
 --------------
 
 The block is handed over as its GDS and netlist from the flow (``6_final.gds``
-and ``6_final.v``), an abstract LEF, Liberty models at three corners and the
-pin-match result. You build the abstract and the models from the final
-database with ``make views``. They are written to ``build/flow/views``, or to
-the ``views`` folder of the flow folder that ``BUILD`` names:
+and ``6_final.v``), an abstract LEF, a late and an early Liberty model at each
+of three corners and the pin-match result. You build the abstract and the
+models from the final database with ``make views``. They are written to
+``build/flow/views``, or to the ``views`` folder of the flow folder that
+``BUILD`` names:
 
-==========================  ==================================================
-File                        Contents
-==========================  ==================================================
-``tamworth_rms.lef``        Abstract: outline, pins and obstructions
-``tamworth_rms_ss.lib``     Timing model at SS, 0.63 V, 100 C
-``tamworth_rms_tt.lib``     Timing model at TT, 0.70 V, 25 C
-``tamworth_rms_ff.lib``     Timing model at FF, 0.77 V, 0 C
-``tamworth_rms.spef``       Extracted wires that the models are built on
-==========================  ==================================================
+================================  ==================================================
+File                              Contents
+================================  ==================================================
+``tamworth_rms.lef``              Abstract: outline, pins and obstructions
+``tamworth_rms_ss.lib``           Late timing model at SS, 0.63 V, 100 C
+``tamworth_rms_tt.lib``           Late timing model at TT, 0.70 V, 25 C
+``tamworth_rms_ff.lib``           Late timing model at FF, 0.77 V, 0 C
+``tamworth_rms_ss_early.lib``     Early timing model at SS
+``tamworth_rms_tt_early.lib``     Early timing model at TT
+``tamworth_rms_ff_early.lib``     Early timing model at FF
+``tamworth_rms.spef``             Extracted wires that the models are built on
+================================  ==================================================
 
 The target extracts the routed wires with the platform's RCX rules. ASAP7 has
 one set of rules, so one SPEF serves every corner. If you set ``VIEWS_SPEF`` to
 the sign-off's parasitics (one file, or its ``parasitics`` folder with one SPEF
 a corner), no extraction is run and the models are built on those wires
-instead. Each model is written by OpenSTA (``write_timing_model``) in an
-openroad session of its own, with only that corner's LVT, RVT and SLVT
-libraries and the SRAM loaded. With several corners in one session the fast
-model would carry the slow clock-to-output delays.
+instead. The models of each corner are written in an openroad session of its
+own, with only that corner's LVT, RVT and SLVT libraries and the SRAM loaded.
+With several corners in one session the fast model would carry the slow
+clock-to-output delays.
 
 Abstract
 ~~~~~~~~
@@ -104,7 +108,8 @@ crossing exceptions (``constraints/views.sdc``). They contain:
   clock insertion delay,
 - a clock-to-output table of every output over the load on the pin. The wire
   from the block's output buffer to the pin is given as the pin's capacitance,
-  which the timer adds to the load,
+  which the timer adds to the load. The late model gives the latest path to
+  each output and the early model the earliest,
 - the insertion delay from ``clk`` and ``ring_clk`` to the registers, as
   ``min_clock_tree_path`` and ``max_clock_tree_path``, for the chip's clock
   tree to balance against. The arcs already count from the clock pin, so you
@@ -117,15 +122,36 @@ The models leave out:
   as the block's own sign-off does with 5% on-chip variation,
 - any driving cell. The input constraints are taken with an ideal edge at the
   pins, and the chip's driver delay and slew come on top,
-- the earliest path to each output. Every clock-to-output arc is the latest
-  path, and the earliest one can be shorter (on the routed block of the
-  second clock tree, by up to 26.6 ps at SS and 14.0 ps at FF on the scan
-  outputs, and 6.6 ps at FF on the halo outputs). Keep that
-  much hold margin on chip paths that start at the block's outputs,
 - power and leakage. The area in the models is the standard-cell area, not the
   footprint, which the abstract gives,
 - the scan shift mode. The scan ports have arcs, but they are taken with
   ``scan_en`` and ``test_mode`` low.
+
+The late model is written by OpenSTA (``write_timing_model``), which builds
+every clock-to-output arc from the latest path. On the routed block the
+earliest path to an output is up to 29.5 ps shorter at SS (``scan_out[3]``),
+so the early model is derived from the late one. The block is timed again on
+its earliest path to every output at each of the seven load points of the
+table (1.44 to 92.16 fF), with the pin's own capacitance taken off the point.
+The arrival and the transition at the pin are written into the early model's
+tables. The scan outputs have up to
+12.3 fF of wire on the pin, more than the lowest points, so their lowest
+points are drawn out on the line from the unloaded pin to the first point
+above it. The timer never looks them up below the pin's own capacitance. The
+input constraints and the insertion delays of the two models are the same.
+
+You read the pair of a corner with the late model for the maximum and the
+early model for the minimum analysis, for example::
+
+   read_liberty -max tamworth_rms_ss.lib
+   read_liberty -min tamworth_rms_ss_early.lib
+
+Both hold the cell ``tamworth_rms``, in the libraries ``tamworth_rms_ss`` and
+``tamworth_rms_ss_early``. The timer links the design to the late model and
+takes the early model's arcs for hold and for the earliest arrivals. If you
+read the late model alone, its outputs will look later than they are in hold
+checks. The check of the models against the routed block
+(``tests/views_timing.tcl``) reads each pair in the same way.
 
 The ``fakeram7_256x256`` SRAM has a typical view only, which is read at every
 corner. No port path of the routed block starts or ends at an SRAM, so the
@@ -142,7 +168,7 @@ The last step of ``make views`` checks the views against the routed database
 - a pin shape is covered whole by obstructions on its layer,
 - the abstract's size differs from the die,
 - a port is missing from, or has another direction in, the database, the
-  abstract, one of the three models or the netlist. The netlist has no supply
+  abstract, one of the six models or the netlist. The netlist has no supply
   connections, so VDD and VSS may be missing there.
 
 The result table is written to ``build/checks/pin_match_views.txt``. Two

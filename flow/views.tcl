@@ -150,3 +150,143 @@ set file [open $liberty w]
 puts -nonewline $file $text
 close $file
 puts "views: wrote $liberty"
+
+# Early model
+# write_timing_model builds every clock-to-output arc from the latest path. The early model is the
+# late one with each clock-to-output table timed again on the block's earliest path, at every load
+# point of the table, so that the chip can read it with read_liberty -min.
+
+# Find the clock-to-output arcs of the late model
+set starts [lmap {match label} [regexp -all -indices -inline {\n *pin\("([^"]+)"\) \{} $text] {lindex $match 0}]
+lappend starts [string length $text]
+set outputs {}
+set index ""
+for {set i 0} {$i < [llength $starts] - 1} {incr i} {
+  set start [lindex $starts $i]
+  set end [expr {[lindex $starts $i+1] - 1}]
+  set body [string range $text $start $end]
+  if {![regexp {pin\("([^"]+)"\) \{\s*direction : (\w+);} $body -> port direction]
+      || $direction ne "output" || ![regexp {timing\(\)} $body]} {
+    continue
+  }
+  if {[regexp -all {timing\(\)} $body] != 1
+      || ![regexp {related_pin : "([^"]+)";\s*timing_type : rising_edge;} $body -> related]} {
+    error "$liberty: $port has an output arc other than one rising_edge arc"
+  }
+  if {![regexp {capacitance : ([0-9.]+);} $body -> capacitance]} {
+    error "$liberty: $port has no capacitance"
+  }
+  foreach table {cell_rise cell_fall rise_transition fall_transition} {
+    if {![regexp [format {%s\(\w+\)[^(]*index_1\("([^"]+)"\)} $table] $body -> points]} {
+      error "$liberty: $port has no $table table"
+    }
+    set points [lmap point [split $points ,] {string trim $point}]
+    if {$index eq ""} {
+      set index $points
+    } elseif {$points ne $index} {
+      error "$liberty: $port $table has its own load index"
+    }
+  }
+  set clock ""
+  foreach candidate [all_clocks] {
+    if {$related in [lmap source [get_property $candidate sources] {get_full_name $source}]} {
+      set clock [get_name $candidate]
+    }
+  }
+  if {$clock eq ""} {
+    error "$liberty: $port is related to $related, which is no clock port"
+  }
+  lappend outputs [list $port $clock $capacitance $start $end]
+}
+if {[llength $outputs] == 0} {
+  error "$liberty has no clock-to-output arc"
+}
+puts "views: [llength $outputs] clock-to-output arcs over the loads [join $index {, }] fF"
+
+# Time the earliest path to every output at each load point
+# The table counts the pin's own capacitance in the load, so the port takes the point less that. A pin
+# with more capacitance than a point is timed unloaded there, and the point is drawn out below.
+set time_scale [expr {[sta::unit_scale time] * 1e12}]
+set figures {}
+foreach point $index {
+  foreach output $outputs {
+    lassign $output port clock capacitance
+    set_load [expr {max($point - $capacitance, 0.0)}] [get_ports $port]
+  }
+
+  # Read the parasitics again, because a load set after the first timing reaches the pin only in part
+  read_spef $spef
+
+  foreach output $outputs {
+    lassign $output port clock
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -unconstrained -rise_from [get_clocks $clock] -path_delay min \
+        -${edge}_to [get_ports $port]] 0]
+      if {$path eq ""} {
+        error "no path from $clock to $port ($edge) at $point fF"
+      }
+      dict lappend figures "$port cell_$edge" [expr {[$path data_arrival_time] * 1e12}]
+      dict lappend figures "$port ${edge}_transition" \
+        [expr {[get_property [get_ports $port] slew_min_$edge] * $time_scale}]
+    }
+  }
+  puts "views: earliest outputs timed at $point fF"
+}
+
+# Fill the points below the pin capacitance on the line from the unloaded pin to the first point above it
+proc early_values {index capacitance figures} {
+  set anchor [lsearch -exact [lmap point $index {expr {$point > $capacitance}}] 1]
+  if {$anchor < 0} {
+    error "pin capacitance $capacitance fF is beyond the load index"
+  }
+  set unloaded [lindex $figures 0]
+  set slope [expr {([lindex $figures $anchor] - $unloaded) / ([lindex $index $anchor] - $capacitance)}]
+  set values {}
+  foreach point $index figure $figures {
+    if {$point <= $capacitance} {
+      set figure [expr {$unloaded + ($point - $capacitance) * $slope}]
+    }
+    lappend values [format %.5f $figure]
+  }
+  return $values
+}
+
+# Write the earliest figures into a copy of the late model, last pin first
+set early_text $text
+set shortest ""
+foreach output [lreverse $outputs] {
+  lassign $output port clock capacitance start end
+  set body [string range $early_text $start $end]
+  foreach table {cell_rise cell_fall rise_transition fall_transition} {
+    set values [early_values $index $capacitance [dict get $figures "$port $table"]]
+    if {[string match *_transition $table]} {
+      set values [lmap value $values {format %.5f [expr {max($value, 0.0)}]}]
+    }
+    set pattern [format {(%s\(\w+\)[^(]*index_1\("[^"]+"\);\s*values\(")[^"]+} $table]
+    if {![regexp $pattern $body whole head]} {
+      error "$liberty: cannot read the $table values of $port"
+    }
+    if {[string match cell_* $table]} {
+      set late_values [split [string range $whole [string length $head] end] ,]
+      foreach late $late_values early $values {
+        set gap [expr {$late - $early}]
+        if {$shortest eq "" || $gap > [lindex $shortest 0]} {
+          set shortest [list $gap $port $table]
+        }
+      }
+    }
+    regsub $pattern $body "\\1[join $values ,]" body
+  }
+  set early_text [string replace $early_text $start $end $body]
+}
+set early_name ${name}_early
+if {[regsub "library \\($name\\)" $early_text "library ($early_name)" early_text] != 1} {
+  error "$liberty has no library $name"
+}
+set early_liberty $folder/$early_name.lib
+set file [open $early_liberty w]
+puts -nonewline $file $early_text
+close $file
+lassign $shortest gap port table
+puts [format "views: earliest arcs up to %.1f ps shorter than the latest (%s %s)" $gap $port $table]
+puts "views: wrote $early_liberty"

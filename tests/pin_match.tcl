@@ -8,6 +8,7 @@ if {[info exists ::env(CHECK_PIN_TABLE)]} {
 }
 set netlist [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : "[file rootname $odb_file].v"}]
 set corners {SS TT FF}
+set models [concat $corners [lmap corner $corners {string cat $corner " early"}]]
 
 read_db $odb_file
 puts "pin_match: $odb_file"
@@ -262,17 +263,18 @@ if {$views ne ""} {
   foreach bterm [$block getBTerms] {
     dict set directions [$bterm getName] Database [direction $bterm]
   }
-  foreach corner $corners {
-    set liberty_file $views/tamworth_rms_[string tolower $corner].lib
+  foreach model $models {
+    set library tamworth_rms_[string map {" " _} [string tolower $model]]
+    set liberty_file $views/$library.lib
     if {![file readable $liberty_file]} {
       give_up "cannot read the Liberty model $liberty_file"
     }
     if {[catch {read_liberty $liberty_file} message]} {
       give_up "$liberty_file: $message"
     }
-    set cell [lindex [get_lib_cells -quiet tamworth_rms_[string tolower $corner]/tamworth_rms] 0]
+    set cell [lindex [get_lib_cells -quiet $library/tamworth_rms] 0]
     if {$cell eq ""} {
-      give_up "$liberty_file has no cell tamworth_rms in a library tamworth_rms_[string tolower $corner]"
+      give_up "$liberty_file has no cell tamworth_rms in a library $library"
     }
     set count 0
     set ports [$cell liberty_port_iterator]
@@ -288,7 +290,7 @@ if {$views ne ""} {
         $bits finish
       }
       foreach member $members {
-        dict set directions [get_name $member] $corner [get_property $member direction]
+        dict set directions [get_name $member] $model [get_property $member direction]
         incr count
       }
     }
@@ -331,7 +333,7 @@ if {$views ne ""} {
 
   # Compare every port across the views
   # The netlist carries no supply connections, so its supply ports may be missing.
-  set views_list [concat Database LEF $corners Netlist]
+  set views_list [concat Database LEF $models Netlist]
   set port_rows {}
   set port_faults 0
   foreach name [lsort -dictionary [dict keys $directions]] {
@@ -352,10 +354,10 @@ if {$views ne ""} {
     set result [expr {[llength $faults_here] == 0 ? "match" : "MISMATCH [join $faults_here {, }]"}]
     if {[llength $faults_here] > 0} {
       incr port_faults
-      set listed [lmap view $views_list value $cells {list $view $value}]
+      set listed [lmap view $views_list value $cells {string cat $view " " $value}]
       puts "pin_match: MISMATCH $name differs in [join $faults_here {, }] ([join $listed {, }])"
     }
-    lappend port_rows [format "%-20s %-8s %-8s %-8s %-8s %-8s %-8s  %s" $name {*}$cells $result]
+    lappend port_rows [format "%-20s [string repeat {%-8s } [llength $views_list]] %s" $name {*}$cells $result]
   }
   incr failures $port_faults
   puts "pin_match: [dict size $directions] ports, $port_faults differ between the views"
@@ -393,7 +395,7 @@ if {$views ne ""} {
   puts $table ""
   puts $table "Port directions in the database, the abstract, the Liberty models and the netlist ($netlist)"
   puts $table ""
-  puts $table [format "%-20s %-8s %-8s %-8s %-8s %-8s %-8s  %s" Port {*}$views_list Result]
+  puts $table [format "%-20s [string repeat {%-8s } [llength $views_list]] %s" Port {*}$views_list Result]
   foreach row $port_rows {
     puts $table $row
   }

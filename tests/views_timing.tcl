@@ -196,14 +196,21 @@ if {[info exists ::env(VIEWS_SIDE)]} {
       }
     }
   } else {
-    # Wrap the model in a top level with the same ports
+    # Read the late model for the latest paths and the early model for the earliest, as the chip does
     set lower [string tolower $corner]
     set liberty $models/tamworth_rms_$lower.lib
-    read_liberty $liberty
+    set early_liberty $models/tamworth_rms_${lower}_early.lib
+    read_liberty -max $liberty
+    read_liberty -min $early_liberty
     set cell [lindex [get_lib_cells -quiet tamworth_rms_$lower/tamworth_rms] 0]
     if {$cell eq ""} {
       error "$liberty has no cell tamworth_rms in a library tamworth_rms_$lower"
     }
+    if {[get_lib_cells -quiet tamworth_rms_${lower}_early/tamworth_rms] eq ""} {
+      error "$early_liberty has no cell tamworth_rms in a library tamworth_rms_${lower}_early"
+    }
+
+    # Wrap the model in a top level with the same ports
     set names {}
     set declarations {}
     set ports [$cell liberty_port_iterator]
@@ -243,23 +250,24 @@ if {[info exists ::env(VIEWS_SIDE)]} {
     set_load [lindex $output_loads 0] [all_outputs]
     set reload ""
 
-    # Read the clock tree paths from the model's text, because the timer does not apply them
-    set file [open $liberty]
-    set text [read $file]
-    close $file
-    if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-      error "$liberty does not give time in ps"
-    }
+    # Read the clock tree paths from the models' text, because the timer does not apply them
+    # The shortest insertion is taken from the early model and the longest from the late one.
     set insertion {}
-    foreach clock [all_clocks] {
-      set port [get_full_name [lindex [get_property $clock sources] 0]]
-      set start [string first "pin(\"$port\")" $text]
-      if {$start < 0} {
-        continue
+    foreach {bound label file} [list min "insertion min" $early_liberty max "insertion max" $liberty] {
+      set channel [open $file]
+      set text [read $channel]
+      close $channel
+      if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+        error "$file does not give time in ps"
       }
-      set end [string first "\n    pin(" $text [expr {$start + 1}]]
-      set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-      foreach {bound label} {min "insertion min" max "insertion max"} {
+      foreach clock [all_clocks] {
+        set port [get_full_name [lindex [get_property $clock sources] 0]]
+        set start [string first "pin(\"$port\")" $text]
+        if {$start < 0} {
+          continue
+        }
+        set end [string first "\n    pin(" $text [expr {$start + 1}]]
+        set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
         set pattern [format {timing_type\s*:\s*%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} $bound]
         if {[regexp $pattern $body -> rise fall]} {
           lappend insertion [list insertion $port [get_name $clock] $label rise $rise]
@@ -297,7 +305,8 @@ if {[info exists ::env(VIEWS_CASE)]} {
 }
 set needed [list $build/results/6_final.odb $build/views/tamworth_rms.spef constraints/views.sdc]
 foreach corner $corners {
-  lappend needed $models/tamworth_rms_[string tolower $corner].lib
+  set lower [string tolower $corner]
+  lappend needed $models/tamworth_rms_$lower.lib $models/tamworth_rms_${lower}_early.lib
 }
 foreach file $needed {
   if {![file readable $file]} {
@@ -346,6 +355,7 @@ set all_details {}
 set members {}
 set failures {}
 set worst_all ""
+set worst_sides {early "" late ""}
 foreach corner $corners {
   set lower [string tolower $corner]
   puts "views_timing: $corner: timing the block"
@@ -368,6 +378,7 @@ foreach corner $corners {
   set missing 0
   set worst ""
   set worst_where ""
+  set sides {early "" late ""}
   set keys [lsort -unique [concat [dict keys $block] [dict keys $model]]]
   foreach key $keys {
     lassign $key kind port clock arc edge
@@ -397,6 +408,10 @@ foreach corner $corners {
     if {$worst eq "" || $size > $worst} {
       set worst $size
       set worst_where "$port $arc $edge"
+    }
+    set side [expr {[regexp {^(earliest|hold|insertion min)} $arc] ? "early" : "late"}]
+    if {[dict get $sides $side] eq "" || $size > [lindex [dict get $sides $side] 0]} {
+      dict set sides $side [list $size "$port $arc $edge"]
     }
     set cells [list [format %.1f $block_value] [format %.1f $model_value] [format %+.1f $difference]]
     lappend details [row $port $arc {*}$cells $edge $result]
@@ -428,8 +443,17 @@ foreach corner $corners {
   set compared [expr {[llength $keys] - $missing}]
   set verdict [expr {$over == 0 && $missing == 0 ? "PASS" : "FAIL"}]
   set worst_text [expr {$worst eq "" ? "none" : "[format %.1f $worst] ps ($worst_where)"}]
+  set side_texts {}
+  dict for {side entry} $sides {
+    lassign $entry size where
+    lappend side_texts [expr {$size eq "" ? "$side model none" : "$side model [format %.1f $size] ps ($where)"}]
+    if {$size ne "" && ([dict get $worst_sides $side] eq "" || $size > [dict get $worst_sides $side])} {
+      dict set worst_sides $side $size
+    }
+  }
   set line "$corner: worst difference $worst_text, $over of $compared compared arcs over $limit ps,\
     $missing missing on one side"
+  puts "views_timing: $corner: worst difference [join $side_texts {, }]"
   puts "views_timing: [row {Port group} Arc {Block ps} {Model ps} {Diff} {Worst at} Result]"
   foreach summary_row $summary {
     puts "views_timing: $summary_row"
@@ -445,7 +469,7 @@ foreach corner $corners {
     set worst_all $worst
   }
   lappend report "Corner $corner" "" [row {Port group} Arc {Block ps} {Model ps} {Diff} {Worst at} Result] \
-    {*}$summary "" "Result: $line, $verdict"
+    {*}$summary "" "Result: $line, $verdict" "Worst difference: [join $side_texts {, }]"
   dict for {arc count} $over_by_arc {
     lappend report "Over the limit on $arc: $count [expr {$count == 1 ? "arc" : "arcs"}]"
   }
@@ -460,12 +484,13 @@ set table [open $table_file w]
 puts $table "Tamworth-RMS Liberty models against the routed block"
 puts $table ""
 puts $table "Block: $build/results/6_final.odb with $build/views/tamworth_rms.spef"
-puts $table "Models: $models"
+puts $table "Models: $models, the late model read with -max and the early model with -min"
 puts $table "Constraints: constraints/views.sdc, propagated clocks, no driving cell, outputs loaded with\
   [join $output_loads { and }] fF"
 puts $table "Inputs: setup and hold requirement in ps before and after the capturing edge at the clock port."
 puts $table "Outputs: arrival in ps after the launching edge at the clock port."
 puts $table "Clock ports: insertion delay in ps from the clock port to the registers."
+puts $table "Earliest arrivals, hold and the shortest insertion come from the early model, the rest from the late one."
 puts $table "Difference: model minus block, limit $limit ps either way."
 puts $table ""
 foreach line $report {
@@ -490,6 +515,11 @@ foreach failure $failures {
 puts "views_timing: $verdict"
 if {$worst_all ne ""} {
   puts [format "FIGURE views_worst_diff_ps %.1f" $worst_all]
+}
+dict for {side size} $worst_sides {
+  if {$size ne ""} {
+    puts [format "FIGURE views_worst_%s_diff_ps %.1f" $side $size]
+  }
 }
 if {$verdict ne "PASS"} {
   exit 1

@@ -4,7 +4,8 @@
 set copy [file dirname $table_file]/views_port_faults
 file delete -force $copy
 file mkdir $copy
-foreach name {tamworth_rms.lef tamworth_rms_ss.lib tamworth_rms_tt.lib tamworth_rms_ff.lib} {
+foreach name {tamworth_rms.lef tamworth_rms_ss.lib tamworth_rms_tt.lib tamworth_rms_ff.lib tamworth_rms_ss_early.lib
+               tamworth_rms_tt_early.lib tamworth_rms_ff_early.lib} {
   file copy $views/$name $copy/$name
 }
 file copy $netlist $copy/tamworth_rms.v
@@ -52,9 +53,12 @@ edit $copy/tamworth_rms_ff.lib {(pin\("ring_in_data"\) \{\s*direction : )input} 
 # Drop the scan enable pin from the TT model
 edit $copy/tamworth_rms_tt.lib {\n    pin\("scan_en"\) \{[^\}]*\}} {}
 
+# Turn the Bayer valid output into an input in the SS early model
+edit $copy/tamworth_rms_ss_early.lib {(pin\("bayer_valid"\) \{\s*direction : )output} {\1input}
+
 # Declare the test mode port bidirectional in the netlist
 edit $copy/tamworth_rms.v {\n input test_mode;} "\n inout test_mode;"
 
 set views $copy
 set netlist $copy/tamworth_rms.v
-puts "pin_match: case views copied to $copy with four faults"
+puts "pin_match: case views copied to $copy with five faults"

@@ -1,15 +1,16 @@
 # Liberty models with edited arcs
 
-# Copy the three models
+# Copy the late and early models
 set copy $out/case_models
 file delete -force $copy
 file mkdir $copy
 foreach corner $corners {
-  set name tamworth_rms_[string tolower $corner].lib
-  if {![file readable $models/$name]} {
-    error "case: cannot read $models/$name"
+  foreach name [list tamworth_rms_[string tolower $corner].lib tamworth_rms_[string tolower $corner]_early.lib] {
+    if {![file readable $models/$name]} {
+      error "case: cannot read $models/$name"
+    }
+    file copy $models/$name $copy/$name
   }
-  file copy $models/$name $copy/$name
 }
 
 # Read and write a copied model
@@ -70,5 +71,17 @@ if {[regsub {\n\s*timing\(\) \{\s*related_pin : "clk";\s*timing_type : hold_risi
 }
 write_text $file [string replace $text $start [expr {$end - 1}] $body]
 
+# Take 15 ps from the fall table of bayer_valid in the TT early model
+set file $copy/tamworth_rms_tt_early.lib
+set text [read_text $file]
+lassign [pin_span $text $file bayer_valid] start end
+set body [string range $text $start [expr {$end - 1}]]
+if {![regexp -indices {cell_fall\(template_1\)\s*\{\s*index_1\("[^"]*"\);\s*values\("([^"]+)"\)} $body -> values]} {
+  error "case: no fall table on bayer_valid in $file"
+}
+set shifted [lmap value [split [string range $body {*}$values] ,] {format %.5f [expr {[string trim $value] - 15.0}]}]
+set body [string replace $body {*}$values [join $shifted ,]]
+write_text $file [string replace $text $start [expr {$end - 1}] $body]
+
 set models $copy
-puts "views_timing: case models copied to $copy with three edits"
+puts "views_timing: case models copied to $copy with four edits"

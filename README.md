@@ -31,7 +31,7 @@ level, so its sign-off timing is already flat timing.
 | Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 303.9 ps (SS), 240.9 (TT), 208.0 (FF); skew 55.1 to 56.7 ps; SRAM pins about 20 ps early | `tests/clock_tree.tcl`, [runs/clock_tree.rst](runs/clock_tree.rst) (04b0dc5) |
 | Idle power | at most 12% of full load | 9.1% (2.059 of 22.599 mW, routed) | `tests/idle_power.tcl` (04b0dc5) |
 | Static IR drop | at most 2% per rail | VSS 2.83%, VDD 0.44% (fail, fixed in the grid of 22af49a, not yet measured by the sign-off) | signoff `ir` (04b0dc5) |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | built; arcs not yet compared by a committed script | `make views` (04b0dc5) |
+| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.5 ps); at 20 fF the unbuffered scan outputs up to 14.7 ps slower than the late model (fail) | `make views`, `tests/views_timing.tcl` (04b0dc5 block) |
 | Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (04b0dc5) |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (04b0dc5) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (04b0dc5) |
