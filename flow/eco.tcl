@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] legalize.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
-define_process_corner -ext_model_index 0 X
 
 # Read the global router's guides back
 # A fresh session's global router holds no routes, although the database has guides, so without
@@ -14,9 +13,21 @@ define_process_corner -ext_model_index 0 X
 read_guides $::env(RESULTS_DIR)/route.guide
 
 # Extract the routed wires and annotate every corner with them
+# The extraction runs in a session of its own on a saved copy, because extract_parasitics reorders the
+# wires of the database that it reads, and a database written after it lost the router's patches: the
+# routing check then found 25,181 M2 minimum-area misses on a block that had routed clean.
 proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set odb [file rootname $spef].odb
+  set script [file rootname $spef]_extract.tcl
+  write_db $odb
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
