@@ -97,3 +97,15 @@ standard-cell area plus the SRAMs.
      - 0 (router); 622 V6 markers (deck, 126 of 630 windows)
      - 30,926 (routed)
      - :doc:`clock_tree`
+   * - release-1
+     - 84b9dce
+     - 5
+     - GDS from a clean checkout; whole sign-off run
+     - +12.7 (extracted, sign-off)
+     - 0
+     - +1.4 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 30,078 deck markers and 32,455 routing misses after the
+       ECO round's extraction dropped the router's patches
+     - 31,406 (routed)
+     - :doc:`release`

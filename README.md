@@ -8,33 +8,35 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 `fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
 
-![Routed block](runs/clock_tree.png)
+![Routed block](runs/release.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (commit in brackets). The block
-is not signed off. The whole sign-off has been run once on a routed block, the
-one pictured, and its misses are being closed (see Status). The block has one
-level, so its sign-off timing is already flat timing.
+is not signed off. The last rebuild from a clean checkout
+([runs/release.rst](runs/release.rst)) met timing at every corner in both
+modes, but its whole sign-off run failed on routing, DRC, LVS and one clock
+slew (see Status). The block has one level, so its sign-off timing is already
+flat timing.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +4.9 ps (func SS), +322.4 ps (shift SS); hold -6.6 ps at FF on 38 endpoints | signoff `slack`, [runs/clock_tree.rst](runs/clock_tree.rst) (04b0dc5) |
-| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (04b0dc5) |
-| Latency | at most 15,408 clocks | 15,408 | bench `workload` (04b0dc5) |
-| Size | about 50,000 cells, 3 to 5 hypotheses | 35,816 cells at synthesis, 38,851 routed, `NUM_HYP` 5 | signoff `size`, `placement` (04b0dc5) |
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +12.7 ps (func SS), +256.2 ps (shift SS); hold +1.4 ps (FF) | signoff `slack`, [runs/release.rst](runs/release.rst) (84b9dce) |
+| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (84b9dce) |
+| Latency | at most 15,408 clocks | 15,408 | bench `workload` (84b9dce) |
+| Size | about 50,000 cells, 3 to 5 hypotheses | 35,816 cells at synthesis, 45,394 routed (6,688 of them hold buffers from global route), `NUM_HYP` 5 | signoff `size`, `placement` (84b9dce) |
 | Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (59,719.68 um2), 53.06% | `tests/outline.tcl` (d532e82) |
-| Vt mix | SLVT at most 25% of cells | 10.81% (routed) | `tests/vt_mix.tcl` (04b0dc5) |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, Liberty and netlist | `tests/pin_match.tcl` (04b0dc5) |
-| Halo links | 350 ps each side, three instances abutted | inputs 294.8 ps; outputs 455.8 ps from the clock port, the tree's 290 ps counted in full (fail); three instances flat: setup +432.1 ps (SS) and hold +65.0 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (04b0dc5) |
-| Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | `tests/floorplan_check.tcl` (22af49a) |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 303.9 ps (SS), 240.9 (TT), 208.0 (FF); skew 55.1 to 56.7 ps; SRAM pins about 20 ps early | `tests/clock_tree.tcl`, [runs/clock_tree.rst](runs/clock_tree.rst) (04b0dc5) |
+| Vt mix | SLVT at most 25% of cells | 9.22% (routed) | `tests/vt_mix.tcl` (84b9dce) |
+| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database; on the LEF, 25 of 25 and 116 of 116 ports across LEF, six Liberty models and netlist | `tests/pin_match.tcl` (84b9dce; views on 04b0dc5) |
+| Halo links | 350 ps each side, three instances abutted | inputs 291.9 ps; outputs 529.4 ps from the clock port, the tree's insertion counted in full (fail); three instances flat: setup +432.1 ps (SS) and hold +65.0 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl` (84b9dce), `tests/abutted_timing.tcl` (04b0dc5) |
+| Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | `tests/floorplan_check.tcl` (84b9dce) |
+| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 309.2 ps (SS), 243.2 (TT), 208.5 (FF); skew 59.1 to 61.9 ps; SRAM pins 10 to 17 ps ahead of the flops | `tests/clock_tree.tcl` (84b9dce) |
 | Idle power | at most 12% of full load | 9.1% (2.059 of 22.599 mW, routed) | `tests/idle_power.tcl` (04b0dc5) |
-| Static IR drop | at most 2% per rail | VSS 2.83%, VDD 0.44% (fail, fixed in the grid of 22af49a, not yet measured by the sign-off) | signoff `ir` (04b0dc5) |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.5 ps); at 20 fF the unbuffered scan outputs up to 14.7 ps slower than the late model (fail) | `make views`, `tests/views_timing.tcl` (04b0dc5 block) |
+| Static IR drop | at most 2% per rail | VDD 0.41%, VSS 0.44% | signoff `ir` (84b9dce) |
+| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.5 ps); at 20 fF the unbuffered scan outputs up to 14.7 ps slower than the late model (fail) | `make views`, `tests/views_timing.tcl` (04b0dc5) |
 | Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (04b0dc5) |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (04b0dc5) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (04b0dc5) |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (84b9dce) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (84b9dce) |
 
 ## Status
 
@@ -44,26 +46,33 @@ commit e4e97a3, and a change now needs a reason from a report, a review or a
 failing test. At the specification's 53% starting utilization the die is
 345.6 x 172.8 um (`die_area_um2` 59,719.68).
 
-The second clock tree meets its targets at every corner, and the whole
-sign-off run on its routed block ([runs/clock_tree.rst](runs/clock_tree.rst))
-passed every check but these:
+The second clock tree ([runs/clock_tree.rst](runs/clock_tree.rst)) meets its
+targets at every corner, and the rebuild from a clean checkout met setup,
+hold, slew, port skew and IR drop in the sign-off. Its open misses, each in
+`signoff/pending`:
 
-- hold at FF (-6.6 ps, 38 endpoints) and slew on four scan-enable pins (1 ps
-  over), answered by wider repair margins at global route and the ECO round,
-- IR drop on one VSS rail under the SRAMs (2.83%), answered by the grid of
-  commit 22af49a,
-- DRC on the V6 cuts of the SRAM via stacks, answered by commit e099537.
+- Routing and DRC: the ECO round extracted the wires in the session that
+  wrote the database, which dropped the router's patches. Mended in commit
+  6d16f20 and not yet rebuilt.
+- DRC: 58 V8 spacing and 12 V8 width markers in the grid's M8 to M9 vias.
+- LVS (`gds/wires`) and DRC: 8 M2 wires of the database are missing from the
+  GDS, where KLayout's DEF reader joined paths with short end segments.
+- Clock slew 69.5 ps at TT against 60 ps at one register that hangs 90 um
+  from its leaf buffer.
+- The halo output budget, read from the clock port, is over 350 ps, and no
+  tree within the port-skew rule can meet it (the three abutted instances
+  meet timing flat).
+- The Liberty models miss the 10 ps bar at 20 fF on the unbuffered scan
+  outputs.
 
-A rebuild from a clean checkout with these changes is the next sign-off run.
-The halo output budget, read from the clock port, is over 350 ps, and no tree
-within the port-skew rule can meet it (the three abutted instances meet
-timing flat). RVT makes up 65% of the cells, although the plan names LVT the
-main flavor.
+RVT makes up 70% of the cells, although the plan names LVT the main flavor.
+The margin of 25 ps at global route added 6,688 hold buffers. `runs/signoff.csv`
+is written by `signoff run --record` (through `make signoff
+SIGNOFF_ARGS=--record`) and holds the release run's figures.
 
-The own checks and what each still misses are listed in `signoff/pending`.
-`make checks` runs them on the routed block, and `make signoff` builds from a
-clean checkout to GDS, runs the whole sign-off, writes the views and then runs
-the own checks.
+`make checks` runs the own checks on the routed block, and `make signoff`
+builds from a clean checkout to GDS, runs the whole sign-off, writes the views
+and then runs the own checks.
 
 ## Layout of the repository
 
