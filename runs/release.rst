@@ -99,6 +99,11 @@ an extraction held 72,716 ``RECT`` patches and one written after it 122, and
 the DEF shrank from 1,393,113 to 696,944 lines. The stock final report avoids
 this by writing its database before it extracts. The round now saves the
 database and extracts it in an openroad session of its own (commit 6d16f20).
+Run again on the same detailed-routed database, the mended round read the
+same slack (setup 15.7 ps, hold 1.4 ps), found nothing to fix, and left a
+filled database whose DEF has 72,716 ``RECT`` patches in 1,507,200 lines,
+exactly as a fill without the round; the rebuilt block's filled database had
+122 in 811,031.
 The grid's V8 markers are a separate fault of the M8 to M9 vias, not yet
 mended.
 
