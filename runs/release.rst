@@ -118,8 +118,9 @@ Two checks failed that had passed on the previous block:
 - ``lvs``: ``gds/wires``, 8 wires of the database missing from the GDS, all
   on M2. KLayout's DEF reader printed one warning for each while streaming
   the GDS, ``Joining path (or parts of it) because of short-edged begin or
-  end segments``, at exactly those places. The GDS step must keep such
-  segments; how is not yet known.
+  end segments``, at exactly those places. These paths are the reordered
+  wires of the ECO round below: the same block filled without the round
+  streamed with no such warning, and its LVS passed 7 of 7.
 
 Own checks on this block, run on the final database while the sign-off ran:
 ``clock_tree.tcl`` pass at SS, TT and FF (insertion 309.2 ps at SS, skew 61.9

@@ -56,7 +56,8 @@ hold, slew, port skew and IR drop in the sign-off. Its open misses, each in
   6d16f20 and not yet rebuilt.
 - DRC: 58 V8 spacing and 12 V8 width markers in the grid's M8 to M9 vias.
 - LVS (`gds/wires`) and DRC: 8 M2 wires of the database are missing from the
-  GDS, where KLayout's DEF reader joined paths with short end segments.
+  GDS, where KLayout's DEF reader joined the reordered paths of the ECO round
+  above. The same block filled without the round passes LVS.
 - Clock slew 69.5 ps at TT against 60 ps at one register that hangs 90 um
   from its leaf buffer.
 - The halo output budget, read from the clock port, is over 350 ps, and no
