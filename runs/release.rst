@@ -127,4 +127,19 @@ Own checks on this block, run on the final database while the sign-off ran:
 ps at worst); ``vt_mix.tcl`` pass (SLVT 9.22%, LVT 21.19%, RVT 69.59%);
 ``pin_match.tcl`` pass (25 of 25); ``halo_budget.tcl`` fail (529.4 ps from the
 clock port to ``halo_e_out_pixel[8]``, up from 455.8 ps with the added hold
-buffers; inputs at most 291.9 ps). OWN_CHECKS
+buffers; inputs at most 291.9 ps). ``make signoff``'s own checks then
+passed ``reset_xcheck.sh``, ``scan_shift.sh`` (16 of 16 chains),
+``outline.tcl`` and ``abutted_timing.tcl`` (setup +380.4 ps at SS and hold
++76.4 ps at FF across the seams with 50 ps neighbor skew). Its views step
+failed, because the clone was updated while that step ran and the SS session
+used the older script without early models. ``make views`` was run again on
+the block: the pin match passed on all nine views, and
+``tests/views_timing.tcl`` failed at 13.1 ps (FF) and 10.8 ps (TT) on the
+latest scan outputs at 20 fF, with SS within 9.3 ps and the early models
+within 0.4 ps. ``idle_power.tcl`` had not finished when this record was
+written.
+
+The same detailed-routed database was also filled without the ECO round and
+finished in a build folder of its own, and ``signoff run --only
+routing,drc,lvs`` was run on it: routing passed 6 of 6 and LVS 7 of 7.
+The DRC check had not finished when this record was written.

@@ -27,14 +27,14 @@ flat timing.
 | Size | about 50,000 cells, 3 to 5 hypotheses | 35,816 cells at synthesis, 45,394 routed (6,688 of them hold buffers from global route), `NUM_HYP` 5 | signoff `size`, `placement` (84b9dce) |
 | Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (59,719.68 um2), 53.06% | `tests/outline.tcl` (d532e82) |
 | Vt mix | SLVT at most 25% of cells | 9.22% (routed) | `tests/vt_mix.tcl` (84b9dce) |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database; on the LEF, 25 of 25 and 116 of 116 ports across LEF, six Liberty models and netlist | `tests/pin_match.tcl` (84b9dce; views on 04b0dc5) |
-| Halo links | 350 ps each side, three instances abutted | inputs 291.9 ps; outputs 529.4 ps from the clock port, the tree's insertion counted in full (fail); three instances flat: setup +432.1 ps (SS) and hold +65.0 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl` (84b9dce), `tests/abutted_timing.tcl` (04b0dc5) |
+| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` (84b9dce) |
+| Halo links | 350 ps each side, three instances abutted | inputs 291.9 ps; outputs 529.4 ps from the clock port, the tree's insertion counted in full (fail); three instances flat: setup +380.4 ps (SS) and hold +76.4 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (84b9dce) |
 | Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | `tests/floorplan_check.tcl` (84b9dce) |
 | Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 309.2 ps (SS), 243.2 (TT), 208.5 (FF); skew 59.1 to 61.9 ps; SRAM pins 10 to 17 ps ahead of the flops | `tests/clock_tree.tcl` (84b9dce) |
 | Idle power | at most 12% of full load | 9.1% (2.059 of 22.599 mW, routed) | `tests/idle_power.tcl` (04b0dc5) |
 | Static IR drop | at most 2% per rail | VDD 0.41%, VSS 0.44% | signoff `ir` (84b9dce) |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.5 ps); at 20 fF the unbuffered scan outputs up to 14.7 ps slower than the late model (fail) | `make views`, `tests/views_timing.tcl` (04b0dc5) |
-| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (04b0dc5) |
+| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.4 ps); at 20 fF the unbuffered scan outputs up to 13.1 ps slower than the late model at FF (fail) | `make views`, `tests/views_timing.tcl` (84b9dce) |
+| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (84b9dce) |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (84b9dce) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (84b9dce) |
 
@@ -53,7 +53,9 @@ hold, slew, port skew and IR drop in the sign-off. Its open misses, each in
 
 - Routing and DRC: the ECO round extracted the wires in the session that
   wrote the database, which dropped the router's patches. Mended in commit
-  6d16f20 and not yet rebuilt.
+  6d16f20. The same routed block filled without the round passes the
+  routing check (6 of 6) and LVS; the rebuild with the mended round has not
+  been made.
 - DRC: 58 V8 spacing and 12 V8 width markers in the grid's M8 to M9 vias.
 - LVS (`gds/wires`) and DRC: 8 M2 wires of the database are missing from the
   GDS, where KLayout's DEF reader joined the reordered paths of the ECO round
