@@ -136,8 +136,8 @@ used the older script without early models. ``make views`` was run again on
 the block: the pin match passed on all nine views, and
 ``tests/views_timing.tcl`` failed at 13.1 ps (FF) and 10.8 ps (TT) on the
 latest scan outputs at 20 fF, with SS within 9.3 ps and the early models
-within 0.4 ps. ``idle_power.tcl`` had not finished when this record was
-written.
+within 0.4 ps. ``idle_power.tcl`` passed, with 2.140 mW idle against 23.413 mW
+busy (9.1%).
 
 The same detailed-routed database was also filled without the ECO round and
 finished in a build folder of its own, and ``signoff run --only

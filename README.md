@@ -31,7 +31,7 @@ flat timing.
 | Halo links | 350 ps each side, three instances abutted | inputs 291.9 ps; outputs 529.4 ps from the clock port, the tree's insertion counted in full (fail); three instances flat: setup +380.4 ps (SS) and hold +76.4 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (84b9dce) |
 | Layers | signals M1 to M7, power M8 and M9 | held by the floorplan check | `tests/floorplan_check.tcl` (84b9dce) |
 | Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 309.2 ps (SS), 243.2 (TT), 208.5 (FF); skew 59.1 to 61.9 ps; SRAM pins 10 to 17 ps ahead of the flops | `tests/clock_tree.tcl` (84b9dce) |
-| Idle power | at most 12% of full load | 9.1% (2.059 of 22.599 mW, routed) | `tests/idle_power.tcl` (04b0dc5) |
+| Idle power | at most 12% of full load | 9.1% (2.140 of 23.413 mW, routed) | `tests/idle_power.tcl` (84b9dce) |
 | Static IR drop | at most 2% per rail | VDD 0.41%, VSS 0.44% | signoff `ir` (84b9dce) |
 | Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; at the 5 fF port load every arc within 10 ps (early within 0.4 ps); at 20 fF the unbuffered scan outputs up to 13.1 ps slower than the late model at FF (fail) | `make views`, `tests/views_timing.tcl` (84b9dce) |
 | Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (84b9dce) |
