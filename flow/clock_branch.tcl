@@ -47,6 +47,58 @@ proc clock_port_place {name} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Move stray sinks to a nearer leaf of their own tree
+# The tree builder left a register 99.5 um from its leaf buffer, clustered with registers at the west
+# edge, and its clock slew was 69.5 ps at TT against 60. Each sink farther than a limit from its leaf
+# buffer is moved to the nearest leaf buffer of the same tree (the name after clkbuf_leaf_N_), if that
+# one is nearer. Leaf buffers of one tree stand at one depth, so the sink keeps its insertion delay
+# within the leaf-to-leaf spread.
+proc clock_gather_strays {limit} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] all tree]} {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set moved 0
+  dict for {tree buffers} $leaves {
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {$sink eq $buffer || [$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        lassign [$sink getLocation] sx sy
+        set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+        if {$distance <= $limit} {
+          continue
+        }
+        set best $buffer
+        set best_distance $distance
+        foreach other $buffers {
+          lassign [$other getLocation] ox oy
+          set d [expr {abs($sx - $ox) + abs($sy - $oy)}]
+          if {$d < $best_distance} {
+            set best $other
+            set best_distance $d
+          }
+        }
+        puts [format "clock: sink %s %.1f um from %s, moved to %s at %.1f um" [$sink getName] \
+          [ord::dbu_to_microns $distance] [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+        if {$best ne $buffer} {
+          $iterm disconnect
+          $iterm connect [[$best findITerm Y] getNet]
+          incr moved
+        }
+      }
+    }
+  }
+  puts "clock: $moved stray sinks moved"
+}
+
 # Print the latency of each clock at each corner, flops and SRAMs apart
 proc clock_report {} {
   set srams {}

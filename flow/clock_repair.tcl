@@ -77,6 +77,10 @@ dict for {channel_index gates} $channels {
   }
   puts "clock: SRAM clock branch to [llength $gates] gates at x [format %.1f $gate_x] um"
 }
+
+# On the first rebuilt block every sink but two stood within 37.6 um of its leaf buffer; those two
+# stood 58.1 and 99.5 um away
+clock_gather_strays 40.0
 detailed_placement
 
 # Read the constraints again, so that the port budgets follow the built tree

@@ -45,6 +45,7 @@ export MACRO_PLACE_HALO = 2.16 2.16
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_vias.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

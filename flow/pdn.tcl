@@ -23,9 +23,13 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # VDD rail 0.81 um above it, so the other net's stacks pass 0.05 um beside it and no track of M2 to M7
 # is taken. pdngen keeps the straps off the SRAMs and their halos, so above the cell rows they remain
 # only in the pin channels.
+# Each strap meets an M9 strap where a rail's stack also does, with the stack's V8 cut at the middle of
+# the crossing. The M8 to M9 vias are one column wide, so that their middle cut falls on the stack's;
+# with full arrays, the crossings where an SRAM halo cuts a strap short gave 342 pairs of V8 cuts under
+# the 57 nm spacing (58 V8.S.1-2 and 12 V8.W.1 markers in sign-off). flow/pdn_vias.tcl mends the rest.
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 0.45 -pitch 2.16 -offset 0.54 -starts_with GROUND
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114 -max_columns 1
 
 # SRAM supply stripes
 # The SRAMs' M4 stripes run east to west, so they are joined to the M9 straps that cross them.
