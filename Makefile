@@ -118,7 +118,10 @@ checks:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
+# The views and own checks run even when the sign-off fails, and the target fails after them.
 signoff: finish
-	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS)
-	$(MAKE) views
-	bash tests/own_checks.sh
+	status=0; \
+	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views || status=1; \
+	bash tests/own_checks.sh || status=1; \
+	exit $$status
