@@ -109,3 +109,14 @@ standard-cell area plus the SRAMs.
        ECO round's extraction dropped the router's patches
      - 31,406 (routed)
      - :doc:`release`
+   * - vt-probe
+     - 4019230
+     - 5
+     - detailed placement, RVT left out (``ASAP7_USE_VT="LVT SLVT"``)
+     - +152.8 (shift +183.7)
+     - 0 (shift 0)
+     - not timed
+     - not routed
+     - n/a
+     - 30,783.1 (placed)
+     - :doc:`vt_probe`
