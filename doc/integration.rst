@@ -128,16 +128,19 @@ The models leave out:
   ``scan_en`` and ``test_mode`` low.
 
 The late model is written by OpenSTA (``write_timing_model``), which builds
-every clock-to-output arc from the latest path. On the routed block the
-earliest path to an output is up to 29.5 ps shorter at SS (``scan_out[3]``),
-so the early model is derived from the late one. The block is timed again on
+every clock-to-output arc from the latest path. On the routed block of the
+second rebuild from a clean checkout (commit 4019230) the earliest path to an output
+is up to 27.5 ps shorter at SS (``scan_out[4]``), so the early model is
+derived from the late one. The block is timed again on
 its earliest path to every output at each of the seven load points of the
 table (1.44 to 92.16 fF), with the pin's own capacitance taken off the point.
 The arrival and the transition at the pin are written into the early model's
-tables. The scan outputs have up to
-12.3 fF of wire on the pin, more than the lowest points, so their lowest
-points are drawn out on the line from the unloaded pin to the first point
-above it. The timer never looks them up below the pin's own capacitance. The
+tables. Where a pin has more wire than the lowest points, those points are
+drawn out on the line from the unloaded pin to the first point above it,
+since the timer never looks them up below the pin's own capacitance. On
+that block the output buffers stand beside their pins, and the most wire on a
+pin is 1.47 fF (``bayer_valid`` at SS), so only that pin's lowest point
+(1.44 fF) is drawn out. The
 input constraints and the insertion delays of the two models are the same.
 
 You read the pair of a corner with the late model for the maximum and the

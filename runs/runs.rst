@@ -120,3 +120,14 @@ standard-cell area plus the SRAMs.
      - n/a
      - 30,783.1 (placed)
      - :doc:`vt_probe`
+   * - release-2
+     - 4019230
+     - 5
+     - GDS from a clean checkout; whole sign-off run, ``SIGNOFF PASS``
+     - +17.9 (extracted, sign-off)
+     - 0
+     - +2.9 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 31,405 (routed)
+     - :doc:`release2`
