@@ -1,4 +1,10 @@
 # Halo port budgets
+#
+# Each side of an abutment may spend 350 ps of the cycle on a halo link (review R7). Both sides count
+# from the mean clock arrival at the registers, the reference that the sign-off gives port budgets and
+# that the constraints use (at_mean_arrival): an output from that arrival to its pin, an input from its
+# pin to the register with setup, less the capturing register's clock arrival beyond the mean. The
+# output's time from the clock port, which counts the tree's insertion in full, is printed beside it.
 
 cd [file dirname [file dirname [file normalize [info script]]]]
 source tests/corner_liberty.tcl
@@ -64,6 +70,13 @@ if {[info exists ::env(HALO_CASE)]} {
   source $::env(HALO_CASE)
 }
 
+# The mean clock arrival at the registers, the reference of both sides
+if {[catch {mean_clock_arrival clk} mean_arrival]} {
+  give_up "cannot find the mean clock arrival: $mean_arrival"
+}
+set mean_arrival [expr {$mean_arrival * 1e-12}]
+puts "halo_budget: mean clock arrival at the registers [ps $mean_arrival] ps"
+
 set failures 0
 set worst_output {0 none}
 set worst_input {0 none}
@@ -73,7 +86,7 @@ set output_ports [get_ports {halo_w_out_* halo_e_out_*}]
 if {[llength $output_ports] != 22} {
   give_up "expected 22 halo output pins, found [llength $output_ports]"
 }
-puts "halo_budget: clock port to halo output pin, latency plus clock to output plus path, limit $limit_ps ps"
+puts "halo_budget: mean clock arrival to halo output pin, limit $limit_ps ps (from the clock port in brackets)"
 foreach port [lsort -dictionary [lmap pin $output_ports {get_full_name $pin}]] {
   set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -82,14 +95,15 @@ foreach port [lsort -dictionary [lmap pin $output_ports {get_full_name $pin}]] {
     continue
   }
   set end [lindex $ends 0]
-  set figure [ps [$end data_arrival_time]]
+  set from_port [ps [$end data_arrival_time]]
+  set figure [ps [expr {[$end data_arrival_time] - $mean_arrival}]]
   set start [[$end path] start_path]
   set verdict [expr {$figure > $limit_ps ? "over" : "ok"}]
   if {$figure > $limit_ps} {
     incr failures
   }
-  puts [format "  %-22s %7.1f ps  %-4s register output at %.1f ps (%s)" $port $figure $verdict [ps [$start arrival]] \
-    [get_full_name [$start pin]]]
+  puts [format "  %-22s %7.1f ps  %-4s (%.1f ps) register output at %.1f ps (%s)" $port $figure $verdict $from_port \
+    [ps [$start arrival]] [get_full_name [$start pin]]]
   if {$figure > [lindex $worst_output 0]} {
     set worst_output [list $figure $port]
   }
@@ -100,7 +114,7 @@ set input_ports [get_ports {halo_w_in_* halo_e_in_*}]
 if {[llength $input_ports] != 22} {
   give_up "expected 22 halo input pins, found [llength $input_ports]"
 }
-puts "halo_budget: halo input pin to register, path plus setup, limit $limit_ps ps"
+puts "halo_budget: halo input pin to register, path plus setup less the clock arrival beyond the mean, limit $limit_ps ps"
 foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
   set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -118,10 +132,12 @@ foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
     }
     # Count from the outside driver's edge, so that the pin's own transition is included
     set path_delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-    set this [ps [expr {$path_delay + [$end margin]}]]
+    set late_clock [expr {[$end target_clk_delay] - $mean_arrival}]
+    set this [ps [expr {$path_delay + [$end margin] - $late_clock}]]
     if {$this > $figure} {
       set figure $this
       set setup [ps [$end margin]]
+      set clock_offset [ps $late_clock]
       set register $endpoint
     }
   }
@@ -132,7 +148,8 @@ foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
   if {$figure > $limit_ps} {
     incr failures
   }
-  puts [format "  %-22s %7.1f ps  %-4s setup %.1f ps at %s, %d registers" $port $figure $verdict $setup $register [llength $ends]]
+  puts [format "  %-22s %7.1f ps  %-4s setup %.1f ps, clock %+.1f ps from the mean, at %s, %d registers" $port $figure \
+    $verdict $setup $clock_offset $register [llength $ends]]
   if {$figure > [lindex $worst_input 0]} {
     set worst_input [list $figure $port]
   }
