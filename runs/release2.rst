@@ -208,6 +208,10 @@ script takes the mean without derates, while the timer derates clock paths by
 5% on each side; the difference was not traced further. Both readings are
 within 350 ps on each side.
 
+``tests/own_checks.sh`` (``make checks``) was then run again on the same
+block from a clone at commit aaf71ce, with the mended script, and printed
+``checks: 11 passed, 0 failed``, with the same figures as above.
+
 Four hold buffers stand between the register and the pin on this path,
 126.6 ps of it at SS. The output's hold check counts the -50 ps minimum delay
 from the mean clock arrival too, and the sign-off's worst halo output hold is

@@ -28,7 +28,7 @@ timing.
 | Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (59,719.68 um2), 53.06% | `tests/outline.tcl` (4019230) |
 | Vt mix | SLVT at most 25% of cells | 9.24% (routed) | `tests/vt_mix.tcl` (4019230) |
 | Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` (4019230) |
-| Halo links | 350 ps each side, three instances abutted | counted from the mean clock arrival at the registers: outputs at most 240.6 ps, inputs at most 310.9 ps (from the clock port, outputs take up to 516.6 ps); three instances flat: setup +398.9 ps (SS) and hold +81.7 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (4019230 block; halo script of this commit) |
+| Halo links | 350 ps each side, three instances abutted | counted from the mean clock arrival at the registers: outputs at most 240.6 ps, inputs at most 310.9 ps (from the clock port, outputs take up to 516.6 ps); three instances flat: setup +398.9 ps (SS) and hold +81.7 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (block of 4019230; halo script of aaf71ce) |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7, no supply above M9 | signoff `routing` (4019230); `tests/floorplan_check.tcl` on the placed block in CI |
 | Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 303.8 ps (SS), 238.1 (TT), 203.7 (FF); skew 53.8 to 55.8 ps; SRAM pins 8 to 15 ps ahead of the flops; clock slew 42.3 ps (TT), port skew 24.9 ps | `tests/clock_tree.tcl`, signoff `clocks` (4019230) |
 | Idle power | at most 12% of full load | 8.9% (2.087 of 23.326 mW, routed) | `tests/idle_power.tcl` (4019230) |
@@ -57,8 +57,8 @@ Of the own checks, only the halo budget failed in that run: it counted each
 output from the clock port with the tree's insertion in full, and each input
 from its pin with no clock. It now counts both sides from the mean clock
 arrival at the registers, the reference of the sign-off's port budgets and
-of the constraints, and passes on the same block (run by hand, see the
-record).
+of the constraints. On the same block, `make checks` at commit aaf71ce then
+passed all 11 own checks (`checks: 11 passed, 0 failed`).
 
 Known weaknesses:
 
@@ -68,8 +68,8 @@ Known weaknesses:
   not yet changed, since that needs a full rebuild.
 - Hold repair at global route, at its 25 ps margin, adds 6,805 buffers and
   takes 70 minutes.
-- The worst hold slack is +2.9 ps at FF, and the worst setup slack +17.9 ps
-  at SS, on a halo input.
+- The margins are thin: hold +2.9 ps at FF (an SRAM's write data) and setup
+  +17.9 ps at SS (a halo input).
 - The CI flow step takes about 34 minutes at 4 threads, over the 20-minute
   aim.
 
