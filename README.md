@@ -70,8 +70,9 @@ Known weaknesses:
   takes 70 minutes.
 - The margins are thin: hold +2.9 ps at FF (an SRAM's write data) and setup
   +17.9 ps at SS (a halo input).
-- The CI flow step takes about 34 minutes at 4 threads, over the 20-minute
-  aim.
+- CI takes about 30 minutes (29 min 53 s on a clean clone of commit
+  6a9eb78), most of it the flow through placement at 4 threads, over the
+  20-minute aim.
 
 `runs/signoff.csv` is written by `signoff run --record` and holds the
 release-2 figures. `make checks` runs the own checks on the routed block, and
