@@ -8,8 +8,8 @@ BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
-# DFFHQx4 is barred because it has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# DFFHQx4 is barred because it has no scan twin, and RVT because the block is built in LVT and SLVT.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

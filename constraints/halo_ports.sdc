@@ -9,6 +9,8 @@ set halo_outputs [get_ports {halo_w_out_* halo_e_out_*}]
 set_input_delay {*}$outside -max 620 $halo_inputs
 set_output_delay {*}$outside -max 620 $halo_outputs
 
-# Neighboring instances' clocks may arrive 50 ps apart, so each side keeps 50 ps of extra hold.
-set_input_delay {*}$outside -min -50 $halo_inputs
+# Neighboring instances' clocks may arrive 50 ps apart. The output side holds its data 50 ps past the
+# mean clock arrival and the input side takes data from that arrival on, so the two cover the skew once.
+# Outputs carry it because their paths have over 100 ps of setup to spare at SS, and inputs have less.
+set_input_delay {*}$outside -min 0 $halo_inputs
 set_output_delay {*}$outside -min -50 $halo_outputs

@@ -7,6 +7,7 @@ set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$outside -max 5000 $ring_inputs
 set_output_delay {*}$outside -max 5000 $ring_outputs
 
-# Neighboring instances' ring clocks may arrive 50 ps apart, so each side keeps 50 ps of extra hold.
-set_input_delay {*}$outside -min -50 $ring_inputs
+# Neighboring instances' ring clocks may arrive 50 ps apart, and the output side covers it as on the
+# halo links.
+set_input_delay {*}$outside -min 0 $ring_inputs
 set_output_delay {*}$outside -min -50 $ring_outputs

@@ -83,6 +83,11 @@ dict for {channel_index gates} $channels {
 clock_gather_strays 40.0
 detailed_placement
 
+# Reorder the scan chains by leaf, now that the leaves are final
+source [file join [file dirname [info script]] scan.tcl]
+scan_order_by_leaf
+scan_write $::env(WORK_HOME)/scan_chains.txt "clock tree"
+
 # Read the constraints again, so that the port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)

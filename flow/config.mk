@@ -21,8 +21,9 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Libraries and corners
-# LVT comes first because the first flavor gives the flops and clock buffers.
-export ASAP7_USE_VT = LVT RVT SLVT
+# LVT comes first because the first flavor gives the flops and clock buffers. RVT is read only for the
+# ports' driving cell (BUFx2_ASAP7_75t_R), and the Makefile bars its cells from use.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -35,9 +36,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 
 # Floorplan
-export FLOORPLAN_UTILIZATION = 0.53
-export FLOORPLAN_ASPECT = 2.0
-export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -73,6 +71,7 @@ export SLEW_MARGIN = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_after.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 
 # ECO round and fill

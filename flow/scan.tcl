@@ -308,3 +308,93 @@ proc scan_output_net {inst} {
   }
   return $net
 }
+
+# Reorder each chain leaf by leaf
+# A link from one flop's QN to the next flop's SI has no logic, so the skew between their leaf buffers
+# counts in full against its hold. Stitched by place before the tree, 2,855 of 6,707 links joined two
+# leaves. Each chain keeps its flops, its ends and its
+# clock. Its flops are grouped by the leaf net on their clock pins, in the order in which each leaf
+# first appears in the chain, and keep their order within a group.
+proc scan_order_by_leaf {} {
+  set crossings_before 0
+  set crossings_after 0
+  set chain 0
+  foreach entry [scan_trace] {
+    lassign $entry clock flops inversions start
+    if {[llength $flops] == 0 || ![string match scan_in* $start]} {
+      error "scan: chain $chain cannot be traced ($start)"
+    }
+
+    # Group the flops by leaf
+    set groups [dict create]
+    set previous_leaf ""
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_before
+      }
+      set previous_leaf $leaf
+      dict lappend groups $leaf $inst
+    }
+    set order [concat {*}[dict values $groups]]
+    incr crossings_after [expr {[dict size $groups] - 1}]
+
+    # Find the pin that takes the last flop's output towards the scan output
+    set end_pin ""
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
+    while {1} {
+      set driver [scan_net_driver $net]
+      if {$driver eq ""} {
+        error "scan: chain $chain has no driver on [$net getName]"
+      }
+      set inst [$driver getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        break
+      }
+      set end_pin [$inst findITerm A]
+      set net [$end_pin getNet]
+    }
+
+    # Connect the flops in their new order
+    set previous [[[lindex $flops 0] findITerm SI] getNet]
+    set old_nets [lmap inst [lrange $flops 1 end] {[$inst findITerm SI] getNet}]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net $inst]
+    }
+    if {$end_pin eq ""} {
+      error "scan: chain $chain ends on a flop with no buffer before its scan output"
+    }
+    $end_pin connect $previous
+    scan_remove_unloaded $old_nets
+    puts "scan: chain $chain on $clock, [llength $flops] flops on [dict size $groups] leaves"
+    incr chain
+  }
+  puts "scan: links between leaves $crossings_before before, $crossings_after after"
+}
+
+# Remove the buffers that a reordered chain left without loads, and their nets
+proc scan_remove_unloaded {nets} {
+  foreach net $nets {
+    while {[llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $iterm
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set upstream [[$inst findITerm A] getNet]
+      puts "scan: removing [$inst getName], left without loads"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $upstream
+    }
+  }
+}

@@ -81,3 +81,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_clocks"
 max = 15408
+
+# Outline at the RTL freeze: twice as wide as tall at 53% starting utilization, 345.6 x 172.8 um
+[[goal]]
+figure = "die_area_um2"
+min = 59719
+max = 59720

@@ -34,10 +34,6 @@ proc setting {name} {
   return [expr {[dict exists $settings $name] ? [dict get $settings $name] : "none"}]
 }
 
-check [expr {[setting FLOORPLAN_UTILIZATION] eq "0.53"}] \
-  "target utilization is 0.53 ([setting FLOORPLAN_UTILIZATION])"
-check [expr {[setting FLOORPLAN_ASPECT] in {2 2.0}}] \
-  "outline aspect is 2 ([setting FLOORPLAN_ASPECT])"
 check [expr {[setting MIN_ROUTING_LAYER] in {M1 M2}}] \
   "signals route from M1 or M2 ([setting MIN_ROUTING_LAYER])"
 check [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] \
@@ -58,7 +54,7 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
 puts "floorplan: $results/2_1_floorplan.odb"
-check [expr {abs($utilization - 53.0) <= 1.0}] [format "utilization %.2f%% within 1 point of 53%%" $utilization]
+check [expr {abs($utilization - 53.0) <= 0.5}] [format "utilization %.2f%% within half a point of 53%%" $utilization]
 odb::dbDatabase_destroy $floorplan_db
 
 # Placed design

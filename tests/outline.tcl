@@ -4,6 +4,10 @@ set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/
 
 read_db $odb_file
 puts "outline: $odb_file"
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "outline: case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -42,5 +46,25 @@ foreach {name box} [list die $die core $core] {
 }
 puts [format "FIGURE cell_area_um2 %.1f" [expr {$cell_area / $square}]]
 puts [format "FIGURE macro_area_um2 %.1f" [expr {$macro_area / $square}]]
-puts [format "FIGURE utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro_area) / [$core area]}]]
-puts "outline: done"
+set utilization [expr {100.0 * ($cell_area + $macro_area) / [$core area]}]
+puts [format "FIGURE utilization_pct %.2f" $utilization]
+
+# Hold the figures to the frozen outline
+set failures 0
+set die_size [format "%.3f x %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+set core_size [format "%.3f x %.3f" [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+foreach {name size expected} [list die $die_size "345.600 x 172.800" core $core_size "341.280 x 168.480"] {
+  if {$size ne $expected} {
+    puts "outline: FAIL $name $size um, frozen at $expected um"
+    incr failures
+  }
+}
+if {abs($utilization - 53.0) > 0.5} {
+  puts [format "outline: FAIL utilization %.2f%%, more than half a point from 53%%" $utilization]
+  incr failures
+}
+if {$failures > 0} {
+  puts "outline: FAIL"
+  exit 1
+}
+puts [format "outline: PASS die %s um, utilization %.2f%%" $die_size $utilization]
