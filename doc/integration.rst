@@ -38,9 +38,28 @@ ps for the skew between the two instances' clocks and for margin. Hold has no
 such slack, because both registers stand at the pins. The chip's clock tree
 must therefore keep the arrival difference between neighboring instances'
 ``clk`` pins, and likewise between their ``ring_clk`` pins, within 50 ps at
-every corner. The block's constraints carry 50 ps of negative minimum delay on
-every halo and ring port, so each side holds its own half of the hold check
-against that skew.
+every corner.
+
+The hold check across a seam is split between the two sides. Each halo and ring
+output holds its data at least 50 ps past the block's clock reference, the
+clock pin of the register whose arrival is nearest the mean of all registers
+(an output minimum delay of -50 ps). Each halo
+and ring input accepts a change from that reference on (an input minimum delay
+of 0 ps). When the receiving instance's clock is 50 ps later than the sending
+one's, the data still changes no earlier than the receiver's reference, so the
+two sides cover the 50 ps once:
+
+.. math::
+
+   t_\mathrm{hold,out} - t_\mathrm{change,in} = 50 - 0 \ge t_\mathrm{skew} = 50\ \mathrm{ps}
+
+The output side carries the whole skew because its paths leave the most setup
+to spare. At SS on the release-2 block the outputs took at most 219.5 ps of
+their 350 ps and the inputs up to 332.1 ps, and the delay that covers hold
+costs setup on whichever side adds it. A top level that keeps the neighbor skew
+within 50 ps needs no further check across the seams. ``tests/abutted_timing.tcl``
+times three instances flat with the middle one's clocks 50 ps early and 50 ps
+late, at SS for setup and at FF for hold.
 
 Configuration timing
 --------------------

@@ -426,5 +426,12 @@ mW.
 The clock enters at the south middle. The tree's insertion delay must be at
 most 350 ps and its skew at most 80 ps at every corner, SRAM clock pins
 included. The SRAM clock pins are scheduled early within the skew target, to
-save hold buffers on their inputs. SLVT may be at most 25% of cells, and LVT is
-the main flavor.
+save hold buffers on their inputs.
+
+The block uses LVT and SLVT cells only. LVT is the main flavor and gives the
+flops, and SLVT gives the clock buffers and the cells that timing repair speeds
+up. SLVT may be at most 25% of cells. RVT is left out: a placement that left it
+out met the same slack with half the SLVT cells (+152.8 ps against +153.4 ps at
+SS), and idle power stayed at 8.2% of full load against the 12% limit. The RVT
+library is still read, because the specification's port driver is
+``BUFx2_ASAP7_75t_R``.

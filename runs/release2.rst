@@ -204,9 +204,10 @@ With ``HALO_CASE=tests/cases/halo_slow_pins.tcl``, which adds 300 ps to the
 wire of one output and one input pin, it failed on both (544.2 and 623.5 ps).
 The figures are about 21 ps from what the sign-off's halo slacks imply (350
 ps less the slack: 219.5 ps for that output, 332.1 ps for that input). The
-script takes the mean without derates, while the timer derates clock paths by
-5% on each side; the difference was not traced further. Both readings are
-within 350 ps on each side.
+difference was traced later (:doc:`halo_budget`): the script counted from the
+midpoint of the reference register's early and late clock arrivals, and the
+timer counts from its late arrival. Both readings are within 350 ps on each
+side.
 
 ``tests/own_checks.sh`` (``make checks``) was then run again on the same
 block from a clone at commit aaf71ce, with the mended script, and printed

@@ -1,10 +1,4 @@
 # Halo port budgets
-#
-# Each side of an abutment may spend 350 ps of the cycle on a halo link (review R7). Both sides count
-# from the mean clock arrival at the registers, the reference that the sign-off gives port budgets and
-# that the constraints use (at_mean_arrival): an output from that arrival to its pin, an input from its
-# pin to the register with setup, less the capturing register's clock arrival beyond the mean. The
-# output's time from the clock port, which counts the tree's insertion in full, is printed beside it.
 
 cd [file dirname [file dirname [file normalize [info script]]]]
 source tests/corner_liberty.tcl
@@ -65,17 +59,37 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Find the register that the halo delays count from
+if {[catch {at_mean_arrival clk} words]} {
+  give_up "cannot find the reference register: $words"
+}
+set reference_at [lsearch -exact $words -reference_pin]
+if {$reference_at >= 0} {
+  set reference_pin [lindex $words $reference_at+1]
+  set reference_name [get_full_name $reference_pin]
+} elseif {$tree_built} {
+  give_up "at_mean_arrival gave no reference register on a built tree: $words"
+}
+
 if {[info exists ::env(HALO_CASE)]} {
   puts "halo_budget: case $::env(HALO_CASE)"
   source $::env(HALO_CASE)
 }
 
-# The mean clock arrival at the registers, the reference of both sides
-if {[catch {mean_clock_arrival clk} mean_arrival]} {
-  give_up "cannot find the mean clock arrival: $mean_arrival"
+# Count from the late clock arrival at that register. The constraints pick it as the one nearest the mean,
+# but the timer applies its late arrival to every -max input and output delay, and the mean, midway between
+# the early and late arrivals, lies about 21 ps earlier at SS.
+set reference 0.0
+if {$reference_at >= 0} {
+  set latest [sta::vertex_worst_arrival_path_rf [lindex [$reference_pin vertices] 0] rise max]
+  if {$latest eq "NULL"} {
+    give_up "no clock arrives at $reference_name"
+  }
+  set reference [$latest arrival]
+  puts "halo_budget: reference $reference_name, late clock arrival [ps $reference] ps"
+} else {
+  puts "halo_budget: note: no reference register before the tree, halo delays count from the clock edge"
 }
-set mean_arrival [expr {$mean_arrival * 1e-12}]
-puts "halo_budget: mean clock arrival at the registers [ps $mean_arrival] ps"
 
 set failures 0
 set worst_output {0 none}
@@ -86,7 +100,7 @@ set output_ports [get_ports {halo_w_out_* halo_e_out_*}]
 if {[llength $output_ports] != 22} {
   give_up "expected 22 halo output pins, found [llength $output_ports]"
 }
-puts "halo_budget: mean clock arrival to halo output pin, limit $limit_ps ps (from the clock port in brackets)"
+puts "halo_budget: reference to halo output pin, limit $limit_ps ps (from the clock port in brackets)"
 foreach port [lsort -dictionary [lmap pin $output_ports {get_full_name $pin}]] {
   set ends [find_timing_paths -to [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -95,15 +109,24 @@ foreach port [lsort -dictionary [lmap pin $output_ports {get_full_name $pin}]] {
     continue
   }
   set end [lindex $ends 0]
+
+  # Refuse a port that the timer counts from another reference
+  set required_clock [$end target_clk_delay]
+  if {abs($required_clock - $reference) > 0.1e-12} {
+    puts "  $port  timed from a clock arrival of [ps $required_clock] ps, not the reference's [ps $reference] ps"
+    incr failures
+    continue
+  }
+
   set from_port [ps [$end data_arrival_time]]
-  set figure [ps [expr {[$end data_arrival_time] - $mean_arrival}]]
+  set figure [ps [expr {[$end data_arrival_time] - $reference}]]
   set start [[$end path] start_path]
   set verdict [expr {$figure > $limit_ps ? "over" : "ok"}]
   if {$figure > $limit_ps} {
     incr failures
   }
-  puts [format "  %-22s %7.1f ps  %-4s (%.1f ps) register output at %.1f ps (%s)" $port $figure $verdict $from_port \
-    [ps [$start arrival]] [get_full_name [$start pin]]]
+  puts [format "  %-22s %7.1f ps  %-4s (%.1f ps) slack %.1f ps, register output at %.1f ps (%s)" $port $figure $verdict \
+    $from_port [ps [$end slack]] [ps [$start arrival]] [get_full_name [$start pin]]]
   if {$figure > [lindex $worst_output 0]} {
     set worst_output [list $figure $port]
   }
@@ -114,7 +137,7 @@ set input_ports [get_ports {halo_w_in_* halo_e_in_*}]
 if {[llength $input_ports] != 22} {
   give_up "expected 22 halo input pins, found [llength $input_ports]"
 }
-puts "halo_budget: halo input pin to register, path plus setup less the clock arrival beyond the mean, limit $limit_ps ps"
+puts "halo_budget: halo input pin to register, path plus setup less the clock arrival beyond the reference, limit $limit_ps ps"
 foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
   set ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
@@ -132,12 +155,13 @@ foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
     }
     # Count from the outside driver's edge, so that the pin's own transition is included
     set path_delay [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-    set late_clock [expr {[$end target_clk_delay] - $mean_arrival}]
+    set late_clock [expr {[$end target_clk_delay] - $reference}]
     set this [ps [expr {$path_delay + [$end margin] - $late_clock}]]
     if {$this > $figure} {
       set figure $this
       set setup [ps [$end margin]]
       set clock_offset [ps $late_clock]
+      set slack [ps [$end slack]]
       set register $endpoint
     }
   }
@@ -148,8 +172,8 @@ foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
   if {$figure > $limit_ps} {
     incr failures
   }
-  puts [format "  %-22s %7.1f ps  %-4s setup %.1f ps, clock %+.1f ps from the mean, at %s, %d registers" $port $figure \
-    $verdict $setup $clock_offset $register [llength $ends]]
+  puts [format "  %-22s %7.1f ps  %-4s slack %.1f ps, setup %.1f ps, clock %+.1f ps from the reference, at %s, %d registers" \
+    $port $figure $verdict $slack $setup $clock_offset $register [llength $ends]]
   if {$figure > [lindex $worst_input 0]} {
     set worst_input [list $figure $port]
   }
@@ -158,7 +182,7 @@ foreach port [lsort -dictionary [lmap pin $input_ports {get_full_name $pin}]] {
 puts [format "halo_budget: worst output %.1f ps at %s, worst input %.1f ps at %s, limit %.0f ps at %s" \
   {*}$worst_output {*}$worst_input $limit_ps $corner]
 if {$failures > 0} {
-  puts "halo_budget: $failures pins over the limit or untimed"
+  puts "halo_budget: $failures pins over the limit, untimed or counted from another reference"
   puts "halo_budget: FAIL"
   exit 1
 }
