@@ -125,3 +125,11 @@ signoff: finish
 	$(MAKE) views || status=1; \
 	bash tests/own_checks.sh || status=1; \
 	exit $$status
+
+# Count the cells of every unit in a synthesis that keeps the hierarchy, into UNIT_COUNT_DIR
+UNIT_COUNT_DIR ?= $(CURDIR)/build/unit_count
+.PHONY: unit-count
+unit-count:
+	mkdir -p $(UNIT_COUNT_DIR)
+	FLOW_HOME=$(FLOW_HOME) NUM_HYP=$(NUM_HYP) DONT_USE="$(DONT_USE)" \
+	  yosys -q -l $(UNIT_COUNT_DIR)/unit_count.log -c flow/unit_count.tcl -- $(UNIT_COUNT_DIR)

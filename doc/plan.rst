@@ -372,6 +372,70 @@ blanking, frame blanking and bypass. Each SRAM's clock is gated by its own
 access, because the kit's view charges 1.345 pJ on every clock edge whether or
 not the SRAM is enabled.
 
+Size
+----
+
+The block was first estimated at about 50,000 cells with four hypotheses. At
+``NUM_HYP`` 5, with every unit at full function, the flow's flat synthesis
+(``make synth``) of commit 446c6d3 gives 35,712 cells, nine of them SRAMs, and
+29,629.9 um2 of cell area with the SRAMs. Placement buffers, hold repair and
+the clock tree add to this, and the routed block of the release-2 run (commit
+4019230) holds 45,398 cells. The planned size is therefore about 35,700 cells
+and nine SRAMs at synthesis, and about 45,400 cells routed.
+
+Because the flow's synthesis is flat, the count by unit comes from a second
+synthesis that keeps the hierarchy. ``make unit-count`` runs
+``flow/unit_count.tcl``, which reads the same RTL at the same ``NUM_HYP`` and
+maps it with the flow's libraries (LVT and SLVT at SS), don't-use list, mapping
+script and clock period, with ``fakeram7_256x256`` as a Liberty cell. It writes
+``unit_count.txt`` into ``build/unit_count`` (``UNIT_COUNT_DIR`` moves it).
+The table below is its run on the RTL of commit 446c6d3, which took 2 min 40 s
+on one thread. Areas are Liberty areas, so an SRAM counts 2,751.9 um2 here
+against the 2,793 um2 of its outline in the floorplan.
+
+=================================  =========  ======  ==========
+Unit                               Instances  Cells   Area (um2)
+=================================  =========  ======  ==========
+Input                              1          275     36.7
+Halo                               1          1,038   150.1
+Sequencer                          1          908     114.8
+Line store, SRAMs excluded         1          4,069   453.9
+Window                             1          3,674   529.7
+Reconstruction H                   2          2,947   395.3
+Reconstruction V                   2          2,993   402.8
+Reconstruction D45                 2          2,901   390.9
+Reconstruction D135                2          2,968   400.6
+Reconstruction, non-directional    2          5,265   712.9
+Homogeneity H                      1          2,834   386.4
+Homogeneity V                      1          2,834   386.4
+Homogeneity D45                    1          2,834   386.4
+Homogeneity D135                   1          2,834   386.4
+Homogeneity, non-directional       1          2,834   386.4
+Select                             1          1,426   230.3
+Control ring                       1          265     35.5
+Configuration                      1          176     25.7
+Synchronizers (``rms_sync``)       3          6       1.7
+Reset synchronizers                3          18      3.1
+Clock gates (engine, line store)   2          4       0.9
+SRAM wrappers with their macros    9          27      24,770.9
+Top level (buffers, tie cell)      1          17      1.2
+Total                                         43,147  30,589.0
+=================================  =========  ======  ==========
+
+The homogeneity rows exclude each unit's SRAM wrapper, which is counted with
+the other eight. The hierarchical total is 7,435 cells (21%) and 959 um2 above
+the flat synthesis, because a module boundary keeps every unit's own copy of a
+register or gate that computes the same value as one in another unit. Flattening
+merges such registers and optimizes the logic across units. The hierarchical
+count has 7,805 flops against 6,736 in the flat netlist, where the pixel delay
+line of the five ``rms_recon`` instances of a row, part of the estimate
+datapaths that two hypotheses share (H and D135 both take green from the H
+estimate), and the SRAM address and threshold registers of the five
+``rms_homog`` instances remain only once. The other 6,366 extra cells are
+logic that the flat synthesis shares or simplifies across the unit boundaries,
+and that ABC maps as one netlist instead of module by module. Use the table for
+the proportions between the units and the flat count for the size of the block.
+
 Floorplan
 ---------
 
