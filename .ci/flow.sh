@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 # Use the system Python, whose packages the flow needs, whatever HOME holds
 export PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
 export HOME="${HOME:-/tmp}"
-threads=4
+threads=8
 
 # Install the packages that the flow uses
 packages="make python3-yaml tcl time"
