@@ -133,3 +133,8 @@ unit-count:
 	mkdir -p $(UNIT_COUNT_DIR)
 	FLOW_HOME=$(FLOW_HOME) NUM_HYP=$(NUM_HYP) DONT_USE="$(DONT_USE)" \
 	  yosys -q -l $(UNIT_COUNT_DIR)/unit_count.log -c flow/unit_count.tcl -- $(UNIT_COUNT_DIR)
+
+# Formal checks of the mutant survivors, one script each
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/mutant_equivalence/run.sh

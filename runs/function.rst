@@ -28,9 +28,13 @@ Mutant survivors at NUM_HYP 5
 The mutant check at NUM_HYP 5 left five survivors. Four of them were already
 judged equivalent at NUM_HYP 4, and one (95) is new because it sits in the
 homogeneity unit of the non-directional hypothesis, which only exists at
-NUM_HYP 5. All five change no port value under functional inputs
+NUM_HYP 5. None of the five changes a port value under functional inputs
 (``test_mode`` and ``scan_en`` low), so no bench run can catch them and the
-bench was left as it was. The mutant check stays at the same result:
+bench was left as it was. Formal checks prove three of them (18, 95 and 110)
+equivalent at the ports of the unit that holds the mutant, taken together
+with the unit that reads it where the first alone is not equivalent.
+Survivors 104 and 107 stay unproved. The mutant check stays at the same
+result:
 
 ===============  ===========================  ===========================
 Draw             NUM_HYP 5, first run         NUM_HYP 5, this run
@@ -44,17 +48,155 @@ Both bars are met (26 of 30 and 14 of 20).
 ======  ============================================  ==========  ================================================
 Number  Mutant                                        Outcome     Reason
 ======  ============================================  ==========  ================================================
-18      ``u_window`` set 0, ``column_register[72]``   Equivalent  Slot 7 is never selected on that tap
+18      ``u_window`` set 0, ``column_register[72]``   Proved      Slot 7 is never selected on that tap
         stuck at 1 (slot 7, bit 2)
-95      ``g_hyp[4].u_homog``, ``last_stored`` loaded  Equivalent  The loaded word cannot change between the two
+95      ``g_hyp[4].u_homog``, ``last_stored`` loaded  Proved      The loaded word cannot change between the two
         on ``!read_phase[7]``                                     candidate load cycles
-104     ``g_hyp[1].u_homog.sram_write`` stuck at 1    Equivalent  The extra write is overwritten before any read
+104     ``g_hyp[1].u_homog.sram_write`` stuck at 1    Unproved    The extra write is overwritten before any read
                                                                   that reaches an output
-107     ``u_sequencer.source_now`` inverted           Equivalent  The per-line registers settle one cycle later,
+107     ``u_sequencer.source_now`` inverted           Unproved    The per-line registers settle one cycle later,
                                                                   long before the engine uses them
-110     ``u_halo.west_take_first`` without            Equivalent  Every halo line captures the mirror source
+110     ``u_halo.west_take_first`` without            Proved      Every halo line captures the mirror source
         ``halo_line``                                             again before its west halo merge
 ======  ============================================  ==========  ================================================
+
+Formal checks
+~~~~~~~~~~~~~
+
+You run the checks with ``make mutant-proofs``, which calls one script per
+survivor in ``tests/mutant_equivalence`` (``mutant_18.sh`` to
+``mutant_110.sh``). A script passes only when every proof in it passes, and
+an undecided or failed proof fails it. The script takes the mutant as a patch
+(by default the survivor's own ``mutant_NN.patch``), applies it to a copy of
+the RTL and renames the patched module, so that the original and the mutant
+stand side by side in one harness. SymbiYosys then proves the harness's
+assertions by k-induction with the yices engine, reading the RTL with Yosys
+0.69 and its built-in ``read_slang``. Work files go to
+``build/checks/mutant_equivalence``, or to ``$MUTANT_WORK`` when it is set.
+To check another patch, give it as the argument, for example
+``bash tests/mutant_equivalence/mutant_110.sh tests/cases/mutant_110_west_late.patch``.
+
+A check compares every output of its unit in every cycle. Where the unit
+alone is not equivalent, the check takes in the unit that reads the changed
+output and compares that reader's ports instead. Lemmas on internal registers
+are proved together with the ports, so that the induction closes within a
+few cycles although a line is 2,560 cycles long. The checks of 95, 104 and
+110 run the pixel clock, the engine clock gate and the SRAM clock gates as
+separate clocks (``multiclock on``). Each SRAM macro is replaced by a stand-in
+that returns any word at each of its clock edges and holds it in between. The
+mutant copy reads the original's stand-in, which is sound because the check
+also compares the pins of every access of both macros.
+
+These results come from one run of ``make mutant-proofs`` on the working
+tree of commit cd7e480, 45 s in all, with one check at a time:
+
+========  ==========================  =======================================  ============  ======
+Survivor  Check                       Unit and ports compared                  Result        Time
+========  ==========================  =======================================  ============  ======
+18        ``mutant_18_window``        ``rms_window``, every output             Proved        2 s
+18        ``mutant_18_sequencer``     ``rms_input`` and ``rms_sequencer``,     Proved        1 s
+                                      no slot 7 on the mutated tap
+95        ``mutant_95_homog``         ``rms_homog`` with ``rms_select``,       Proved        15 s
+                                      Bayer port and macro pins
+95        ``mutant_95_stream``        ``rms_input`` and ``rms_sequencer``,     Proved        1 s
+                                      the stream that ``mutant_95_homog``
+                                      assumes
+104       ``mutant_104_homog``        as for 95                                Fails         12 s
+107       ``mutant_107_sequencer``    ``rms_sequencer``, where read            Holds, not    2 s
+                                                                               at the ports
+110       ``mutant_110_store``        ``rms_halo`` with ``rms_line_store``,    Proved        12 s
+                                      halo and column ports, macro pins
+========  ==========================  =======================================  ============  ======
+
+The checks start from registers at zero, as the mutant check's own proofs do,
+and assume the following of their inputs. The design around each unit
+guarantees every one of them.
+
+=============================================  ===========  ====================================================
+Assumption                                     Checks       Reason
+=============================================  ===========  ====================================================
+``test_mode`` low                              95, 104,     It is held low in operation. In test mode the SRAM
+                                               110          clock gates are forced open, and the original reads
+                                                            unknown data as well.
+No slot 7 on set 0's cluster south tap         18 window    ``mutant_18_sequencer`` proves it for any input.
+The setting changes only in the cycle after    95 stream,   ``rms_config`` loads its active setting only at
+``frame_accept`` or a pixel reset              107, 110     ``frame_accept`` and clears it in reset.
+A pixel reset lasts at least two cycles        107          ``rms_config`` holds ``domain_reset`` until its
+                                                            release count reaches 124.
+Two reset cycles at the start                  110          ``rst_n`` is asserted at power-up, and
+                                                            ``rms_config`` then holds the same reset.
+Window columns 0 to 2047, one per engine       95, 104      ``mutant_95_stream`` proves the sequencer's stream
+clock edge, with the engine clock running                   (positions 6 to 2053) and engine clock (positions 2
+32 edges after them and no new stream before                to 2200). The window delays the stream by six engine
+                                                            clock edges.
+=============================================  ===========  ====================================================
+
+Each script was also run once on a mutant that is not equivalent. The cases
+are kept in ``tests/cases``, and survivor 104 needs none because its own
+check fails:
+
+==================================  ==================  ===================================================  ======
+Case                                Script              Result                                               Time
+==================================  ==================  ===================================================  ======
+``mutant_18_slot_4.patch``          ``mutant_18.sh``    Fails, trace at step 4 (``diagonal_135`` differs)    4 s
+``mutant_95_column_6.patch``        ``mutant_95.sh``    Fails, undecided, the induction breaks at the        21 s
+                                                        lemma on the mutant's ``last_stored``
+``mutant_107_plan_early.patch``     ``mutant_107.sh``   Fails, undecided, the induction breaks at            2 s
+                                                        ``center_bottom``
+``mutant_110_west_late.patch``      ``mutant_110.sh``   Fails, undecided, the induction breaks at the        10 s
+                                                        lemma on ``west_take``
+==================================  ==================  ===================================================  ======
+
+The base cases (8 cycles for 107, 12 for 95 and 4 for 110, whose steps are
+half cycles) are too short to reach the line positions at which three of
+these cases change a port, so they fail as undecided and not with a trace. A
+base case of 24 cycles for 95 still found no trace.
+
+What stays unproved
+~~~~~~~~~~~~~~~~~~~
+
+104
+  ``mutant_104_homog`` fails at step 29 of its base case, at the first read,
+  where the mutant's macro sees ``we_in`` high. The unit is therefore not
+  equivalent at its ports, and the mutant check's own proof found the same
+  difference in frame 0. At the Bayer port the stray word is harmless only
+  through the frame structure: the next frame first reads it in a processing
+  line whose counts never reach the output, and the line after masks its
+  north rows with ``center_top``. A proof would need the sequencer, every
+  hypothesis and separate SRAM contents for both copies, and was not
+  attempted.
+
+107
+  ``mutant_107_sequencer`` proves that the per-line values are equal at every
+  engine clock edge except the first edge of a pixel reset, and that
+  ``output_row`` and ``output_first_row`` are equal after the first plan
+  following a reset, except at position 2302. The first engine clock edge of
+  a pixel reset loads the values from before the reset into the window and
+  the homogeneity units, and the mutant's differ there after a frame start
+  with a new setting, after a reset before the first plan, or at position
+  2302. Those registers are reloaded one edge later, and what they spread
+  into the engine's pipelines is overwritten long before the 124-cycle reset
+  ends, but no check covers that path. The step from equal values at the
+  engine clock edges to equal block ports also rests on reading the RTL:
+  every reader of these values is clocked by the engine clock, and
+  ``own_column`` of the select is zero at position 2302.
+
+Weaknesses found
+~~~~~~~~~~~~~~~~
+
+* The reasoning for 107 missed the first engine clock edge of a pixel reset,
+  as described above.
+* Survivor 104 is not equivalent at its unit's ports, although the table
+  listed it as equivalent before.
+* Survivors 95 and 110 are equivalent only together with their readers.
+  After a pixel reset the mutant's ``last_stored`` gives ``rms_homog``
+  different counts for columns outside the own range, and mutant 110 changes
+  ``west_fill`` in lines without a row. Neither unit was run as a check on its
+  own.
+* The proof of 18 holds from a start at zero. From another power-up state the
+  slot registers can select slot 7 at the first engine clock edges of the
+  power-up reset, before the cleared row sources reach them. No check was run
+  from such a start.
 
 Survivor 95
 ~~~~~~~~~~~
@@ -85,9 +227,11 @@ columns x+3 to x+5, all streamed from SRAM reads), so no count that reaches
 the Bayer output changes. Image content does not matter, because the two
 designs hold the same chroma at every own column whichever hypothesis wins.
 
-The formal check cut the SRAM out, which leaves ``read_data`` free to change
-between E8 and E9. That is why it reached only eight frames without a
-counterexample and left the mutant undecided.
+The mutant check's own proof cut the SRAM out, which leaves ``read_data``
+free to change between E8 and E9. That is why it reached only eight frames
+without a counterexample and left the mutant undecided. The check
+``mutant_95_homog`` holds the word between the macro's clock edges and proves
+the argument above.
 
 Survivors 18, 104, 107 and 110
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +264,8 @@ NUM_HYP 4 still holds.
   are then copied from the active configuration in every cycle, which only
   changes at an accepted frame start. That happens after the last processing
   line of the previous frame and before the first processing line of the
-  next.
+  next. This reasoning misses the first engine clock edge of a pixel reset
+  (see Formal checks).
 
 110
   The west mirror source is then captured at position ``west_start`` in every
@@ -128,8 +273,8 @@ NUM_HYP 4 still holds.
   merge, near position 2100 of a line with a row, and each such line captures
   all four columns again at positions 3 to 12.
 
-Checks run
-~~~~~~~~~~
+Simulation checks
+~~~~~~~~~~~~~~~~~
 
 Each survivor was repeated from the mutated netlist of the mutant check on
 all six bench runs and on an extra run that sweeps a pixel reset across the
@@ -165,6 +310,6 @@ The shadows of 107 and 110 differ from the real registers in many cycles
 where the values are not used, and slot 7 is selected on the outer north tap
 of the same window set.
 
-The checks are simulation with the bench's stimulus and do not replace a
+These checks are simulation with the bench's stimulus and do not replace a
 proof. Scan mode was not simulated. With ``test_mode`` high the SRAM clock
 gate is forced open, and the unmutated design reads unknown data as well.
