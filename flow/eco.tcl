@@ -67,11 +67,28 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   repair_design_helper
   repair_timing_helper -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+
+# Legalize only the new and resized cells
+# Cells that the round left alone are locked, so that legalization doesn't shift them off their
+# routed pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # Find the nets of every cell that was added, resized, moved or removed
 set changed 0
+set changed_cells [dict create]
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -87,6 +104,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  dict set changed_cells $name 1
   foreach net $nets {
     dict set touched $net 1
   }
@@ -102,6 +120,54 @@ dict for {name old} $before {
   foreach net [lindex $old 2] {
     dict set touched $net 1
   }
+}
+
+# Add the nets of the cells beside each changed one
+# The router looks for new access points on a cell whose neighbor changed, and it stopped with
+# DRT-1231 on a scan enable pin whose old wire blocked them, so those nets are routed again too.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {[$block micronsToDbu 1.0]}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] $inst
+}
+set neighbors 0
+foreach name [dict keys $changed_cells] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x_low [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low [expr {[$box yMin] - $row_height}]
+  set y_high [expr {[$box yMax] + $row_height}]
+  for {set row [expr {$y_low / $row_height}]} {$row <= $y_high / $row_height} {incr row} {
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    foreach other [dict get $rows $row] {
+      if {[[$other getMaster] isBlock]} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
+          || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] 1
+          incr neighbors
+        }
+      }
+    }
+  }
+}
+if {$changed > 0} {
+  puts "eco: $neighbors nets of neighboring cells added"
 }
 
 # Open their wires and route them again
