@@ -75,11 +75,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_after.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 
 # ECO round and fill
-# The round repairs only what misses, with no hold margin: on the routed block its extracted wires
-# read the same worst hold as the sign-off's (-6.6 ps at FF), and each round that changes a cell
-# costs a pass of the detailed router over the whole block.
+# The round repairs hold with 5 ps of margin. Its extracted wires read the same worst hold as the
+# sign-off's, but once it changes a cell it routes every net again, which can move a slack by a few ps.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

@@ -88,7 +88,6 @@ check_placement
 
 # Find the nets of every cell that was added, resized, moved or removed
 set changed 0
-set changed_cells [dict create]
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -104,7 +103,6 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
-  dict set changed_cells $name 1
   foreach net $nets {
     dict set touched $net 1
   }
@@ -122,66 +120,23 @@ dict for {name old} $before {
   }
 }
 
-# Add the nets of the cells beside each changed one
-# The router looks for new access points on a cell whose neighbor changed, and it stopped with
-# DRT-1231 on a scan enable pin whose old wire blocked them, so those nets are routed again too.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [expr {[$block micronsToDbu 1.0]}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend rows [expr {[$box yMin] / $row_height}] $inst
-}
-set neighbors 0
-foreach name [dict keys $changed_cells] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x_low [expr {[$box xMin] - $reach}]
-  set x_high [expr {[$box xMax] + $reach}]
-  set y_low [expr {[$box yMin] - $row_height}]
-  set y_high [expr {[$box yMax] + $row_height}]
-  for {set row [expr {$y_low / $row_height}]} {$row <= $y_high / $row_height} {incr row} {
-    if {![dict exists $rows $row]} {
-      continue
-    }
-    foreach other [dict get $rows $row] {
-      if {[[$other getMaster] isBlock]} {
-        continue
-      }
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high
-          || [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} {
-        continue
-      }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] 1
-          incr neighbors
-        }
-      }
-    }
-  }
-}
+# Route every net again from the guides
+# Read in a fresh session, the routed database showed 57 M1 and M2 spacing misses around any net that
+# was routed again, and the router stopped with DRT-1231 on a scan enable pin while mending them. The
+# route stage itself starts from the guides with no wires, which converges, so the round does the same.
 if {$changed > 0} {
-  puts "eco: $neighbors nets of neighboring cells added"
-}
-
-# Open their wires and route them again
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 global_route -end_incremental
 if {$changed > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
   global_connect
-  puts "eco: $changed cells added, resized, moved or removed, [dict size $touched] nets routed again"
+  puts "eco: $changed cells added, resized or removed, [dict size $touched] nets changed, every net routed again"
   eco_extract $spef
   puts [format "eco: after the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
