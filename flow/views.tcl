@@ -160,7 +160,7 @@ puts "views: wrote $liberty"
 set starts [lmap {match label} [regexp -all -indices -inline {\n *pin\("([^"]+)"\) \{} $text] {lindex $match 0}]
 lappend starts [string length $text]
 set outputs {}
-set index ""
+set positions ""
 for {set i 0} {$i < [llength $starts] - 1} {incr i} {
   set start [lindex $starts $i]
   set end [expr {[lindex $starts $i+1] - 1}]
@@ -176,6 +176,7 @@ for {set i 0} {$i < [llength $starts] - 1} {incr i} {
   if {![regexp {capacitance : ([0-9.]+);} $body -> capacitance]} {
     error "$liberty: $port has no capacitance"
   }
+  set index ""
   foreach table {cell_rise cell_fall rise_transition fall_transition} {
     if {![regexp [format {%s\(\w+\)[^(]*index_1\("([^"]+)"\)} $table] $body -> points]} {
       error "$liberty: $port has no $table table"
@@ -196,22 +197,28 @@ for {set i 0} {$i < [llength $starts] - 1} {incr i} {
   if {$clock eq ""} {
     error "$liberty: $port is related to $related, which is no clock port"
   }
-  lappend outputs [list $port $clock $capacitance $start $end]
+  if {$positions eq ""} {
+    set positions [llength $index]
+  } elseif {[llength $index] != $positions} {
+    error "$liberty: $port has [llength $index] load points, other outputs $positions"
+  }
+  lappend outputs [list $port $clock $capacitance $start $end $index]
 }
 if {[llength $outputs] == 0} {
   error "$liberty has no clock-to-output arc"
 }
-puts "views: [llength $outputs] clock-to-output arcs over the loads [join $index {, }] fF"
+puts "views: [llength $outputs] clock-to-output arcs over $positions load points each"
 
 # Time the earliest path to every output at each load point
 # The table counts the pin's own capacitance in the load, so the port takes the point less that. A pin
-# with more capacitance than a point is timed unloaded there, and the point is drawn out below.
+# with more capacitance than a point is timed unloaded there, and the point is drawn out below. Each
+# output keeps the load index of its driver's table, so the points are taken by position.
 set time_scale [expr {[sta::unit_scale time] * 1e12}]
 set figures {}
-foreach point $index {
+for {set position 0} {$position < $positions} {incr position} {
   foreach output $outputs {
-    lassign $output port clock capacitance
-    set_load [expr {max($point - $capacitance, 0.0)}] [get_ports $port]
+    lassign $output port clock capacitance start end index
+    set_load [expr {max([lindex $index $position] - $capacitance, 0.0)}] [get_ports $port]
   }
 
   # Read the parasitics again, because a load set after the first timing reaches the pin only in part
@@ -223,14 +230,14 @@ foreach point $index {
       set path [lindex [find_timing_paths -unconstrained -rise_from [get_clocks $clock] -path_delay min \
         -${edge}_to [get_ports $port]] 0]
       if {$path eq ""} {
-        error "no path from $clock to $port ($edge) at $point fF"
+        error "no path from $clock to $port ($edge) at load point $position"
       }
       dict lappend figures "$port cell_$edge" [expr {[$path data_arrival_time] * 1e12}]
       dict lappend figures "$port ${edge}_transition" \
         [expr {[get_property [get_ports $port] slew_min_$edge] * $time_scale}]
     }
   }
-  puts "views: earliest outputs timed at $point fF"
+  puts "views: earliest outputs timed at load point $position"
 }
 
 # Fill the points below the pin capacitance on the line from the unloaded pin to the first point above it
@@ -255,7 +262,7 @@ proc early_values {index capacitance figures} {
 set early_text $text
 set shortest ""
 foreach output [lreverse $outputs] {
-  lassign $output port clock capacitance start end
+  lassign $output port clock capacitance start end index
   set body [string range $early_text $start $end]
   foreach table {cell_rise cell_fall rise_transition fall_transition} {
     set values [early_values $index $capacitance [dict get $figures "$port $table"]]
