@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
+# Bar the cells that the flow bars
+# The fill stage sets no don't-use list, and without one the round put 41 HB4xp67 and a BUFx2 of RVT
+# on the closing block.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Apply the edits, or repair slew, capacitance, setup and hold
 global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
