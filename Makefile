@@ -25,6 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	ADDER_MAP_FILE=
 
 .PHONY: synth floorplan place cts route finish eco scan-chains check-place timing picture views clean-flow
+.PHONY: handoff release-views
 
 # Rebuild from synthesis when the hypothesis count changes
 $(BUILD)/num_hyp: FORCE
@@ -101,6 +102,29 @@ views:
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_VIEWS=$(BUILD)/views CHECK_PIN_TABLE=$(VIEWS_TABLE) \
 	  openroad -exit -no_init tests/pin_match.tcl
 
+# Build every hand-off view of the final database into one folder with a manifest: the GDS, the
+# abstract, the models, both netlists, the parasitics and the constraints of each corner, and the pin
+# match. The last step times the hand-off constraints against the project's own.
+HANDOFF ?= $(abspath $(BUILD)/../handoff)
+handoff:
+	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+	  tclsh flow/handoff.tcl
+
+# Copy the release views of a finished hand-off into views/ (or RELEASE_VIEWS_DIR), checked against
+# its manifest
+RELEASE_VIEWS_DIR ?= $(CURDIR)/views
+RELEASE_VIEWS := tamworth_rms.lef pin_match.txt \
+	$(foreach corner,ss tt ff,tamworth_rms_$(corner).lib tamworth_rms_$(corner)_early.lib) \
+	$(foreach mode,func shift,$(foreach corner,ss tt ff,tamworth_rms_$(mode)_$(corner).sdc))
+release-views:
+	@test -s $(HANDOFF)/manifest.csv || { echo "release-views: $(HANDOFF) has no manifest, run make handoff"; exit 1; }
+	@for name in $(RELEASE_VIEWS); do \
+	  sum=$$(grep "^$$name," $(HANDOFF)/manifest.csv | awk -F, '{print $$NF}'); \
+	  echo "$$sum  $(HANDOFF)/$$name" | sha256sum --quiet -c || { echo "release-views: $$name differs from the manifest"; exit 1; }; \
+	done
+	mkdir -p $(RELEASE_VIEWS_DIR)
+	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) $(RELEASE_VIEWS_DIR)/
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -118,11 +142,12 @@ checks:
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
-# The views and own checks run even when the sign-off fails, and the target fails after them.
+# The hand-off comes first, because the sign-off compares the committed views with it. The sign-off
+# and the own checks run even when an earlier step fails, and the target fails after them.
 signoff: finish
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) views || status=1; \
 	bash tests/own_checks.sh || status=1; \
 	exit $$status
 

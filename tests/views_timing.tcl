@@ -5,6 +5,7 @@ cd [file dirname [file dirname $script]]
 
 set build [expr {[info exists ::env(VIEWS_BUILD)] ? $::env(VIEWS_BUILD) : "build/flow"}]
 set models [expr {[info exists ::env(VIEWS_MODELS)] ? $::env(VIEWS_MODELS) : "$build/views"}]
+set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : "$build/views/tamworth_rms.spef"}]
 set out [expr {[info exists ::env(VIEWS_OUT)] ? $::env(VIEWS_OUT) : "build/checks/views_timing"}]
 set table_file [expr {[info exists ::env(VIEWS_TABLE)] ? $::env(VIEWS_TABLE) : "build/checks/views_timing.txt"}]
 set corners {SS TT FF}
@@ -131,29 +132,11 @@ proc write_arcs {file reload} {
 # Run one timing session, keep its log and pass its progress on
 proc run_session {corner side command} {
   global out
-  set log $out/[string tolower $corner]_$side.log
   set ::env(VIEWS_CORNER) $corner
   set ::env(VIEWS_SIDE) $side
-  set channel [open "|[list {*}$command] 2>@1"]
-  set file [open $log w]
-  while {[gets $channel line] >= 0} {
-    puts $file $line
-    if {[string match "views_timing:*" $line]} {
-      puts $line
-    }
-  }
-  close $file
-  set failed [catch {close $channel}]
+  set ran [run_logged views_timing $out/[string tolower $corner]_$side.log $command]
   unset ::env(VIEWS_CORNER) ::env(VIEWS_SIDE)
-  if {$failed} {
-    puts "views_timing: $corner: the $side session failed, last lines of $log:"
-    set file [open $log]
-    foreach line [lrange [split [string trimright [read $file]] \n] end-4 end] {
-      puts "  $line"
-    }
-    close $file
-  }
-  return [expr {!$failed}]
+  return $ran
 }
 
 # Time one side of one corner in a session of its own
@@ -169,7 +152,7 @@ if {[info exists ::env(VIEWS_SIDE)]} {
     source tests/corner_liberty.tcl
     read_corner_liberty $corner
     read_db $build/results/6_final.odb
-    read_spef $build/views/tamworth_rms.spef
+    read_spef $spef
 
     read_sdc constraints/views.sdc
     set_propagated_clock [all_clocks]
@@ -178,7 +161,7 @@ if {[info exists ::env(VIEWS_SIDE)]} {
     # A load set after the first timing reaches the output pins only in part, because the reduced
     # wires are kept (at SS bayer_frame_start read 420.9 ps at 5 fF in place of 429.5 ps).
     set_load [lindex $output_loads 0] [all_outputs]
-    set reload [list read_spef $build/views/tamworth_rms.spef]
+    set reload [list read_spef $spef]
 
     # Collect the insertion delay to the registers, as the model's clock tree paths do
     set insertion {}
@@ -290,6 +273,8 @@ if {[info exists ::env(VIEWS_SIDE)]} {
   exit 0
 }
 
+source tests/run_logged.tcl
+
 # Stop with a failure that names the cause
 proc give_up {message} {
   puts "views_timing: $message"
@@ -303,7 +288,7 @@ if {[info exists ::env(VIEWS_CASE)]} {
   puts "views_timing: case $::env(VIEWS_CASE)"
   source $::env(VIEWS_CASE)
 }
-set needed [list $build/results/6_final.odb $build/views/tamworth_rms.spef constraints/views.sdc]
+set needed [list $build/results/6_final.odb $spef constraints/views.sdc]
 foreach corner $corners {
   set lower [string tolower $corner]
   lappend needed $models/tamworth_rms_$lower.lib $models/tamworth_rms_${lower}_early.lib
@@ -316,6 +301,7 @@ foreach file $needed {
 set ::env(VIEWS_BUILD) [file normalize $build]
 set ::env(VIEWS_MODELS) [file normalize $models]
 set ::env(VIEWS_OUT) [file normalize $out]
+set ::env(VIEWS_SPEF) [file normalize $spef]
 puts "views_timing: block from $build, models from $models, limit $limit ps"
 
 # Read the arcs that one session wrote
@@ -483,7 +469,7 @@ file mkdir [file dirname $table_file]
 set table [open $table_file w]
 puts $table "Tamworth-RMS Liberty models against the routed block"
 puts $table ""
-puts $table "Block: $build/results/6_final.odb with $build/views/tamworth_rms.spef"
+puts $table "Block: $build/results/6_final.odb with $spef"
 puts $table "Models: $models, the late model read with -max and the early model with -min"
 puts $table "Constraints: constraints/views.sdc, propagated clocks, no driving cell, outputs loaded with\
   [join $output_loads { and }] fF"
