@@ -379,9 +379,10 @@ The block was first estimated at about 50,000 cells with four hypotheses. At
 ``NUM_HYP`` 5, with every unit at full function, the flow's flat synthesis
 (``make synth``) of commit 446c6d3 gives 35,712 cells, nine of them SRAMs, and
 29,629.9 um2 of cell area with the SRAMs. Placement buffers, hold repair and
-the clock tree add to this, and the routed block of the release-2 run (commit
-4019230) holds 45,398 cells. The planned size is therefore about 35,700 cells
-and nine SRAMs at synthesis, and about 45,400 cells routed.
+the clock tree add to this, and the routed block of the closing run (flow of
+commit 55ca43f, ECO round of commit 5839624) holds 39,086 cells, 1,866 of
+them hold buffers and nine of them SRAMs. The planned size is therefore about
+35,700 cells and nine SRAMs at synthesis, and about 39,100 cells routed.
 
 Because the flow's synthesis is flat, the count by unit comes from a second
 synthesis that keeps the hierarchy. ``make unit-count`` runs

@@ -131,3 +131,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 31,405 (routed)
      - :doc:`release2`
+   * - closing
+     - 55ca43f, ECO round 5839624
+     - 5
+     - GDS; whole sign-off run, ``SIGNOFF PASS`` with the outline goal
+     - +144.2 (extracted, sign-off)
+     - 0
+     - +4.0 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 30,937.7 (routed)
+     - :doc:`closing`

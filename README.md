@@ -8,76 +8,81 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 `fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
 
-![Routed block](runs/release2.png)
-
-## Targets and results
-
-Figures come from the runs named beside them (commit in brackets). The block
-is signed off: the second rebuild from a clean checkout
-([runs/release2.rst](runs/release2.rst), flow of commit 4019230) passed the
-whole sign-off run in both modes, `SIGNOFF PASS`, 28 checks passed and none
-failed. The block has one level, so its sign-off timing is already flat
-timing.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +17.9 ps (func SS), +245.8 ps (shift SS); hold +2.9 ps (FF) | signoff `slack`, [runs/release2.rst](runs/release2.rst) (4019230) |
-| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` (4019230) |
-| Latency | at most 15,408 clocks | 15,408 | bench `workload` (4019230) |
-| Size | about 50,000 cells, 3 to 5 hypotheses | 35,816 cells at synthesis, 45,398 routed (6,805 of them hold buffers from global route), `NUM_HYP` 5 | signoff `size`, `placement` (4019230) |
-| Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (59,719.68 um2), 53.06% | `tests/outline.tcl` (4019230) |
-| Vt mix | SLVT at most 25% of cells | 9.24% (routed) | `tests/vt_mix.tcl` (4019230) |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` (4019230) |
-| Halo links | 350 ps each side, three instances abutted | counted from the mean clock arrival at the registers: outputs at most 240.6 ps, inputs at most 310.9 ps (from the clock port, outputs take up to 516.6 ps); three instances flat: setup +398.9 ps (SS) and hold +81.7 ps (FF) across the seams with 50 ps neighbor skew | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` (block of 4019230; halo script of aaf71ce) |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, no supply above M9 | signoff `routing` (4019230); `tests/floorplan_check.tcl` on the placed block in CI |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | routed: insertion 303.8 ps (SS), 238.1 (TT), 203.7 (FF); skew 53.8 to 55.8 ps; SRAM pins 8 to 15 ps ahead of the flops; clock slew 42.3 ps (TT), port skew 24.9 ps | `tests/clock_tree.tcl`, signoff `clocks` (4019230) |
-| Idle power | at most 12% of full load | 8.9% (2.087 of 23.326 mW, routed) | `tests/idle_power.tcl` (4019230) |
-| Static IR drop | at most 2% per rail | VDD 0.41%, VSS 0.39% | signoff `ir` (4019230) |
-| Layout rules | deck, routing and LVS clean | 0 judged markers, 0 routing misses, 0 opens and shorts; the GDS holds every wire | signoff `drc`, `routing`, `lvs` (4019230) |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; every arc within 3.4 ps (late) and 0.1 ps (early) at 5 and 20 fF | `make views`, `tests/views_timing.tcl` (4019230) |
-| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` (4019230) |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` (4019230) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff `mutants`, [runs/function.rst](runs/function.rst) (4019230) |
+![Routed block](runs/closing.png)
 
 ## Status
 
-The RTL, the reference model, the testbench and the three-instance test are
-complete at full size and pass. The RTL is frozen: it has not changed since
-commit e4e97a3, and a change now needs a reason from a report, a review or a
-failing test. At the specification's 53% starting utilization the die is
-345.6 x 172.8 um (`die_area_um2` 59,719.68).
+The block is signed off at its frozen outline. The closing run
+([runs/closing.rst](runs/closing.rst)) built the flow of commit 55ca43f
+through detailed routing from a clean clone, at 12 threads, and its ECO round
+at commit 5839624 on the same routed database. Its whole sign-off run gave
+`SIGNOFF PASS tamworth_rms: 28 passed`, with the `die_area_um2` goal, and
+all 11 own checks passed (`checks: 11 passed, 0 failed`). The ECO round had to be run four times on that
+database before it routed clean with the flow's cells, so the run is not one
+pass from a clean checkout. Release 1.0, a single `make signoff` and
+`signoff run --release` from a clean checkout of the release commit, has not
+been run yet.
 
-`make signoff` built the block from a clean checkout to GDS and ran the whole
-sign-off, the views and the own checks. That sign-off run failed only because
-the pending rows of the earlier misses still stood with nothing failing under
-them. With the rows removed, the same command on the same block
-(`--out build/signoff/pass`) gave `SIGNOFF PASS`, and `signoff/pending` is
-now empty.
-Of the own checks, only the halo budget failed in that run: it counted each
-output from the clock port with the tree's insertion in full, and each input
-from its pin with no clock. It now counts both sides from the mean clock
-arrival at the registers, the reference of the sign-off's port budgets and
-of the constraints. On the same block, `make checks` at commit aaf71ce then
-passed all 11 own checks (`checks: 11 passed, 0 failed`).
+The RTL is frozen: it has not changed since commit e4e97a3, and a change now
+needs a reason from a report, a review or a failing test. The die and core
+are set as coordinates in `flow/floorplan.tcl`.
+
+## Targets and results
+
+Figures come from the closing run (flow of commit 55ca43f, ECO round of
+commit 5839624) unless the row names another run.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +144.2 ps (func SS, halo input `halo_e_in_pixel[0]`), +252.6 ps (shift SS); hold +4.0 ps (FF, a scan link) | signoff `slack` |
+| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` |
+| Latency | at most 15,408 clocks | 15,408 | bench `workload` |
+| Size | about 50,000 cells, 3 to 5 hypotheses | 35,712 cells at synthesis, 39,086 routed with the nine SRAMs (1,866 of them hold buffers), `NUM_HYP` 5; count by unit in [doc/plan.rst](doc/plan.rst) | flow synthesis, `flow/hold_classes.tcl` |
+| Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (`die_area_um2` 59,720), 53.05% | signoff `goals`, `tests/outline.tcl` |
+| Vt mix | SLVT at most 25% of cells | LVT 93.43%, SLVT 6.57%, no RVT | `tests/vt_mix.tcl` |
+| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` |
+| Halo links | 350 ps each side, three instances abutted | outputs at most 155.9 ps, inputs at most 205.8 ps (SS); three instances flat with the middle one's clocks 50 ps early or late: setup +587.0 ps (SS) and hold +32.0 ps (FF) across the seams | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
+| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, no supply above M9 | signoff `routing`; `tests/floorplan_check.tcl` on the placed block in CI |
+| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | insertion to the flops at most 313.1 ps (SS), 244.1 (TT), 207.5 (FF); skew 59.8, 55.2 and 53.3 ps with the SRAM pins, whose mean arrival is 18 ps (SS) to 10 ps (FF) before the flops' mean; clock slew 43.8 ps (TT), port skew 29.5 ps | `tests/clock_tree.tcl`, signoff `clocks` |
+| Idle power | at most 12% of full load | 9.0% (2.082 of 23.055 mW of the standard cells, routed) | `tests/idle_power.tcl` |
+| Static IR drop | at most 2% per rail | VDD 0.42%, VSS 0.39% (SRAM power estimated) | signoff `ir` |
+| Layout rules | deck, routing and LVS clean | 0 judged markers, 0 routing misses, 0 opens and shorts; the GDS holds every wire | signoff `drc`, `routing`, `lvs` |
+| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; every late arc within 2.8 ps and every early arc within 0.1 ps at 5 and 20 fF | `make handoff`, `tests/views_timing.tcl` |
+| Hand-off constraints | stand alone, no helper | worst setup and hold of both modes at every corner equal to the project's own within 0.00 ps | `tests/handoff_sdc.tcl` in `make handoff` |
+| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; of the five survivors, three proved equivalent and two unproved | signoff `mutants`, `make mutant-proofs`, [runs/function.rst](runs/function.rst) |
+
+Against the release-2 block (commit 4019230), the closing flow has 1,866 hold
+buffers in place of 8,124, 5,800.7 um2 of standard cells in place of 6,268.2,
+a global route stage of 10 minutes in place of 78, and setup +144.2 ps in
+place of +17.9 ps ([runs/closing.rst](runs/closing.rst),
+[runs/hold_repair.rst](runs/hold_repair.rst)). `runs/signoff.csv` holds the
+closing run's figures, written by `signoff run --record`.
 
 Known weaknesses:
 
-- RVT makes up 70% of the cells, although the plan names LVT the main
-  flavor. A probe that leaves RVT out ([runs/vt_probe.rst](runs/vt_probe.rst))
-  placed with the same slack and area and half the SLVT cells, but the flow is
-  not yet changed, since that needs a full rebuild.
-- Hold repair at global route, at its 25 ps margin, adds 6,805 buffers and
-  takes 70 minutes.
-- The margins are thin: hold +2.9 ps at FF (an SRAM's write data) and setup
-  +17.9 ps at SS (a halo input).
-- CI takes about 30 minutes (29 min 53 s on a clean clone of commit
-  6a9eb78), most of it the flow through placement at 4 threads, over the
-  20-minute aim.
-
-`runs/signoff.csv` is written by `signoff run --record` and holds the
-release-2 figures. `make checks` runs the own checks on the routed block, and
-`make signoff` builds from a clean checkout to GDS, runs the whole sign-off,
-writes the views and then runs the own checks.
+- The closing run is not one pass from a clean checkout (above), and release
+  1.0 has not been run.
+- The ECO round routes every net again once it changes a cell, because the
+  routed database read in a fresh session showed 57 spacing misses around any
+  net that was routed again. That costs about 20 minutes of detailed routing,
+  and the cause of the misses was not traced.
+- Hold at FF is thin: +4.0 ps on a scan link and +5.3 ps on an SRAM input
+  (the SRAM's hold rests on its typical-only view).
+- Two mutant survivors, 104 and 107, are unproved: 104 is not equivalent at
+  its unit, and 107 is equal only where its output is read
+  ([runs/function.rst](runs/function.rst)).
+- With the 5% derates of the hold check, the SRAM clock pins arrive a median
+  12 ps after the flops that feed them at FF, so the SRAM inputs take 1,132
+  hold buffers. Scheduling the SRAM clocks
+  earlier at FF was not tried.
+- The hand-off check compares the hand-off constraints with the project's
+  own, which agree exactly. Both read the `shift` hold as +33.98 ps at SS and
+  +3.70 ps at FF, where the sign-off reports +19.9 and +4.0 ps for that mode.
+  The difference was not traced.
+- CI takes about 30 minutes (30 min 28 s on a clean clone of commit 0fafd1f,
+  with a detailed route running beside it), over the 20-minute aim.
 
 ## Layout of the repository
 
@@ -92,6 +97,7 @@ writes the views and then runs the own checks.
 | `flow/` | Flow settings and Tcl for floorplan, pins, power grid, scan, clock and ECO |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `runs/` | Table of runs, run records, pictures and report excerpts |
+| `views/` | Release views written by `make handoff`: abstract, Liberty at SS, TT and FF, stand-alone constraints, pin match |
 
 ## Tools
 
@@ -110,3 +116,37 @@ It runs `signoff run signoff/tamworth_rms.toml --only lock,design,bench,coverage
 the three-instance test, and the flow through placement with the floorplan
 check and `signoff run --early` on the placed database. It ends with a line
 `ci: N passed, M failed`.
+
+## Build and sign-off
+
+```
+make signoff NUM_CORES=12
+```
+
+It builds the block from synthesis to GDS in `build/flow`, ECO round
+included, writes the hand-off folder with `make handoff`, runs the whole
+sign-off (`signoff run signoff/tamworth_rms.toml`, into
+`build/signoff/tamworth_rms`) and then the own checks (`make checks`, logs in
+`build/checks`). The steps after the build run even when one fails, and the
+target fails after them. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+The flow repeats exactly at a fixed thread count, and the closing run used 12.
+From synthesis to the final report the closing run took about 1.5 hours at 12 threads, more than half
+of it in the two detailed routes.
+
+```
+make handoff
+```
+
+It builds the hand-off folder `build/handoff` from the routed database in
+`build/flow` (set `BUILD` for another flow folder, or `HANDOFF` for another
+hand-off folder). The folder holds the GDS, the LEF abstract, a late and an
+early Liberty model at SS, TT and FF, the netlist with and without fill, tap
+and decap cells, the SPEF of each corner, stand-alone constraints of `func`
+and `shift` at each corner and the pin-match table, and `manifest.csv` lists
+each file with its corner, mode, command and sha256. The target ends by timing
+the netlist with the hand-off constraints and with the project's own, and fails
+when they differ by more than 1 ps. On the closing build it took 14 min 42 s
+at 4 threads. `make release-views` then copies the abstract, the models, the
+constraints and the pin-match table into `views/`, where they are committed
+and compared by the sign-off's `rebuilt` check. The views are described in
+the integration notes ([doc/integration.rst](doc/integration.rst)).
