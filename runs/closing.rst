@@ -199,6 +199,23 @@ route stage fell from 78 to 10 minutes. RVT is no longer in the flow, apart
 from the port driver model that the constraints name. The class table is in
 :doc:`hold_repair`.
 
+Release bars on this block
+--------------------------
+
+With the committed views in place (commit d50c357) and ``runs/signoff.csv``
+recorded, ``signoff run signoff/tamworth_rms.toml --release`` was run on this
+block from the checkout of commit 4feab7e, with ``-D flow`` naming the
+closing build and 6 jobs, in 18 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      14 of 14 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS tamworth_rms: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is a check of the release bars on the closing block, not the release,
+which needs its own run from a clean checkout of the release commit.
+
 What was not run or not judged
 ------------------------------
 

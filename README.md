@@ -19,7 +19,9 @@ at commit 5839624 on the same routed database. Its whole sign-off run gave
 `SIGNOFF PASS tamworth_rms: 28 passed`, with the `die_area_um2` goal, and
 all 11 own checks passed (`checks: 11 passed, 0 failed`). The ECO round had to be run four times on that
 database before it routed clean with the flow's cells, so the run is not one
-pass from a clean checkout. Release 1.0, a single `make signoff` and
+pass from a clean checkout. With the committed views and the recorded
+figures, `signoff run --release` on the same block also passed (30 checks,
+`rebuilt` and `record` among them). Release 1.0, a single `make signoff` and
 `signoff run --release` from a clean checkout of the release commit, has not
 been run yet.
 
@@ -81,8 +83,10 @@ Known weaknesses:
   own, which agree exactly. Both read the `shift` hold as +33.98 ps at SS and
   +3.70 ps at FF, where the sign-off reports +19.9 and +4.0 ps for that mode.
   The difference was not traced.
-- CI takes about 30 minutes (30 min 28 s on a clean clone of commit 0fafd1f,
-  with a detailed route running beside it), over the 20-minute aim.
+- CI time varies with the load of the machine. An emulation of `.ci/run` on a
+  clean clone of commit d50c357, with an empty HOME, took 13 min 27 s with a
+  sign-off run beside it, and one of commit 0fafd1f took 30 min 28 s with a
+  detailed route beside it, against the 20-minute aim.
 
 ## Layout of the repository
 
