@@ -24,7 +24,10 @@ if {[info exists ::env(HANDOFF_CHECK_SIDE)]} {
 
   # Load the hand-off netlist and parasitics at this corner
   source tests/corner_liberty.tcl
-  read_corner_liberty $corner
+  # The shift mode holds every clock gate's SE at 1: read the gates so that their clock passes
+  set liberty_copies $out/liberty_${mode}_${lower}_$side
+  read_corner_liberty $corner $liberty_copies
+  file delete -force $liberty_copies
   set lef_folder $::env(FLOW_HOME)/platforms/asap7/lef
   foreach lef {asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef} {
