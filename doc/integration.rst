@@ -451,6 +451,18 @@ mean differs between corners, so each corner has a file of its own. Use them
 to time the block alone as its sign-off did. The chip's own constraints take
 their place once the block is inside the chip.
 
+The kit's clock gates (``ICGx1`` and the rest) condition their clock-to-GCLK
+arc on ``(ENA) + (!ENA * SE)``. The shift constraints hold ``test_mode``,
+and with it every gate's ``SE``, at 1, and OpenSTA with the kit's Liberty as
+shipped then passes no clock through the gates: every register behind one
+goes untimed in shift, and the shift hold reads better than it is (+33.98 ps
+at SS on the closing build, where the sign-off read +19.93 ps). Time the
+shift mode with a copy of the kit's sequential Liberty in which that arc has
+no ``when`` condition, as ``read_corner_liberty`` in
+``tests/corner_liberty.tcl`` writes it. The functional mode leaves ``ENA``
+free, so the condition is never constant there and either Liberty gives the
+same figures.
+
 Checks
 ~~~~~~
 

@@ -9,8 +9,11 @@ set helper /opt/signoff/sdc.tcl
 puts "handoff_sdc: $mode at $corner from $odb"
 
 # Load the routed block at one corner
+# The shift mode holds every clock gate's SE at 1, so the gates are read with an unconditioned clock
+# arc (tests/corner_liberty.tcl), or the registers behind them would drop out of the mean arrival.
 source tests/corner_liberty.tcl
-read_corner_liberty $corner
+read_corner_liberty $corner $sdc.liberty
+file delete -force $sdc.liberty
 read_db $odb
 read_spef $spef
 
