@@ -14,8 +14,12 @@ Each figure names the build that produced it. The closing build is the
 commits between them change only the ECO round and the views. Its sign-off
 run passed, and its figures here come from its final database
 (``6_final.odb``), the flow's SPEF of it, its sign-off report, its own checks
-and its hand-off folder. The release-2 build is the second rebuild from a
-clean checkout, of commit 4019230 (``runs/release2.rst``).
+and its hand-off folder. The release 1.0 build (commit 4935f63,
+``runs/release-1.0.rst``) rebuilt the block in one pass from a clean
+checkout, and its databases, final netlist and DEF are byte for byte the
+closing build's, so every figure from the closing build holds for release
+1.0 too. The release-2 build is the second rebuild from a clean checkout, of
+commit 4019230 (``runs/release2.rst``).
 
 Abutment
 --------
@@ -490,13 +494,14 @@ LVS read, and the manifest gives its sha256. Two checks run inside
   every port arc of the routed block and of the models at each corner, at
   loads of 5 and 20 fF, and fails when an arc differs by more than 10 ps.
 
-``make handoff`` was run on the closing build with the hand-off scripts of
-the commit that added ``views/``, at 4 threads, and passed in 14 min 42 s.
-Its pin match found 25 of 25 pairs on the database and on the abstract and
-116 of 116 ports alike across the abstract, the six models and the netlist.
-The hand-off constraints and the project's own gave the same worst setup and
-hold, and the same slack at all 114 ports, in both modes at every corner, to
-0.01 ps. ``tests/views_timing.tcl`` then timed the hand-off models against the
+``make handoff`` ran in the release 1.0 run (commit 4935f63) at 12 threads
+and passed in 12 min 52 s. Its pin match found 25 of 25 pairs on the database
+and on the abstract and 116 of 116 ports alike across the abstract, the six
+models and the netlist. The hand-off constraints and the project's own gave
+the same worst setup and hold, and the same slack at all 114 ports, in both
+modes at every corner, to 0.01 ps. Their worst slacks equal the sign-off's,
+shift hold included (+19.93 ps at SS, +13.76 at TT, +4.03 at FF).
+``tests/views_timing.tcl`` then timed the hand-off models against the
 block at 5 and 20 fF. Every arc of the late models was within 2.8 ps and of
 the early models within 0.1 ps. On the hand-off folder of the third ECO round
 (commit f8b0d5e), ``tests/cases/handoff_halo_budget.tcl`` made the check fail,
@@ -512,10 +517,11 @@ constraint files and the pin-match table from the hand-off folder into
 the copies that you take from the repository. The sign-off's ``rebuilt``
 check compares each committed copy with the one in the hand-off folder beside
 the build that it judges. The files must be equal, except that Liberty
-figures may differ by up to 1%. The views committed from the closing build
-passed that check against its hand-off folder (``signoff run --only rebuilt``,
-14 of 14). The GDS, the netlists and the SPEF are not
-committed, so you take them from the hand-off folder of the signed-off build.
+figures may differ by up to 1%. The views of commit 4935f63 passed that
+check against the hand-off folder of the release 1.0 build (14 of 14), and
+all 14 files were equal byte for byte. The GDS, the netlists and the SPEF are
+not committed, so you take them from the hand-off folder of the signed-off
+build.
 
 What the sign-off did not judge
 -------------------------------

@@ -5,11 +5,17 @@ set database [expr {[info exists ::env(TIMING_ODB)] ? $::env(TIMING_ODB) : "3_pl
 set report_file $::env(REPORTS_DIR)/timing_${mode}.txt
 
 # Load the slow corner and the mode's own constraints, which are read from the project root
+# Shift holds every clock gate's SE at 1, so the gates get an unconditioned clock arc there
+# (tests/corner_liberty.tcl), or the registers behind them would go untimed.
+cd [file dirname [file dirname $::env(FLOW_SDC)]]
+source tests/corner_liberty.tcl
 foreach lib $::env(SLOW_LIB_FILES) {
+  if {$mode eq "shift" && [string match *_SEQ_* [file tail $lib]]} {
+    set lib [write_ungated_copy $lib $::env(RESULTS_DIR)/liberty_shift]
+  }
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$database
-cd [file dirname [file dirname $::env(FLOW_SDC)]]
 read_sdc constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -231,7 +231,13 @@ What was not run or not judged
   round.
 - The stand-alone hand-off constraints agree with the project's own, but both
   read the ``shift`` hold as +33.98 ps at SS and +3.70 ps at FF, where the
-  sign-off reports +19.9 and +4.0 ps. The difference was not traced.
+  sign-off reports +19.9 and +4.0 ps. The difference was traced after this
+  run to the kit's clock gates, whose clock arc is conditioned on ``SE``.
+  With ``test_mode`` held at 1 the project's sessions passed no clock through
+  them and left the gated registers untimed in shift. Commits 071cf46 and
+  4935f63 read the gates without the condition, and the hand-off check then
+  gave +19.93 ps at SS and +4.03 ps at FF on this block, the sign-off's
+  figures.
 - Every SRAM figure (hold at FF, power, IR drop) rests on the typical-only
   SRAM view and is an estimate. DRC ran on 126 of the 630 windows, and there
   is no antenna rule or device-level LVS in the kit.

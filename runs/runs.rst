@@ -142,3 +142,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 30,937.7 (routed)
      - :doc:`closing`
+   * - release 1.0
+     - 4935f63
+     - 5
+     - GDS from a clean checkout in one pass; whole sign-off run and ``--release``, ``SIGNOFF PASS``
+     - +144.2 (extracted, sign-off)
+     - 0
+     - +4.0 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 30,937.7 (routed)
+     - :doc:`release-1.0`

@@ -8,22 +8,39 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
 `fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
 
-![Routed block](runs/closing.png)
+![Routed block of release 1.0](runs/release-1.0.png)
 
-## Status
+## Release 1.0
 
-The block is signed off at its frozen outline. The closing run
-([runs/closing.rst](runs/closing.rst)) built the flow of commit 55ca43f
-through detailed routing from a clean clone, at 12 threads, and its ECO round
-at commit 5839624 on the same routed database. Its whole sign-off run gave
-`SIGNOFF PASS tamworth_rms: 28 passed`, with the `die_area_um2` goal, and
-all 11 own checks passed (`checks: 11 passed, 0 failed`). The ECO round had to be run four times on that
-database before it routed clean with the flow's cells, so the run is not one
-pass from a clean checkout. With the committed views and the recorded
-figures, `signoff run --release` on the same block also passed (30 checks,
-`rebuilt` and `record` among them). Release 1.0, a single `make signoff` and
-`signoff run --release` from a clean checkout of the release commit, has not
-been run yet.
+Release 1.0 is commit 4935f63, and it is signed off. A clean clone of that
+commit, with an empty build folder, ran `make signoff NUM_CORES=12` in one
+pass without a hand step: synthesis to GDS in 61 minutes, the hand-off
+folder, the whole sign-off (`SIGNOFF PASS tamworth_rms: 30 passed`) and the
+own checks (`checks: 11 passed, 0 failed`). `signoff run
+signoff/tamworth_rms.toml --release` then passed on the same build
+(`SIGNOFF PASS tamworth_rms: 30 passed`), with nothing pending, the committed views
+rebuilt byte for byte and the figures within the record of
+`runs/signoff.csv`. The record is [runs/release-1.0.rst](runs/release-1.0.rst).
+
+The block goes to chip integration as the hand-off folder that `make handoff`
+builds (GDS, LEF abstract, a late and an early Liberty model at SS, TT and FF,
+both netlists, SPEF, stand-alone constraints of `func` and `shift`, pin
+match). The abstract, the models, the constraints and the pin match are
+committed in `views/`. The integration notes
+([doc/integration.rst](doc/integration.rst)) give abutment, clocks, supplies,
+reset, scan and blockages, and say what the sign-off did not judge.
+
+Closed in this release:
+
+- The block meets every target of the specification at the frozen outline,
+  with +144.2 ps of setup slack at SS and +4.0 ps of hold slack at FF.
+- The release run repeats the closing run's databases byte for byte, from a
+  clean checkout in one pass.
+- The hand-off constraints of `shift` now time the registers behind the clock
+  gates and equal the sign-off's figures (+19.93 ps hold at SS, +4.03 ps at
+  FF). Before, the project's sessions left those registers untimed in shift.
+
+Open: the weaknesses listed under the targets table.
 
 The RTL is frozen: it has not changed since commit e4e97a3, and a change now
 needs a reason from a report, a review or a failing test. The die and core
@@ -31,8 +48,8 @@ are set as coordinates in `flow/floorplan.tcl`.
 
 ## Targets and results
 
-Figures come from the closing run (flow of commit 55ca43f, ECO round of
-commit 5839624) unless the row names another run.
+Figures come from the release 1.0 run (commit 4935f63), whose databases are
+byte for byte those of the closing run, unless the row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -50,7 +67,7 @@ commit 5839624) unless the row names another run.
 | Static IR drop | at most 2% per rail | VDD 0.42%, VSS 0.39% (SRAM power estimated) | signoff `ir` |
 | Layout rules | deck, routing and LVS clean | 0 judged markers, 0 routing misses, 0 opens and shorts; the GDS holds every wire | signoff `drc`, `routing`, `lvs` |
 | Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; every late arc within 2.8 ps and every early arc within 0.1 ps at 5 and 20 fF | `make handoff`, `tests/views_timing.tcl` |
-| Hand-off constraints | stand alone, no helper | worst setup and hold of both modes at every corner equal to the project's own within 0.00 ps | `tests/handoff_sdc.tcl` in `make handoff` |
+| Hand-off constraints | stand alone, no helper | worst setup and hold of both modes at every corner, and the slack at all 114 ports, equal to the project's own within 0.01 ps, and to the sign-off's worst slacks | `tests/handoff_sdc.tcl` in `make handoff` |
 | Scan | sixteen chains, shift through every chain | 16 of 16 chains shift two patterns, every flop compared | `tests/scan_shift.sh` |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | signoff `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20; of the five survivors, three proved equivalent and two unproved | signoff `mutants`, `make mutant-proofs`, [runs/function.rst](runs/function.rst) |
@@ -64,8 +81,6 @@ closing run's figures, written by `signoff run --record`.
 
 Known weaknesses:
 
-- The closing run is not one pass from a clean checkout (above), and release
-  1.0 has not been run.
 - The ECO round routes every net again once it changes a cell, because the
   routed database read in a fresh session showed 57 spacing misses around any
   net that was routed again. That costs about 20 minutes of detailed routing,
@@ -79,10 +94,6 @@ Known weaknesses:
   12 ps after the flops that feed them at FF, so the SRAM inputs take 1,132
   hold buffers. Scheduling the SRAM clocks
   earlier at FF was not tried.
-- The hand-off check compares the hand-off constraints with the project's
-  own, which agree exactly. Both read the `shift` hold as +33.98 ps at SS and
-  +3.70 ps at FF, where the sign-off reports +19.9 and +4.0 ps for that mode.
-  The difference was not traced.
 - CI time varies with the load of the machine. An emulation of `.ci/run` on a
   clean clone of commit d50c357, with an empty HOME, took 13 min 27 s with a
   sign-off run beside it, and one of commit 0fafd1f took 30 min 28 s with a
@@ -133,9 +144,12 @@ sign-off (`signoff run signoff/tamworth_rms.toml`, into
 `build/signoff/tamworth_rms`) and then the own checks (`make checks`, logs in
 `build/checks`). The steps after the build run even when one fails, and the
 target fails after them. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
-The flow repeats exactly at a fixed thread count, and the closing run used 12.
-From synthesis to the final report the closing run took about 1.5 hours at 12 threads, more than half
-of it in the two detailed routes.
+The flow repeats exactly at a fixed thread count, and the release run used
+12. In the release run the target took 100 minutes: 61 to GDS, of which 41
+went to the two detailed routes, 13 for the hand-off, 10 for the sign-off and
+12 for the own checks. A release then runs
+`signoff run signoff/tamworth_rms.toml --release` on the same build, which
+adds the release bars and took 10 minutes.
 
 ```
 make handoff
@@ -149,8 +163,8 @@ and decap cells, the SPEF of each corner, stand-alone constraints of `func`
 and `shift` at each corner and the pin-match table, and `manifest.csv` lists
 each file with its corner, mode, command and sha256. The target ends by timing
 the netlist with the hand-off constraints and with the project's own, and fails
-when they differ by more than 1 ps. On the closing build it took 14 min 42 s
-at 4 threads. `make release-views` then copies the abstract, the models, the
+when they differ by more than 1 ps. In the release run it took 12 min 52 s
+at 12 threads. `make release-views` then copies the abstract, the models, the
 constraints and the pin-match table into `views/`, where they are committed
 and compared by the sign-off's `rebuilt` check. The views are described in
 the integration notes ([doc/integration.rst](doc/integration.rst)).
