@@ -503,10 +503,11 @@ modes at every corner, to 0.01 ps. Their worst slacks equal the sign-off's,
 shift hold included (+19.93 ps at SS, +13.76 at TT, +4.03 at FF).
 ``tests/views_timing.tcl`` then timed the hand-off models against the
 block at 5 and 20 fF. Every arc of the late models was within 2.8 ps and of
-the early models within 0.1 ps. On the hand-off folder of the third ECO round
-(commit f8b0d5e), ``tests/cases/handoff_halo_budget.tcl`` made the check fail,
-with the functional mode's worst setup 20.65 ps (SS) to 110.31 ps (FF) below
-the project's and two port slacks apart at each corner.
+the early models within 0.1 ps. With the check of commit 66f2f4b on the release 1.0 hand-off folder,
+``tests/cases/handoff_halo_budget.tcl`` made the check fail, with the
+functional mode's worst setup 109.24 ps (SS) to 141.59 ps (FF) below the
+project's and two port slacks apart at each corner, while the shift rows
+passed.
 
 Committed views
 ~~~~~~~~~~~~~~~

@@ -32,8 +32,11 @@ reset, scan and blockages, and say what the sign-off did not judge.
 
 Closed in this release:
 
-- The block meets every target of the specification at the frozen outline,
-  with +144.2 ps of setup slack at SS and +4.0 ps of hold slack at FF.
+- The block meets every sign-off limit and every target in the table below
+  at the frozen outline, with +144.2 ps of setup slack at SS and +4.0 ps of
+  hold slack at FF. The size differs from the early estimate of about 50,000
+  cells, and the specification gives the measured size
+  ([doc/plan.rst](doc/plan.rst)).
 - The release run repeats the closing run's databases byte for byte, from a
   clean checkout in one pass.
 - The hand-off constraints of `shift` now time the registers behind the clock
@@ -95,9 +98,10 @@ Known weaknesses:
   hold buffers. Scheduling the SRAM clocks
   earlier at FF was not tried.
 - CI time varies with the load of the machine. An emulation of `.ci/run` on a
-  clean clone of commit d50c357, with an empty HOME, took 13 min 27 s with a
-  sign-off run beside it, and one of commit 0fafd1f took 30 min 28 s with a
-  detailed route beside it, against the 20-minute aim.
+  clean clone of commit 66f2f4b, with an empty HOME and a cleared
+  environment, took 16 min 14 s with a two-thread timing check beside it, and
+  one of commit 0fafd1f took 30 min 28 s with a detailed route beside it,
+  against the 20-minute aim.
 
 ## Layout of the repository
 
@@ -143,7 +147,9 @@ included, writes the hand-off folder with `make handoff`, runs the whole
 sign-off (`signoff run signoff/tamworth_rms.toml`, into
 `build/signoff/tamworth_rms`) and then the own checks (`make checks`, logs in
 `build/checks`). The steps after the build run even when one fails, and the
-target fails after them. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+target fails after them. `make checks` alone runs the own checks again on
+`build/flow` and `build/handoff`; without them each check fails and names the
+file that it missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The flow repeats exactly at a fixed thread count, and the release run used
 12. In the release run the target took 100 minutes: 61 to GDS, of which 41
 went to the two detailed routes, 13 for the hand-off, 10 for the sign-off and
