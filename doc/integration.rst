@@ -545,6 +545,10 @@ cover them where they matter:
   and holds each cell's layout to the kit's. No device is extracted.
 - The kit has no antenna rules, so no antenna check was run, and the
   abstract carries no antenna figures for the pins.
+- The clock trunk nets carry the tree builder's rule of double spacing, and
+  the sign-off holds them to the kit's spacing only. Beside their buffer pins
+  on M1 and M2 the release 1.0 block keeps less than the double spacing at
+  56 places (``runs/release-1.0.rst``). The kit's spacing is met everywhere.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0.
   Scan shift is covered by the project's own simulation through every chain
   (``tests/scan_shift.sh``).

@@ -1,5 +1,5 @@
 Closing run: signed off at the frozen outline
-============================================
+=============================================
 
 This run rebuilt the block with the closure changes of commit 446c6d3 and
 signed it off at the frozen outline (345.6 x 172.8 um, ``die_area_um2``
@@ -227,8 +227,9 @@ What was not run or not judged
   that added it (d50c357), on the same final database, and passed in
   14 min 42 s at 4 threads (doc/integration.rst, section Checks).
 - Why a fresh session reads 57 spacing misses in a database that routed clean
-  was not traced. Routing every net again sidesteps it at about 20 minutes a
-  round.
+  was not traced in this run. Routing every net again sidesteps it at about
+  20 minutes a round. The release 1.0 record traces 56 of them to the clock
+  trunk nets' double-spacing rule at their buffer pins.
 - The stand-alone hand-off constraints agree with the project's own, but both
   read the ``shift`` hold as +33.98 ps at SS and +3.70 ps at FF, where the
   sign-off reports +19.9 and +4.0 ps. The difference was traced after this

@@ -184,6 +184,47 @@ With only the check mended (commit 071cf46), it failed on the closing build
 with 100 to 200 port slacks apart by about 7 ps in shift, which is what made
 the writer's fault visible.
 
+Misses in a fresh session
+-------------------------
+
+The ECO round routes every net again because a fresh session, reading a
+routed database that the route stage left clean, showed the router 57
+misses once one net was opened. ``flow/reroute_study.tcl`` opened the scan
+enable net ``net5704`` in this run's ``5_2_route.odb``, routed it again to the
+end of the router's second iteration and sorted the misses by the nets beside
+them:
+
+.. code-block:: text
+
+   reroute_study: 17 nets with a non-default rule, kept
+   reroute_study: Metal Spacing on M1 at (172.9440, 14.5460): net:VSS net:delaynet_4_clk beside delaybuf_4_clk/Y
+   reroute_study: Metal Spacing on M2 at (202.8820, 44.1720): net:_19553_ net:clknet_1_1_0_engine_clk beside clkbuf_3_5_0_engine_clk/A
+   reroute_study: Recheck on M2 at (137.4430, 42.0660): net:net5704
+   reroute_study: 57 misses after iteration 1, 56 of them beside a pin of a net with a non-default rule
+
+The 17 nets are the trunk of the clock trees, which the tree builder gives a
+rule of double spacing (``CTS_NDR_0`` to ``CTS_NDR_3``). Every one of the 56
+spacing misses lies within 0.2 um of a pin of one of them, on M1 or M2,
+against a rail or a neighbor, so the router of a fresh session holds the
+trunk to its rule at the buffer pins, where the route stage had flagged
+nothing. With
+``STUDY_CLEAR_NDR=1`` the rules are taken off first, and the same study ends
+with the opened net's own recheck alone:
+
+.. code-block:: text
+
+   reroute_study: 17 nets with a non-default rule, taken off
+   reroute_study: 1 misses after iteration 1, 0 of them beside a pin of a net with a non-default rule
+
+Each run took 11 to 13 minutes of routing at 12 threads, since the router
+walks the whole die on its first iterations. The kept case was first sorted
+with a fault in the script (micrometres taken as whole numbers, 8 of 57
+found), and was sorted again from the same report after the fix. The
+sign-off holds nets with a non-default rule to the kit's spacing, which they
+meet, so the trunk has less than its own double spacing at these 56 places.
+Taking the rules off in the ECO round, so that it could route only the
+changed nets, was not tried.
+
 What was not run or not judged
 ------------------------------
 
@@ -193,7 +234,7 @@ What was not run or not judged
   Scan is covered by ``tests/scan_shift.sh``.
 - The DRC deck ran on 126 of the die's 630 windows. LVS traced metal and vias
   to the cells' pins without a device deck. The kit has no antenna rules.
-- Why a fresh session reads 57 spacing misses in a database that routed clean
-  was not traced. The ECO round routes every net again once it changes a
-  cell, which costs 20 minutes here.
+- The ECO round routes every net again once it changes a cell, which costs
+  20 minutes here. The cause of the misses that made it do so is traced below,
+  but the round was not changed.
 - Mutant survivors 104 and 107 are unproved (:doc:`function`).

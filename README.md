@@ -84,10 +84,16 @@ closing run's figures, written by `signoff run --record`.
 
 Known weaknesses:
 
-- The ECO round routes every net again once it changes a cell, because the
-  routed database read in a fresh session showed 57 spacing misses around any
-  net that was routed again. That costs about 20 minutes of detailed routing,
-  and the cause of the misses was not traced.
+- The ECO round routes every net again once it changes a cell, which costs
+  about 20 minutes. The routed database, read in a fresh session with one net
+  opened, shows the router 57 misses. `flow/reroute_study.tcl` on the release
+  build placed 56 of them beside the buffer pins of the 17 clock trunk nets,
+  on M1 and M2, which carry the tree builder's double-spacing rule. The last
+  one is the opened net. With those rules taken off the nets, the same study
+  left only that one after the same two iterations. Taking the rules off in
+  the ECO round, so that it routes only the changed nets, was not tried.
+- The clock trunk nets keep less than their own double spacing at those 56
+  places. The sign-off holds them to the kit's spacing, which they meet.
 - Hold at FF is thin: +4.0 ps on a scan link and +5.3 ps on an SRAM input
   (the SRAM's hold rests on its typical-only view).
 - Two mutant survivors, 104 and 107, are unproved: 104 is not equivalent at
