@@ -8,8 +8,18 @@ BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line.
-# DFFHQx4 is barred because it has no scan twin, and RVT because the block is built in LVT and SLVT.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
+# The platform's *xp*_ASAP7* would also bar the kit's hold cells, so the weak cells are named one by one,
+# and HB1xp67 to HB4xp67 stay usable in RVT only, where they give hold repair the most delay for the
+# least leakage. DFFHQx4 is barred because it has no scan twin.
+WEAK_CELLS := A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 AOI22xp33 \
+	AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 \
+	AOI333xp33 AOI33xp33 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 \
+	NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 \
+	O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 OAI22xp5 OAI311xp33 \
+	OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 OAI333xp33 OAI33xp33 \
+	XNOR2xp5 XOR2xp5
+DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_CELLS)) HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL \
+	ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -101,6 +111,19 @@ views:
 	VIEWS_STEP=FF $(VIEWS_RUN)
 	CHECK_ODB=$(RESULTS)/6_final.odb CHECK_VIEWS=$(BUILD)/views CHECK_PIN_TABLE=$(VIEWS_TABLE) \
 	  openroad -exit -no_init tests/pin_match.tcl
+
+# Split the sign-off's power over the workload by kind of cell, and the standard cells' leakage at
+# each corner by kind and Vt flavor
+POWER_SIGNOFF ?= $(CURDIR)/build/signoff/tamworth_rms
+POWER_OUT ?= $(CURDIR)/build/power_split
+POWER_RUN = POWER_ODB=$(RESULTS)/6_final.odb POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_OUT) \
+	openroad -exit -no_init flow/power_split.tcl
+.PHONY: power-split
+power-split:
+	POWER_STEP=workload $(POWER_RUN)
+	POWER_STEP=SS $(POWER_RUN)
+	POWER_STEP=TT $(POWER_RUN)
+	POWER_STEP=FF $(POWER_RUN)
 
 # Build every hand-off view of the final database into one folder with a manifest: the GDS, the
 # abstract, the models, both netlists, the parasitics and the constraints of each corner, and the pin

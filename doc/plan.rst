@@ -490,13 +490,37 @@ mW.
 
 The clock enters at the south middle. The tree's insertion delay must be at
 most 350 ps and its skew at most 80 ps at every corner, SRAM clock pins
-included. The SRAM clock pins are scheduled early within the skew target, to
-save hold buffers on their inputs.
+included. The trunk is built from SLVT ``BUFx12``, because an LVT trunk put
+the latest flop at 388 ps at SS. Its leaves, most of the tree's buffers, are
+LVT ``BUFx6f`` over clusters at most 30 um across. They spend far less
+internal power each cycle than SLVT ``BUFx12``, and the small clusters keep
+the flops' skew low. Clock nets are routed to the kit's own spacing, without a
+wider rule.
 
-The block uses LVT and SLVT cells only. LVT is the main flavor and gives the
-flops, and SLVT gives the clock buffers and the cells that timing repair speeds
-up. SLVT may be at most 25% of cells. RVT is left out: a placement that left it
-out met the same slack with half the SLVT cells (+152.8 ps against +153.4 ps at
-SS), and idle power stayed at 8.2% of full load against the 12% limit. The RVT
-library is still read, because the specification's port driver is
-``BUFx2_ASAP7_75t_R``.
+The SRAM clock pins are scheduled early within the skew target, to save hold
+buffers on their inputs. The skew at SS bounds how early they can be, and the
+branch's long wires bound how much earlier a shorter branch makes them at FF.
+With one trunk stage less, the earliest SRAM pin and the latest flop stood
+89 ps apart at SS. With one stage less on each run, the SRAM pins came 4 ps
+earlier at SS but 1 ps later at FF (``runs/power_recovery.rst``).
+
+Every flavor of the kit is used, and RVT is the main one, because leakage at
+the hot corner sets the sensor's dark current. The flops, ties and hold
+buffers are RVT, and so is the ports' driving cell (``BUFx2_ASAP7_75t_R``).
+After the clock tree, every gate outside the clock network is set to RVT, and
+setup repair moves a gate to LVT or SLVT only where its path would keep less
+than 80 ps at SS on the placement estimate. The margin covers the step from
+placement estimates to the global router's, which took 42 ps from the worst
+path of a trial build (+50.0 to +8.1 ps). For that repair the SRAMs' arcs and checks are derated by 1.4,
+because their view is typical only and the kit's cells are about that much
+slower at SS than at TT. Few paths need a faster flavor. On the release 1.0
+block with every such gate in RVT, setup at SS fell from +148.5 ps to
+-82.7 ps on the placement estimate, with a total negative slack of only
+-912.7 ps. The worst paths are in the reconstruction datapaths, from an
+operand weight register through its product adder tree.
+SLVT may be at most 25% of cells.
+
+Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT,
+besides buffers. The other cells with a fractional drive (``xp`` in the name)
+are barred, and so are the delay cells in LVT and SLVT. The same list holds in
+every stage that repairs timing, the ECO round included.

@@ -96,6 +96,40 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 clock_report
 
+# Move every gate to RVT, then speed up only the paths that need it
+# Synthesis maps against the period alone and took SLVT for about an eighth of the gates, most of them
+# on paths with slack. The clock network keeps its cells.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> stem flavor] || [string match ICG* $master]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set twin [[ord::get_db] findMaster ${stem}R]
+  if {$twin ne "NULL"} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+estimate_parasitics -placement
+puts [format "clock: %d gates moved to RVT, setup %.1f ps" $swapped [sta::worst_slack -max]]
+
+# Time the SRAMs as an SS view would, for this repair only
+# The SRAM view is typical only, and the kit's cells are about 1.4 times slower at SS than at TT, so
+# the gates on SRAM paths keep the speed that a slow SRAM would need. The constraints' own derates come
+# back after.
+set srams [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.40 $srams
+set_timing_derate -late -cell_check 1.40 $srams
+repair_timing -setup -setup_margin $::env(RVT_SETUP_MARGIN) -verbose
+unset_timing_derate
+source $::env(FLOW_SDC)
+puts [format "clock: setup %.1f ps with the constraints' derates" [sta::worst_slack -max]]
+
 # Repair setup and hold
 repair_timing_helper
 detailed_placement

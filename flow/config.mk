@@ -21,9 +21,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Libraries and corners
-# LVT comes first because the first flavor gives the flops and clock buffers. RVT is read only for the
-# ports' driving cell (BUFx2_ASAP7_75t_R), and the Makefile bars its cells from use.
-export ASAP7_USE_VT = LVT SLVT RVT
+# RVT comes first, so the flops, ties and hold buffers are RVT, and synthesis maps the logic from all
+# three flavors against the clock period. Timing repair moves a cell to LVT or SLVT only where its path
+# needs the speed.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -55,10 +56,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # Clock tree
-# SLVT buffers keep the insertion delay under 350 ps at SS, where LVT ones reached 390 ps.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -distance_between_buffers 60
+# The trunk keeps SLVT buffers for the insertion delay, which reached 388 ps at SS with LVT ones. The
+# leaves, most of the tree's buffers, are LVT BUFx6f over clusters at most 30 um across, which halved
+# their count and cut the flops' skew at SS from 62 to 36 ps. The trunk takes no wider spacing rule, so
+# that a fresh router session holds it to the same rule as the route stage.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
+  -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 60 -apply_ndr none
 export CLOCK_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
+# After the tree, every gate goes to RVT, and setup repair speeds up the paths within this margin
+export RVT_SETUP_MARGIN = 80
 export PRE_CTS_TCL = $(FLOW_DIR)/clock.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -75,8 +83,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_after.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 
 # ECO round and fill
-# The round repairs hold with 5 ps of margin. Its extracted wires read the same worst hold as the
-# sign-off's, but once it changes a cell it routes every net again, which can move a slack by a few ps.
+# The round repairs hold with 5 ps of margin, on extracted wires that read the same worst hold as the
+# sign-off's.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 5
 

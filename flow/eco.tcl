@@ -125,23 +125,35 @@ dict for {name old} $before {
   }
 }
 
-# Route every net again from the guides
-# Read in a fresh session, the routed database showed 57 M1 and M2 spacing misses around any net that
-# was routed again, and the router stopped with DRT-1231 on a scan enable pin while mending them. The
-# route stage itself starts from the guides with no wires, which converges, so the round does the same.
-if {$changed > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# Open the wires of the changed nets and route them again
+# The clock trunk carries no wider spacing rule, so a fresh session's router finds the routed block as
+# clean as the route stage left it, and only these nets need routing.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
 if {$changed > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+  set routed "[dict size $touched] nets routed again"
+
+  # Route every net from the guides if the router stops
+  # An earlier block's router stopped with DRT-1231 on a pin beside a changed cell.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco: the router stopped on the changed nets ($message), so every net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_args
+    set routed "every net routed again"
+  }
   global_connect
-  puts "eco: $changed cells added, resized or removed, [dict size $touched] nets changed, every net routed again"
+  puts "eco: $changed cells added, resized or removed, $routed"
   eco_extract $spef
   puts [format "eco: after the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {

@@ -19,12 +19,10 @@ foreach name {FLOW_HOME NUM_HYP DONT_USE} {
 set flow_home $::env(FLOW_HOME)
 set platform_dir $flow_home/platforms/asap7
 
-# Read the SS libraries of the flow's two flavors and the SRAM view
-# The flow also reads RVT, for the ports' driving cell only. Every RVT cell is barred from use, so
-# RVT is left out here.
+# Read the SS libraries of the flow's three flavors, in the flow's order, and the SRAM view
 set lib_dir $platform_dir/lib/NLDM
 set libs {}
-foreach flavor {LVT SLVT} {
+foreach flavor {RVT LVT SLVT} {
   lappend libs \
     $lib_dir/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz \
     $lib_dir/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz \

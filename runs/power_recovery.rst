@@ -1,0 +1,177 @@
+Power and area recovery
+=======================
+
+Release 1.0 (commit 4935f63) met setup at SS by +144.2 ps and spent none of
+it. Every gate was LVT or SLVT, the clock trunk and leaves were SLVT
+``BUFx12``, and 1,866 of its 39,086 cells were hold buffers. This record keeps
+the release's power as the baseline, the plan that takes the slack back as
+power, and the figures of the recovery flow against that baseline.
+
+Power of release 1.0
+--------------------
+
+The figures below come from ``flow/power_split.tcl`` on the release build (a
+clean clone of commit 4935f63 built with ``make signoff NUM_CORES=12``). The
+workload step splits the sign-off's own table of instance power (TT, the
+workload's activity, extracted wires) and checks its sums against the
+sign-off's groups. The clock network is every cell reached from ``clk`` or
+``ring_clk`` through buffers and clock gates. Hold buffers are the cells that
+the flow's hold repair names ``hold`` and a number, and the sign-off counts
+them as combinational logic. The SRAM row holds the SRAMs' Liberty power
+(5.220 mW) plus the sign-off's fixed 1.5 mW for each of the nine SRAMs.
+
+.. code-block:: text
+
+   POWER_STEP=workload POWER_ODB=<release>/flow/results/6_final.odb \
+     POWER_SIGNOFF=<release>/signoff/release openroad -exit -no_init flow/power_split.tcl
+   power_split: clock 5.9692 mW, the sign-off's clock_power_mw 5.9692 mW
+   power_split: registers 6.9199 mW, the sign-off's sequential_power_mw 6.9199 mW
+   power_split: combinational 4.2571 mW, the sign-off's combinational_power_mw 4.2571 mW
+   power_split: total 35.8665 mW, the sign-off's power_mw 35.8665 mW
+
+===================  ======  ========  =========  =======  ==========  =====
+Kind                 Cells   Internal  Switching  Leakage  Total (mW)  Share
+===================  ======  ========  =========  =======  ==========  =====
+Clock network        1,067   3.617     2.326      0.026    5.969       16.6%
+Registers            6,736   6.249     0.652      0.018    6.920       19.3%
+Combinational logic  29,408  1.760     2.283      0.042    4.085       11.4%
+Hold buffers         1,866   0.106     0.065      0.002    0.173       0.5%
+SRAMs                9       3.961     0.099      1.160    18.720      52.2%
+Total                39,086                                35.866
+===================  ======  ========  =========  =======  ==========  =====
+
+Standard-cell leakage comes from the same script with ``POWER_STEP`` set to
+SS (0.63 V, 100 C), TT or FF, one corner a session. Each cell counts the
+leakage that the kit's Liberty states for it without a condition, the mean
+over its states. OpenSTA's own figure weighs each state's leakage as if every
+pin were independent. For a buffer, whose output follows its input, that
+counts only half of the states, so the timer's figure (printed beside it) is
+too low: 0.660 mW at SS against 0.997 mW. No cell of the release is RVT.
+
+.. list-table:: Standard-cell leakage of release 1.0 (mW)
+   :header-rows: 1
+
+   * - Kind
+     - LVT cells
+     - SLVT cells
+     - SS LVT
+     - SS SLVT
+     - TT
+     - FF
+   * - Clock network
+     - 236
+     - 831
+     - 0.0030
+     - 0.2819
+     - 0.0471
+     - 0.0304
+   * - Registers
+     - 6,736
+     - 0
+     - 0.1716
+     - 0
+     - 0.0176
+     - 0.0096
+   * - Combinational logic
+     - 27,671
+     - 1,737
+     - 0.3864
+     - 0.1298
+     - 0.0615
+     - 0.0356
+   * - Hold buffers
+     - 1,866
+     - 0
+     - 0.0241
+     - 0
+     - 0.0025
+     - 0.0014
+   * - All
+     - 36,509
+     - 2,568
+     - 0.5851
+     - 0.4117
+     - 0.1287
+     - 0.0770
+
+At SS the standard cells leak 0.997 mW. The SLVT cells are 6.6% of the cells
+and 41% of that leakage, and the clock network's SLVT buffers alone 28%. At
+TT leakage is 0.8% of the standard cells' 17.15 mW, so the busy power is set
+by switching and internal power, not by leakage.
+
+The busy power that the idle-power check measures (``tests/idle_power.tcl``,
+TT, the busy window of the workload) was 23.055 mW in the release run.
+
+What each change is worth
+-------------------------
+
+Before the plan, the release's routed block was read again with the
+sign-off's power session (same libraries, wires and activity), and cells
+were swapped to another flavor in place. Timing was not checked, so these are
+upper bounds of the power that each change can give, over the workload at TT.
+
+=====================================================  ======================
+Change on the release block                            Standard cells (mW)
+=====================================================  ======================
+None                                                   17.146
+Flops ``SDFHx1`` LVT to RVT                            16.897 (-1.5%)
+and the 600 SLVT ``BUFx12`` clock buffers to LVT       15.858 (-7.5%)
+and every other LVT cell to RVT                        15.089 (-12.0%)
+and every SLVT cell to RVT                             14.901 (-13.1%)
+=====================================================  ======================
+
+The clock buffers are the largest single item. An SLVT ``BUFx12`` toggles
+every cycle and spends more internal power than an LVT one, besides its
+leakage. Flavor alone moves busy power by less than the 10% target, unless
+the clock network changes too.
+
+The placed release block was also read with every LVT cell outside the
+clock network set to RVT, at SS with placement estimates: setup fell from
++148.5 ps to -82.7 ps, with a total negative slack of only -912.7 ps. So few
+paths need a faster flavor than RVT.
+
+Of the 6,736 registers, 127 never change their output over the workload, and
+together they draw 0.111 mW (0.6% of the standard cells). Gating them would
+save less than that, so the RTL is left as it is.
+
+Recovery plan
+-------------
+
+Flavors by slack (P1)
+   RVT becomes the first flavor (``ASAP7_USE_VT = RVT LVT SLVT``), so the
+   flops, ties and hold buffers are RVT and synthesis maps the logic from all
+   three flavors against the 1 ns period. The timing repair of the tree stage,
+   global route and the ECO round moves a cell to LVT or SLVT only where its
+   path misses. SLVT must stay within 25% of cells. The input driving cell
+   (``BUFx2_ASAP7_75t_R``) is then the flow's own first flavor.
+
+SRAM clock schedule (P2)
+   The SRAM pins arrive 12 to 14 ps ahead of the flops' mean at FF and
+   28 ps at SS, but a median 12 ps after the flops that feed them at FF once
+   the 5% derates are counted. Moving them earlier is bounded by the skew
+   target at SS, where the earliest SRAM pin and the latest flop already
+   stand 67.6 ps apart on the placement estimate of the new tree. The
+   branch's trunk and runs are shortened by one stage where the skew allows
+   it, and ``flow/hold_classes.tcl`` counts the SRAM-input hold buffers
+   before and after.
+
+Hold cells (P3)
+   Hold repair may use ``HB1xp67`` to ``HB4xp67`` in RVT, besides the
+   buffers. They give the most delay for their area and leakage, and the
+   SRAM inputs need about 30 ps each at FF. Their LVT and SLVT versions stay
+   barred, and so do the other weak ``xp`` cells, named one by one in the
+   Makefile instead of the platform's ``*xp*_ASAP7*``. The same list is set
+   in every stage, the ECO round included.
+
+Clock trunk spacing (P4)
+   The tree builder no longer gives the trunk its double-spacing rule
+   (``-apply_ndr none``), so the route stage, the ECO round and any fresh
+   session hold every clock net to the kit's spacing. The ECO round then
+   routes only the nets that it changed.
+
+Clock network (P5)
+   The tree's trunk keeps SLVT ``BUFx12`` for the insertion delay, and its
+   leaves, most of its buffers, become LVT ``BUFx6f``. On the placement
+   estimate at the tree stage this tree reaches at most 343.8 ps at SS
+   (388.2 ps with LVT ``BUFx12`` everywhere) and 67.6 ps of skew, SRAM pins
+   included. The SRAM and ring branches keep SLVT ``BUFx12``.
