@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it. They worked concrete cases through it and reported only
-faults they could show. A second reading of the plan later added R13 to R16.
+faults they could show. A second reading of the plan later added R13 to R16,
+and a reading of the power recovery plan for release 1.1 added R17 to R24.
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 
@@ -142,3 +143,68 @@ the reason for none) and the test or run that covers it.
      - The staging and holding registers clear only while both domains are in
        reset.
      - Bench run ``reset_ring``: ring reset followed by a pixel reset.
+   * - R17
+     - Hold repair at FF may put an RVT ``HB1xp67`` to ``HB4xp67`` on a net that
+       its 23 fF limit allows, but at SS its output slew reaches 322 ps at
+       15 fF, over the 320 ps limit.
+     - serious
+     - HOLD_CELL_FIX
+     - HOLD_CELL_TEST
+   * - R18
+     - The SRAM clock pins cannot move early enough to save their inputs' hold
+       time: at SS only 12 ps of skew was left, and a stage less on the SRAM
+       branch moves the pins about 22 ps at SS but 13 ps at FF.
+     - moderate
+     - Smaller leaf clusters cut the flops' skew at SS from 62 to 36 ps, which
+       leaves 21 ps. A shorter branch was still no help: with a stage less on
+       each run the SRAM pins came 4 ps earlier at SS and 1 ps later at FF. The
+       RVT flops' clock-to-output, 8 to 12 ps longer at FF, covers the rest.
+     - ``tests/clock_tree.tcl`` at SS, TT and FF with the SRAM pins, and the
+       SRAM class of ``flow/hold_classes.tcl`` (``runs/power_recovery.rst``).
+   * - R19
+     - Synthesis from three flavors of equal area has no reason to prefer RVT,
+       and took SLVT for 4,387 gates of a trial build.
+     - moderate
+     - After the clock tree every gate outside the clock network is set to
+       RVT, and setup repair moves only the gates of missing paths.
+     - ``tests/vt_mix.tcl`` and the flavor table of ``flow/power_split.tcl``.
+   * - R20
+     - The SRAM view is typical only, so a path closed near 0 ps at SS would
+       fail by 80 to 100 ps on an SRAM that is as much slower at SS as the
+       kit's cells.
+     - moderate
+     - The repair that moves gates to RVT derates the SRAMs' arcs and checks by
+       1.4 and keeps an 80 ps margin. SRAM figures remain estimates.
+     - SRAM paths at SS with the 1.4 derate on the routed block
+       (``runs/release-1.1.rst``).
+   * - R21
+     - LVT leaves took the tree's insertion to 351.8 ps at SS and its skew to
+       74.5 ps on the placement estimate of a trial build, with no margin for
+       routing.
+     - serious
+     - Leaf clusters at most 30 um across: 336.3 ps and 59.0 ps on the same
+       placement. The clock gates keep their flavor.
+     - ``tests/clock_tree.tcl`` on the routed block at SS, TT and FF.
+   * - R22
+     - The block takes the whole 2% of static IR drop, and the chip's grid
+       adds its own drop at the block's pins.
+     - minor
+     - None in the block: the specification gives the 2% to the block, and the
+       integration notes give the block's drop for the chip's budget. Lower
+       power lowers it.
+     - Sign-off ``ir``.
+   * - R23
+     - Hold across an abutted seam at FF depends on the halo flops' clock
+       arrival on the two sides, up to the full skew of the tree.
+     - moderate
+     - None new: the halo ports carry the neighbor skew in their minimum delays
+       (R13), and RVT flops lengthen the clock-to-output that holds the data.
+     - ``tests/abutted_timing.tcl`` at FF with the middle instance 50 ps early
+       and late.
+   * - R24
+     - The leakage table counted a buffer at half its leakage, because the
+       timer weighs its two states as if input and output were independent.
+     - minor
+     - ``flow/power_split.tcl`` takes the mean leakage that the kit states for
+       each cell, 0.997 mW at SS for release 1.0 against the timer's 0.660 mW.
+     - ``runs/power_recovery.rst``.
