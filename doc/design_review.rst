@@ -148,8 +148,10 @@ the reason for none) and the test or run that covers it.
        its 23 fF limit allows, but at SS its output slew reaches 322 ps at
        15 fF, over the 320 ps limit.
      - serious
-     - HOLD_CELL_FIX
-     - HOLD_CELL_TEST
+     - None needed on the builds so far. On a trial build of the recovery flow
+       472 of the 473 hold buffers were ``HB4xp67``, and the sign-off's slew
+       and capacitance checks passed at SS, TT and FF.
+     - Sign-off ``electrical`` at every corner, on each build.
    * - R18
      - The SRAM clock pins cannot move early enough to save their inputs' hold
        time: at SS only 12 ps of skew was left, and a stage less on the SRAM

@@ -126,7 +126,11 @@ TT      193.8, 214.8, 244.1    188.8, 201.8, 214.3    55.2        121.5, 125.6, 
 FF      158.9, 176.8, 207.5    154.2, 166.3, 178.3    53.3        99.8, 104.2, 106.7     6.9
 ======  =====================  =====================  ==========  =====================  ==========
 
-The ``clk`` skew counts the flops and the SRAMs together. The SRAM clock pins
+Every clock net, the trunk included, is routed to the kit's own spacing,
+with no wider rule, and the sign-off's routing and DRC checks hold it to that
+spacing. (The trunk of release 1.0 carried a rule of double spacing and kept
+less than it beside 56 buffer pins.) The ``clk`` skew counts the flops and the
+SRAMs together. The SRAM clock pins
 are scheduled early on purpose, to save hold buffers on the SRAM inputs. The
 specification allows 350 ps of insertion and 80 ps of skew at every corner.
 
@@ -545,10 +549,6 @@ cover them where they matter:
   and holds each cell's layout to the kit's. No device is extracted.
 - The kit has no antenna rules, so no antenna check was run, and the
   abstract carries no antenna figures for the pins.
-- The clock trunk nets carry the tree builder's rule of double spacing, and
-  the sign-off holds them to the kit's spacing only. Beside their buffer pins
-  on M1 and M2 the release 1.0 block keeps less than the double spacing at
-  56 places (``runs/release-1.0.rst``). The kit's spacing is met everywhere.
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0.
   Scan shift is covered by the project's own simulation through every chain
   (``tests/scan_shift.sh``).

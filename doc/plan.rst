@@ -387,40 +387,41 @@ them hold buffers and nine of them SRAMs. The planned size is therefore about
 Because the flow's synthesis is flat, the count by unit comes from a second
 synthesis that keeps the hierarchy. ``make unit-count`` runs
 ``flow/unit_count.tcl``, which reads the same RTL at the same ``NUM_HYP`` and
-maps it with the flow's libraries (LVT and SLVT at SS), don't-use list, mapping
+maps it with the flow's libraries (RVT, LVT and SLVT at SS), don't-use list, mapping
 script and clock period, with ``fakeram7_256x256`` as a Liberty cell. It writes
 ``unit_count.txt`` into ``build/unit_count`` (``UNIT_COUNT_DIR`` moves it).
-The table below is its run on the RTL of commit 446c6d3, which took 2 min 40 s
-on one thread. Areas are Liberty areas, so an SRAM counts 2,751.9 um2 here
+The table below is its run with the three flavors of the release 1.1 flow,
+on the RTL that is frozen since commit e4e97a3, which took 1 min 28 s on one
+thread. Areas are Liberty areas, so an SRAM counts 2,751.9 um2 here
 against the 2,793 um2 of its outline in the floorplan.
 
 =================================  =========  ======  ==========
 Unit                               Instances  Cells   Area (um2)
 =================================  =========  ======  ==========
-Input                              1          275     36.7
-Halo                               1          1,038   150.1
-Sequencer                          1          908     114.8
-Line store, SRAMs excluded         1          4,069   453.9
-Window                             1          3,674   529.7
+Input                              1          284     37.4
+Halo                               1          1,038   150.8
+Sequencer                          1          942     117.1
+Line store, SRAMs excluded         1          4,068   455.7
+Window                             1          3,673   528.9
 Reconstruction H                   2          2,947   395.3
-Reconstruction V                   2          2,993   402.8
-Reconstruction D45                 2          2,901   390.9
-Reconstruction D135                2          2,968   400.6
-Reconstruction, non-directional    2          5,265   712.9
-Homogeneity H                      1          2,834   386.4
-Homogeneity V                      1          2,834   386.4
-Homogeneity D45                    1          2,834   386.4
-Homogeneity D135                   1          2,834   386.4
-Homogeneity, non-directional       1          2,834   386.4
-Select                             1          1,426   230.3
-Control ring                       1          265     35.5
-Configuration                      1          176     25.7
+Reconstruction V                   2          2,994   402.8
+Reconstruction D45                 2          2,900   390.7
+Reconstruction D135                2          2,961   400.0
+Reconstruction, non-directional    2          5,252   710.3
+Homogeneity H                      1          2,832   385.7
+Homogeneity V                      1          2,832   385.7
+Homogeneity D45                    1          2,832   385.7
+Homogeneity D135                   1          2,832   385.7
+Homogeneity, non-directional       1          2,832   385.7
+Select                             1          1,425   230.6
+Control ring                       1          319     40.2
+Configuration                      1          212     29.0
 Synchronizers (``rms_sync``)       3          6       1.7
 Reset synchronizers                3          18      3.1
 Clock gates (engine, line store)   2          4       0.9
 SRAM wrappers with their macros    9          27      24,770.9
 Top level (buffers, tie cell)      1          17      1.2
-Total                                         43,147  30,589.0
+Total                                         43,247  30,595.0
 =================================  =========  ======  ==========
 
 The homogeneity rows exclude each unit's SRAM wrapper, which is counted with

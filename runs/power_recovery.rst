@@ -175,3 +175,131 @@ Clock network (P5)
    estimate at the tree stage this tree reaches at most 343.8 ps at SS
    (388.2 ps with LVT ``BUFx12`` everywhere) and 67.6 ps of skew, SRAM pins
    included. The SRAM and ring branches keep SLVT ``BUFx12``.
+
+Clock tree trials
+-----------------
+
+The tree stage was run again from two placements with other tree settings,
+and ``tests/clock_tree.tcl`` read each result at SS on placement estimates
+(no derates, SRAM pins included). Clock power is the timer's clock group at
+TT on the same estimates, with the clocks' own activity. These runs changed
+``CTS_ARGS`` and the SRAM branch on the command line or in a copy of the
+scripts, and only the chosen settings are committed.
+
+===========================================  ==========  ==========  =========  ===========
+Tree (trunk / leaves)                        Placement   Insertion   Skew (ps)  Clock power
+                                                         (ps)                   (mW)
+===========================================  ==========  ==========  =========  ===========
+Release 1.0: SLVT ``BUFx12`` / same          release     332.8       56.7       8.22
+LVT ``BUFx12`` / same                        release     388.2       75.8
+LVT ``BUFx16f`` / LVT ``BUFx8``, 80 um       release     385.8       64.1
+SLVT ``BUFx12`` / LVT ``BUFx6f``             release     343.8       67.6
+same, one SRAM trunk stage less              release     361.7       89.0
+same, one stage less on each SRAM run        release     343.8       75.3
+SLVT ``BUFx12`` / LVT ``BUFx6f``             new         351.8       74.5       5.65
+SLVT ``BUFx12`` / LVT ``BUFx8``              new         341.2       63.9       6.90
+SLVT ``BUFx12`` / LVT ``BUFx6f``, 30 um      new         336.3       59.0       3.98
+same, one stage less on each SRAM run        new         336.3       66.6
+===========================================  ==========  ==========  =========  ===========
+
+With clusters at most 30 um across, the tree builder chose about 30 sinks a
+leaf in place of about 14, so the engine's leaves fell from 405 to 187, and
+the flops' own skew fell from 61.8 to 36.0 ps at SS. That tree is the
+cheapest and the most even of the trials, so the flow uses it.
+
+The SRAM clock pins cannot be brought much earlier. With one trunk stage
+less, the trunk's first buffer stood twice as far from the root, which made
+every flop about 18 ps later, and the skew rose to 89.0 ps. With one stage less
+on each run, the SRAM pins came 4 ps earlier at SS but 1 ps later at FF
+(177.4 against 176.3 ps mean), because the longer unbuffered wires scale less
+from SS to FF than the buffers that they replace. At the tree stage that
+variant added 111 hold buffers against 105.
+
+Trial build
+-----------
+
+A trial build ran the recovery flow at 8 threads before its last three
+changes (clusters at most 30 um, an 80 ps margin in place of 50, and the SRAM
+derate), so its tree had 405 engine leaves. ``signoff run`` on its final
+database passed every design check. Only ``rebuilt`` (the committed views are
+release 1.0's) and ``record`` (power and setup moved) failed, as expected.
+
+=============================  ===============  ===============
+Figure                         Release 1.0      Trial build
+=============================  ===============  ===============
+Setup, func SS                 +144.2 ps        +41.6 ps
+Hold, FF                       +4.0 ps          +6.5 ps
+Standard cells, workload, TT   17.146 mW        14.374 mW
+Clock network, workload, TT    5.969 mW         3.929 mW
+Standard-cell leakage, SS      0.997 mW         0.167 mW
+Hold buffers                   1,866            473
+Cells placed                   39,077           37,869
+Standard-cell area             5,800.7 um2      5,697.9 um2
+ECO round                      21 min           12 min
+=============================  ===============  ===============
+
+Of the 473 hold buffers, 472 were ``HB4xp67_ASAP7_75t_R``, and the sign-off's
+slew and capacitance checks passed at every corner. The ECO round added 11
+hold buffers and 8 slew buffers and routed 1,027 nets again, without a
+fallback to routing every net. ``flow/reroute_study.tcl`` then opened one net
+of the trial's final database in a fresh session: the router found 2 misses
+after its first pass, both on that net, and none after the second.
+
+``flow/hold_classes.tcl`` on the trial's final database (FF, the sign-off's
+FF extraction) against release 1.0. Skew is the capture clock less the launch
+clock with the 5% derates, and the SRAM class keeps its +12 ps median, since
+its clock schedule did not change. The RVT flops' longer clock-to-output
+(about 11 ps at FF) and the delay cells took the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 hold buffers
+     - Median skew (ps)
+     - Clock to output (ps)
+     - Trial hold buffers
+     - Median skew (ps)
+     - Clock to output (ps)
+   * - Scan links
+     - 380
+     - +0.3
+     - 26.8
+     - 90
+     - +0.3
+     - 36.3
+   * - SRAM write data and address
+     - 1,132
+     - +12.4
+     - 29.6
+     - 310
+     - +12.2
+     - 40.7
+   * - Register to register
+     - 614
+     - +3.9
+     - 30.5
+     - 10
+     - +3.7
+     - 40.5
+   * - Halo, ring and raw inputs
+     - 114
+     - +22.1
+     - port
+     - 25
+     - +13.3
+     - port
+   * - Halo, ring and Bayer outputs
+     - 49
+     - +4.1
+     - 28.4
+     - 11
+     - +9.2
+     - 36.8
+   * - In the block
+     - 1,866
+     -
+     -
+     - 473
+     -
+     -
