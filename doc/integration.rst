@@ -8,18 +8,18 @@ gives what you need to place, clock, power, reset, test and time the row. The
 ports and their cycle timing are in the interface specification
 (:doc:`interface`).
 
-Each figure names the build that produced it. The closing build is the
-``make signoff`` build whose stages up to detailed routing ran at commit
-55ca43f and whose ECO round ran at commit 5839624 (``runs/closing.rst``). The
-commits between them change only the ECO round and the views. Its sign-off
-run passed, and its figures here come from its final database
+Each figure names the build that produced it. The release 1.1 build is the
+``make signoff`` build of commit cda844a from a clean checkout
+(``runs/release-1.1.rst``), and its figures here come from its final database
 (``6_final.odb``), the flow's SPEF of it, its sign-off report, its own checks
-and its hand-off folder. The release 1.0 build (commit 4935f63,
-``runs/release-1.0.rst``) rebuilt the block in one pass from a clean
-checkout, and its databases, final netlist and DEF are byte for byte the
-closing build's, so every figure from the closing build holds for release
-1.0 too. The release-2 build is the second rebuild from a clean checkout, of
-commit 4019230 (``runs/release2.rst``).
+and its hand-off folder. Its databases are byte for byte those of the
+recovery flow's closing run (commit 146208d, ``runs/power_recovery.rst``).
+The closing build is the release 1.0 block: the ``make signoff`` build whose
+stages up to detailed routing ran at commit 55ca43f and whose ECO round ran
+at commit 5839624 (``runs/closing.rst``), which the release 1.0 build (commit
+4935f63, ``runs/release-1.0.rst``) repeated byte for byte. The release-2 build
+is the second rebuild from a clean checkout, of commit 4019230
+(``runs/release2.rst``).
 
 Abutment
 --------
@@ -114,16 +114,16 @@ The table gives the delay from each clock pin to the clock pins of the flops
 and of the SRAMs (minimum, mean and maximum), as ``tests/clock_tree.tcl``
 measures it. It times the routed block with its extracted wires and no
 derates, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) setting
-the slew at the pin, one corner a session. On the closing build's final
+the slew at the pin, one corner a session. On the release 1.1 build's final
 database:
 
 ======  =====================  =====================  ==========  =====================  ==========
 Corner  ``clk`` to 6,666       ``clk`` to the 9 SRAM  ``clk``     ``ring_clk`` to 70     ``ring_clk``
         flops (ps)             clock pins (ps)        skew (ps)   flops (ps)             skew (ps)
 ======  =====================  =====================  ==========  =====================  ==========
-SS      259.1, 285.7, 313.1    253.3, 267.7, 281.3    59.8        161.1, 164.9, 167.9    6.9
-TT      193.8, 214.8, 244.1    188.8, 201.8, 214.3    55.2        121.5, 125.6, 128.3    6.8
-FF      158.9, 176.8, 207.5    154.2, 166.3, 178.3    53.3        99.8, 104.2, 106.7     6.9
+SS      277.2, 299.2, 321.6    256.4, 272.3, 287.9    65.2        158.2, 162.1, 167.5    9.2
+TT      204.2, 223.3, 243.8    190.7, 205.1, 219.3    53.1        118.4, 122.5, 129.6    11.2
+FF      164.7, 182.2, 201.6    155.3, 168.9, 182.5    46.3        96.7, 101.1, 109.2     12.5
 ======  =====================  =====================  ==========  =====================  ==========
 
 Every clock net, the trunk included, is routed to the kit's own spacing,
@@ -175,16 +175,18 @@ reference, so hold is met for t up to 50 ps. When the receiver's clock is
 matters there.
 
 The output side carries the whole skew because its paths have the most setup
-to spare. On the closing build at SS the outputs used at most 155.9 ps of
-their 350 ps (``halo_e_out_pixel[7]``) and the inputs at most 205.8 ps
-(``halo_e_in_pixel[0]``), both as ``tests/halo_budget.tcl`` counts them and
-as the sign-off's slacks give them. The outputs met their hold, with the
-50 ps in it, by 10.9 ps at FF (``halo_w_out_pixel[8]``).
+to spare. On the release 1.1 build at SS the outputs used at most 159.0 ps
+of their 350 ps (``halo_e_out_valid``) and the inputs at most 339.5 ps
+(``halo_e_in_valid``), both as ``tests/halo_budget.tcl`` counts them and as
+the sign-off's slacks give them. The inputs' hold repair placed delay cells
+before the input registers, which is why they use more of their budget than
+in release 1.0 (205.8 ps). The outputs met their hold, with the 50 ps in it,
+by 5.3 ps at FF (``halo_w_out_pixel[9]``).
 
 ``tests/abutted_timing.tcl`` times three instances flat with the middle
 one's clocks 50 ps early and 50 ps late, at SS for setup and at FF for hold.
-On the closing build the worst slack across the seams was +587.0 ps for
-setup and +32.0 ps for hold, against +637.0 ps and +82.0 ps with no skew. A
+On the release 1.1 build the worst slack across the seams was +450.8 ps for
+setup and +38.7 ps for hold, against +500.8 ps and +88.7 ps with no skew. A
 row that keeps the neighbor skew within 50 ps needs no further check across
 the seams.
 
@@ -196,7 +198,8 @@ Signals use M1 to M7, and the grid's straps use M8 and M9 only. Below them,
 power reaches the cells through the M1 rails and M2 followpins, and the SRAMs
 through their M4 stripes, both joined to the straps by via stacks. The grid
 is built by ``flow/pdn.tcl``, and the positions below were read from the
-closing build's final database:
+closing build's final database. The grid script and the floorplan are the
+same in release 1.1.
 
 =====  ==========  ==========  ===========  ==============  ==========================================
 Layer  Direction   Width (um)  Gap between  Pitch of one    Where
@@ -226,18 +229,18 @@ your own laid over them.
 
 The sign-off's static IR analysis holds each net ideal at its 81 M9 pin
 shapes and draws the power of the testbench's sustained workload in the
-functional mode at TT, 35.87 mW in all on the closing build. Each SRAM draws
+functional mode at TT, 31.92 mW in all on the release 1.1 build. Each SRAM draws
 what its own view gives for the workload, 0.54 to 0.63 mW, plus the 1.5 mW
 per SRAM of the sign-off configuration (``[power]`` in
 ``signoff/tamworth_rms.limits.toml``), which makes 2.04 to 2.13 mW each and
-18.72 mW for the nine. Both SRAM figures are estimates. The closing build's
-worst drops, against the block's limit of 2% at its pins, were:
+18.72 mW for the nine. Both SRAM figures are estimates. The release 1.1
+build's worst drops, against the block's limit of 2% at its pins, were:
 
 =======  ===============  ======================================
 Net      Worst drop       Where (um)
 =======  ===============  ======================================
-``VDD``  0.42% (2.95 mV)  307.4, 85.6, just below the SRAM row
-``VSS``  0.39% (2.70 mV)  40.0, 85.3, just below the SRAM row
+``VDD``  0.42% (2.91 mV)  307.4, 85.6, just below the SRAM row
+``VSS``  0.39% (2.71 mV)  40.0, 85.3, just below the SRAM row
 =======  ===============  ======================================
 
 The drop of your grid down to the M9 straps adds to the block's.
@@ -297,7 +300,7 @@ the tester must change them clear of the clock edges. In the functional mode
 ``scan_en`` and ``test_mode`` must be held low.
 
 The chains were traced from each scan output back to its scan input on the
-closing build's final database, with ``scan_trace`` of ``flow/scan.tcl``:
+release 1.1 build's final database, with ``scan_trace`` of ``flow/scan.tcl``:
 
 ==================  ============  ===========
 Chains              Clock         Flops each
@@ -316,7 +319,7 @@ written to ``build/flow/scan_chains.txt`` by ``make finish`` (or
 Routing layers and blockages
 ----------------------------
 
-On the closing build the signal wires lie on M2 to M7 (433,278 um in all,
+On the release 1.1 build the signal wires lie on M2 to M7 (433,790 um in all,
 by the sign-off's routing check), and none on M1, M8 or M9. M8 and M9 carry
 only the supply straps. The SRAMs obstruct
 M1 to M4 over their own area, and the block routes across them on M5 to M7.
@@ -542,8 +545,8 @@ cover them where they matter:
   port path starts or ends at an SRAM, so the Liberty models do not depend on
   its view.
 - DRC runs the flow's KLayout deck on a sample of the die's 10 um windows
-  (126 of 630 on the closing build), and rules that stock blocks break are
-  counted but not judged (62,362 markers in 20 rules on that build). The
+  (126 of 630 on the release 1.1 build), and rules that stock blocks break
+  are counted but not judged (62,186 markers on that build). The
   other windows are covered only by your own DRC of the chip.
 - LVS traces metal and vias to the pins of the cells without a device deck,
   and holds each cell's layout to the kit's. No device is extracted.

@@ -377,12 +377,12 @@ Size
 
 The block was first estimated at about 50,000 cells with four hypotheses. At
 ``NUM_HYP`` 5, with every unit at full function, the flow's flat synthesis
-(``make synth``) of commit 446c6d3 gives 35,712 cells, nine of them SRAMs, and
-29,629.9 um2 of cell area with the SRAMs. Placement buffers, hold repair and
-the clock tree add to this, and the routed block of the closing run (flow of
-commit 55ca43f, ECO round of commit 5839624) holds 39,086 cells, 1,866 of
-them hold buffers and nine of them SRAMs. The planned size is therefore about
-35,700 cells and nine SRAMs at synthesis, and about 39,100 cells routed.
+(``make synth``) of commit cda844a gives 35,842 cells, nine of them SRAMs, and
+29,616.2 um2 of cell area with the SRAMs. Placement buffers, hold repair and
+the clock tree add to this, and the routed block of release 1.1 holds 37,154
+cells, 383 of them hold buffers and nine of them SRAMs (release 1.0: 39,086
+cells with 1,866 hold buffers). The planned size is therefore about 35,800
+cells and nine SRAMs at synthesis, and about 37,200 cells routed.
 
 Because the flow's synthesis is flat, the count by unit comes from a second
 synthesis that keeps the hierarchy. ``make unit-count`` runs
@@ -425,7 +425,7 @@ Total                                         43,247  30,595.0
 =================================  =========  ======  ==========
 
 The homogeneity rows exclude each unit's SRAM wrapper, which is counted with
-the other eight. The hierarchical total is 7,435 cells (21%) and 959 um2 above
+the other eight. The hierarchical total is 7,405 cells (21%) and 979 um2 above
 the flat synthesis, because a module boundary keeps every unit's own copy of a
 register or gate that computes the same value as one in another unit. Flattening
 merges such registers and optimizes the logic across units. The hierarchical
@@ -433,7 +433,7 @@ count has 7,805 flops against 6,736 in the flat netlist, where the pixel delay
 line of the five ``rms_recon`` instances of a row, part of the estimate
 datapaths that two hypotheses share (H and D135 both take green from the H
 estimate), and the SRAM address and threshold registers of the five
-``rms_homog`` instances remain only once. The other 6,366 extra cells are
+``rms_homog`` instances remain only once. The other 6,336 extra cells are
 logic that the flat synthesis shares or simplifies across the unit boundaries,
 and that ABC maps as one netlist instead of module by module. Use the table for
 the proportions between the units and the flat count for the size of the block.

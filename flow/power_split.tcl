@@ -3,21 +3,8 @@
 set launch_folder [pwd]
 cd [file dirname [file dirname [file normalize [info script]]]]
 source tests/corner_liberty.tcl
-
-# Take a path from the environment, relative to the folder that the script was started from
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return [file normalize [file join $::launch_folder $::env($name)]]
-  }
-  return [file normalize $default]
-}
-
-# Stop with a failure that names the cause
-proc give_up {message} {
-  puts "power_split: $message"
-  puts "power_split: FAIL"
-  exit 1
-}
+set report_name power_split
+source flow/report_settings.tcl
 
 set step [expr {[info exists ::env(POWER_STEP)] ? $::env(POWER_STEP) : ""}]
 if {$step ni {workload SS TT FF}} {

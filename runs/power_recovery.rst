@@ -29,6 +29,18 @@ them as combinational logic. The SRAM row holds the SRAMs' Liberty power
    power_split: combinational 4.2571 mW, the sign-off's combinational_power_mw 4.2571 mW
    power_split: total 35.8665 mW, the sign-off's power_mw 35.8665 mW
 
+``make power-split`` runs the same steps on ``build/flow`` and the sign-off in
+``build/signoff/tamworth_rms``. The script stops with ``power_split: FAIL``
+and exit status 1 when a file is missing, when the table names a cell that the
+database lacks, or when a sum differs from the sign-off's group by more than
+0.1%. Given the release 1.0 sign-off's table with the release 1.1 database, it
+stopped with:
+
+.. code-block:: text
+
+   power_split: .../release/power/instances.tsv gives _32060_ (INVx1_ASAP7_75t_L) 1.5607945158535586e-7 W, and the database has no such cell with a Liberty view
+   power_split: FAIL
+
 ===================  ======  ========  =========  =======  ==========  =====
 Kind                 Cells   Internal  Switching  Leakage  Total (mW)  Share
 ===================  ======  ========  =========  =======  ==========  =====
@@ -303,3 +315,133 @@ its clock schedule did not change. The RVT flops' longer clock-to-output
      - 473
      -
      -
+
+Closing run
+-----------
+
+The recovery flow's closing run was a clean clone of commit 146208d, built
+with ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--record`` into an empty build
+folder in one pass (92 minutes). Its sign-off ended ``SIGNOFF OPEN
+tamworth_rms (not signed off): 28 passed; open: rebuilt``, the committed views
+being release 1.0's, and the own checks ended ``checks: 11 passed, 0
+failed``. ``runs/signoff.csv`` and ``views/`` come from this run (commit
+cda844a). The release run of that commit repeats it (:doc:`release-1.1`).
+
+The tree stage moved 6,380 gates to RVT, at -162.9 ps of setup, and its
+repair moved 212 gates to a faster flavor and resized 17, to +80.2 ps with the
+constraints' derates. It added 105 hold buffers and global route 275. The ECO
+round found ``setup 12.2 ps, hold 3.8 ps``, mended 10 slew misses with 19
+buffers and a resized cell, added 3 hold buffers, and with 88 cells added,
+resized or removed it routed 2,209 nets again. It left ``setup 12.1 ps, hold
+5.1 ps`` and took 9 minutes, against 21 in release 1.0.
+
+Power over the workload at TT, from ``flow/power_split.tcl`` on the sign-off
+of the closing run:
+
+===================  ======  =========  ==========  ========
+Kind                 Cells   1.0 (mW)   1.1 (mW)    Change
+===================  ======  =========  ==========  ========
+Clock network        434     5.969      2.789       -53.3%
+Registers            6,736   6.920      6.638       -4.1%
+Combinational logic  29,592  4.085      3.754       -8.1%
+Hold buffers         383     0.173      0.020       -88.4%
+Standard cells               17.146     13.201      -23.0%
+SRAMs                9       18.720     18.720
+Total                37,154  35.866     31.922      -11.0%
+===================  ======  =========  ==========  ========
+
+Standard-cell leakage by flavor (Liberty means):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flavor
+     - Cells
+     - SS (mW)
+     - TT (mW)
+     - FF (mW)
+   * - RVT
+     - 36,589
+     - 0.0855
+     - 0.0062
+     - 0.0041
+   * - LVT
+     - 274
+     - 0.0101
+     - 0.0010
+     - 0.0006
+   * - SLVT
+     - 282
+     - 0.0573
+     - 0.0095
+     - 0.0061
+   * - All
+     - 37,145
+     - 0.1529
+     - 0.0167
+     - 0.0108
+   * - Release 1.0
+     - 39,077
+     - 0.9968
+     - 0.1287
+     - 0.0770
+
+Of the SLVT cells, 82 are the clock trunk and branches, 50 are flops and 150
+are gates that the repair sped up. The LVT cells are the 236 clock leaves and
+clock gates, with 38 gates.
+
+Hold buffers by class (``flow/hold_classes.tcl``, FF, the sign-off's FF
+extraction):
+
+===============================  ===========  ===========  ===========  ===========
+Class                            1.0 buffers  1.0 median   1.1 buffers  1.1 median
+                                              skew (ps)                 skew (ps)
+===============================  ===========  ===========  ===========  ===========
+Scan links                       380          +0.3         61           +0.8
+SRAM write data and address      1,132        +12.4        220          +9.6
+Register to register             614          +3.9         43           +2.8
+Halo, ring and raw inputs        114          +22.1        14           +13.9
+Halo, ring and Bayer outputs     49           +4.1         0            +7.6
+In the block                     1,866                     383
+===============================  ===========  ===========  ===========  ===========
+
+The SRAM clock pins came 3 ps earlier against their feeding flops, with the
+smaller leaf clusters, and the RVT flops' clock-to-output rose from 29.6 to
+47.9 ps on the SRAM class's worst path at FF. The delay cells cover the rest.
+Every one of the 383 hold buffers is an ``HB4xp67_ASAP7_75t_R``.
+
+``flow/sram_slow_study.tcl`` timed the SRAM paths of the closing run at SS
+with the sign-off's SS extraction, first with the constraints' derates and
+then with the SRAMs' arcs and checks slowed by 1.4:
+
+.. code-block:: text
+
+   sram_slow_study: constraints' derates, paths from the SRAMs: worst 392.1 ps at u_line_store.read_stage[156]$_DFFE_PP_/D, 0 endpoints under 100 ps
+   sram_slow_study: constraints' derates, paths to the SRAMs: worst 175.7 ps at g_hyp[0].u_homog.u_sram.u_macro/we_in, 0 endpoints under 100 ps
+   sram_slow_study: SRAM arcs and checks derated by 1.4, paths from the SRAMs: worst 326.7 ps at u_line_store.read_stage[156]$_DFFE_PP_/D, 0 endpoints under 100 ps
+   sram_slow_study: SRAM arcs and checks derated by 1.4, paths to the SRAMs: worst 155.7 ps at g_hyp[0].u_homog.u_sram.u_macro/we_in, 0 endpoints under 100 ps
+
+It stops with ``sram_slow_study: FAIL`` and exit status 1 on a file that it
+cannot read (tried with ``SRAM_SPEF`` naming a missing file).
+
+Findings
+--------
+
+P1 (no RVT)
+   Fixed at the cause. 98.5% of the cells are RVT, 0.76% SLVT.
+P2 (late SRAM clock)
+   Bounded by the skew target, as the tree trials show. The SRAM inputs'
+   hold buffers fell from 1,132 to 220 through the RVT flops and the delay
+   cells, not through the schedule.
+P3 (hold cells barred)
+   Fixed. ``HB1xp67`` to ``HB4xp67`` are allowed in RVT in every stage, and
+   hold repair chose ``HB4xp67`` for all 383 hold buffers.
+P4 (the ECO round routes every net)
+   Fixed. The trunk carries no wider rule, the round routed 2,209 changed
+   nets in the closing run, and a fresh session found no miss on its final
+   database.
+P5 (clock network power)
+   The clock network's power fell from 5.969 to 2.789 mW: LVT ``BUFx6f``
+   leaves over 30 um clusters, 187 engine leaves in place of 405. Gating idle
+   registers was not done, because the workload leaves only 127 registers
+   idle (0.111 mW).

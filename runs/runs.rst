@@ -153,3 +153,25 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 30,937.7 (routed)
      - :doc:`release-1.0`
+   * - recovery trial
+     - d248b39 without its 30 um clusters, 80 ps margin and SRAM derate
+     - 5
+     - GDS at 8 threads; whole sign-off, every design check passed (views and record not renewed)
+     - +41.6 (extracted, sign-off)
+     - 0
+     - +6.5 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 30,834.9 (routed)
+     - :doc:`power_recovery`
+   * - recovery closing
+     - 146208d
+     - 5
+     - GDS from a clean checkout in one pass; whole sign-off with ``--record``, ``SIGNOFF OPEN`` (views open)
+     - +10.5 (extracted, sign-off)
+     - 0
+     - +5.1 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 30,749.6 (routed)
+     - :doc:`power_recovery`
