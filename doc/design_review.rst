@@ -160,7 +160,8 @@ the reason for none) and the test or run that covers it.
      - Smaller leaf clusters cut the flops' skew at SS from 62 to 36 ps, which
        leaves 21 ps. A shorter branch was still no help: with a stage less on
        each run the SRAM pins came 4 ps earlier at SS and 1 ps later at FF. The
-       RVT flops' clock-to-output, 8 to 12 ps longer at FF, covers the rest.
+       RVT flops' longer clock-to-output and the delay cells cover the rest,
+       and the SRAM inputs' hold buffers fell from 1,132 to 220.
      - ``tests/clock_tree.tcl`` at SS, TT and FF with the SRAM pins, and the
        SRAM class of ``flow/hold_classes.tcl`` (``runs/power_recovery.rst``).
    * - R19
@@ -169,7 +170,8 @@ the reason for none) and the test or run that covers it.
      - moderate
      - After the clock tree every gate outside the clock network is set to
        RVT, and setup repair moves only the gates of missing paths.
-     - ``tests/vt_mix.tcl`` and the flavor table of ``flow/power_split.tcl``.
+     - ``tests/vt_mix.tcl`` (SLVT 0.76% in release 1.1) and the flavor table
+       of ``flow/power_split.tcl``.
    * - R20
      - The SRAM view is typical only, so a path closed near 0 ps at SS would
        fail by 80 to 100 ps on an SRAM that is as much slower at SS as the
@@ -177,8 +179,9 @@ the reason for none) and the test or run that covers it.
      - moderate
      - The repair that moves gates to RVT derates the SRAMs' arcs and checks by
        1.4 and keeps an 80 ps margin. SRAM figures remain estimates.
-     - SRAM paths at SS with the 1.4 derate on the routed block
-       (``runs/release-1.1.rst``).
+     - ``flow/sram_slow_study.tcl`` on the routed block: with the 1.4 derate
+       the SRAM paths keep at least 155.7 ps at SS
+       (``runs/power_recovery.rst``).
    * - R21
      - LVT leaves took the tree's insertion to 351.8 ps at SS and its skew to
        74.5 ps on the placement estimate of a trial build, with no margin for
@@ -186,7 +189,8 @@ the reason for none) and the test or run that covers it.
      - serious
      - Leaf clusters at most 30 um across: 336.3 ps and 59.0 ps on the same
        placement. The clock gates keep their flavor.
-     - ``tests/clock_tree.tcl`` on the routed block at SS, TT and FF.
+     - ``tests/clock_tree.tcl`` on the routed block at SS, TT and FF: at most
+       321.6 ps and 65.2 ps in release 1.1.
    * - R22
      - The block takes the whole 2% of static IR drop, and the chip's grid
        adds its own drop at the block's pins.
@@ -202,7 +206,7 @@ the reason for none) and the test or run that covers it.
      - None new: the halo ports carry the neighbor skew in their minimum delays
        (R13), and RVT flops lengthen the clock-to-output that holds the data.
      - ``tests/abutted_timing.tcl`` at FF with the middle instance 50 ps early
-       and late.
+       and late: +38.7 ps of hold across the seams in release 1.1.
    * - R24
      - The leakage table counted a buffer at half its leakage, because the
        timer weighs its two states as if input and output were independent.

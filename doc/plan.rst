@@ -521,7 +521,17 @@ block with every such gate in RVT, setup at SS fell from +148.5 ps to
 operand weight register through its product adder tree.
 SLVT may be at most 25% of cells.
 
-Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` in RVT,
-besides buffers. The other cells with a fractional drive (``xp`` in the name)
-are barred, and so are the delay cells in LVT and SLVT. The same list holds in
-every stage that repairs timing, the ECO round included.
+Hold repair may use these cells, and the same list holds in every stage that
+repairs timing, the ECO round included:
+
+=====================================  ========  ==============================================
+Cells                                  Use       Reason
+=====================================  ========  ==============================================
+``HB1xp67`` to ``HB4xp67``, RVT        allowed   The most delay for their area and leakage at
+                                                 FF (``HB4xp67``: about 48 ps, 0.102 um2)
+``HB1xp67`` to ``HB4xp67``, LVT, SLVT  barred    Less delay for 7 to 43 times the leakage
+``BUFx2`` and larger, every flavor     allowed   Buffers, shared with slew and setup repair
+Other ``xp`` cells (``INVxp33``,       barred    Fractional drive, as the platform bars them
+``NAND2xp33`` and the like)
+=====================================  ========  ==============================================
+

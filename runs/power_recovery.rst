@@ -29,6 +29,17 @@ them as combinational logic. The SRAM row holds the SRAMs' Liberty power
    power_split: combinational 4.2571 mW, the sign-off's combinational_power_mw 4.2571 mW
    power_split: total 35.8665 mW, the sign-off's power_mw 35.8665 mW
 
+===================  ======  ========  =========  =======  ==========  =====
+Kind                 Cells   Internal  Switching  Leakage  Total (mW)  Share
+===================  ======  ========  =========  =======  ==========  =====
+Clock network        1,067   3.617     2.326      0.026    5.969       16.6%
+Registers            6,736   6.249     0.652      0.018    6.920       19.3%
+Combinational logic  29,408  1.760     2.283      0.042    4.085       11.4%
+Hold buffers         1,866   0.106     0.065      0.002    0.173       0.5%
+SRAMs                9       3.961     0.099      1.160    18.720      52.2%
+Total                39,086                                35.866
+===================  ======  ========  =========  =======  ==========  =====
+
 ``make power-split`` runs the same steps on ``build/flow`` and the sign-off in
 ``build/signoff/tamworth_rms``. The script stops with ``power_split: FAIL``
 and exit status 1 when a file is missing, when the table names a cell that the
@@ -40,17 +51,6 @@ stopped with:
 
    power_split: .../release/power/instances.tsv gives _32060_ (INVx1_ASAP7_75t_L) 1.5607945158535586e-7 W, and the database has no such cell with a Liberty view
    power_split: FAIL
-
-===================  ======  ========  =========  =======  ==========  =====
-Kind                 Cells   Internal  Switching  Leakage  Total (mW)  Share
-===================  ======  ========  =========  =======  ==========  =====
-Clock network        1,067   3.617     2.326      0.026    5.969       16.6%
-Registers            6,736   6.249     0.652      0.018    6.920       19.3%
-Combinational logic  29,408  1.760     2.283      0.042    4.085       11.4%
-Hold buffers         1,866   0.106     0.065      0.002    0.173       0.5%
-SRAMs                9       3.961     0.099      1.160    18.720      52.2%
-Total                39,086                                35.866
-===================  ======  ========  =========  =======  ==========  =====
 
 Standard-cell leakage comes from the same script with ``POWER_STEP`` set to
 SS (0.63 V, 100 C), TT or FF, one corner a session. Each cell counts the
@@ -121,6 +121,8 @@ Before the plan, the release's routed block was read again with the
 sign-off's power session (same libraries, wires and activity), and cells
 were swapped to another flavor in place. Timing was not checked, so these are
 upper bounds of the power that each change can give, over the workload at TT.
+The study reused the session script that the sign-off wrote into its power
+folder, with the swaps added, and that study script was not kept.
 
 =====================================================  ======================
 Change on the release block                            Standard cells (mW)
@@ -187,6 +189,14 @@ Clock network (P5)
    estimate at the tree stage this tree reaches at most 343.8 ps at SS
    (388.2 ps with LVT ``BUFx12`` everywhere) and 67.6 ps of skew, SRAM pins
    included. The SRAM and ring branches keep SLVT ``BUFx12``.
+
+The plan above is the one that was reviewed (``doc/design_review.rst``, R17
+to R24). It changed in four places before the closing run. After the tree,
+every gate outside the clock network is set to RVT before setup repair, since
+synthesis took SLVT for 4,387 gates (R19). The tree's leaves are clustered at
+most 30 um across (R21). The RVT repair keeps 80 ps in place
+of 50, because 50 left +8.1 ps after global route on the trial build below.
+That repair slows the SRAMs by 1.4 (R20).
 
 Clock tree trials
 -----------------
@@ -255,7 +265,7 @@ slew and capacitance checks passed at every corner. The ECO round added 11
 hold buffers and 8 slew buffers and routed 1,027 nets again, without a
 fallback to routing every net. ``flow/reroute_study.tcl`` then opened one net
 of the trial's final database in a fresh session: the router found 2 misses
-after its first pass, both on that net, and none after the second.
+after its first pass and none after the second.
 
 ``flow/hold_classes.tcl`` on the trial's final database (FF, the sign-off's
 FF extraction) against release 1.0. Skew is the capture clock less the launch
@@ -437,9 +447,13 @@ P3 (hold cells barred)
    Fixed. ``HB1xp67`` to ``HB4xp67`` are allowed in RVT in every stage, and
    hold repair chose ``HB4xp67`` for all 383 hold buffers.
 P4 (the ECO round routes every net)
-   Fixed. The trunk carries no wider rule, the round routed 2,209 changed
-   nets in the closing run, and a fresh session found no miss on its final
-   database.
+   Fixed. The trunk carries no wider rule, and the round routed only the
+   2,209 changed nets in the closing run. ``flow/reroute_study.tcl`` opened
+   one net (``net5704``) of the closing run's final database in a fresh
+   session and routed it to the end: 8 misses after the router's first pass,
+   none after its second, and ``FIGURE reroute_misses 0`` at the end. Release
+   1.0's database gave 57 after the first pass, 56 of them beside the trunk's
+   buffer pins.
 P5 (clock network power)
    The clock network's power fell from 5.969 to 2.789 mW: LVT ``BUFx6f``
    leaves over 30 um clusters, 187 engine leaves in place of 405. Gating idle

@@ -62,8 +62,9 @@ Closed in this release:
   across, and the trunk keeps SLVT `BUFx12`. The clock network's power fell
   from 5.969 to 2.789 mW over the workload.
 - The clock trunk carries no wider spacing rule, so the ECO round routes only
-  the nets that it changed (9 minutes in place of 21), and a fresh router
-  session reads no miss on the final database.
+  the nets that it changed (9 minutes in place of 21). A fresh router session
+  that opens one net of the final database ends with no miss
+  (`flow/reroute_study.tcl`).
 - The leakage tables count the mean leakage that the kit states for each
   cell. OpenSTA's state-weighted figure halves a buffer's leakage.
 
