@@ -12,8 +12,9 @@ Each figure names the build that produced it. The release 1.1 build is the
 ``make signoff`` build of commit cda844a from a clean checkout
 (``runs/release-1.1.rst``), and its figures here come from its final database
 (``6_final.odb``), the flow's SPEF of it, its sign-off report, its own checks
-and its hand-off folder. Its databases are byte for byte those of the
-recovery flow's closing run (commit 146208d, ``runs/power_recovery.rst``).
+and its hand-off folder (``runs/release-1.1.rst``). Its sign-off figures
+equal those of the recovery flow's closing run (commit 146208d,
+``runs/power_recovery.rst``); the databases were not compared byte for byte.
 The closing build is the release 1.0 block: the ``make signoff`` build whose
 stages up to detailed routing ran at commit 55ca43f and whose ECO round ran
 at commit 5839624 (``runs/closing.rst``), which the release 1.0 build (commit
@@ -501,8 +502,12 @@ LVS read, and the manifest gives its sha256. Two checks run inside
   every port arc of the routed block and of the models at each corner, at
   loads of 5 and 20 fF, and fails when an arc differs by more than 10 ps.
 
-``make handoff`` ran in the release 1.0 run (commit 4935f63) at 12 threads
-and passed in 12 min 52 s. Its pin match found 25 of 25 pairs on the database
+``make handoff`` ran in the release 1.1 run (commit cda844a) at 12 threads
+and passed in 13 min 27 s, with worst slacks of the hand-off constraints
+equal to the sign-off's (func setup +10.49 ps and hold +28.56 ps at SS, hold
++16.11 ps at TT), and its views gave ``git status`` no change after ``make
+release-views``. The paragraph below is from the release 1.0 run (commit
+4935f63), which passed in 12 min 52 s. Its pin match found 25 of 25 pairs on the database
 and on the abstract and 116 of 116 ports alike across the abstract, the six
 models and the netlist. The hand-off constraints and the project's own gave
 the same worst setup and hold, and the same slack at all 114 ports, in both
@@ -527,7 +532,8 @@ check compares each committed copy with the one in the hand-off folder beside
 the build that it judges. The files must be equal, except that Liberty
 figures may differ by up to 1%. The views of commit 4935f63 passed that
 check against the hand-off folder of the release 1.0 build (14 of 14), and
-all 14 files were equal byte for byte. The GDS, the netlists and the SPEF are
+all 14 files were equal byte for byte. The views of commit cda844a passed it
+against the hand-off folder of the release 1.1 build (14 of 14). The GDS, the netlists and the SPEF are
 not committed, so you take them from the hand-off folder of the signed-off
 build.
 

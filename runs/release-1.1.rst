@@ -13,22 +13,78 @@ passed, with nothing pending.
 .. image:: release-1.1.png
    :width: 100%
 
-The flow repeats exactly at 12 threads. The databases of every stage from the
-floorplan on, the final DEF and the final netlist are byte for byte those of
-the recovery flow's closing run (commit 146208d), whose figures are recorded
-in ``runs/signoff.csv`` and whose hand-off gave the committed views. Commit
-cda844a differs from 146208d only in documents, the views, the record and the
+The flow repeats exactly at 12 threads. The run's sign-off figures (setup
++10.493 ps, hold +5.143 ps, 31.922 mW, 5,612.6 um2 of cells, 433,790 um of
+wire) are those of the recovery flow's closing run (commit 146208d), whose
+figures are recorded in ``runs/signoff.csv``: the release run's ``record``
+check passed 22 of 22 items against it. The views that ``make
+release-views`` copied from this run's hand-off folder equal the committed
+ones (``git status`` clean after the copy), and the ``rebuilt`` check passed
+14 of 14 items. The databases of this run were not compared byte for byte
+with the closing run's, whose build folder no longer exists. Commit cda844a
+differs from 146208d only in documents, the views, the record and the
 pending list.
 
 Flow
 ----
 
-STAGE_TABLE
+``make signoff NUM_CORES=12`` ran from 09:30 to 10:52 UTC on 2026-12-22
+(4,913 s, exit 0), and ``signoff run --release -j 12`` then took 567 s (exit
+0). Times are the elapsed times in the flow's logs, and for the later steps
+the times of their output files:
+
+========================================  ==========
+Step                                      Time
+========================================  ==========
+Synthesis                                 1 min 33 s
+Floorplan, macros, taps, power grid       2 min 23 s
+Placement, scan, repair, legalization     11 min 29 s
+Clock tree and its repair                 2 min 55 s
+Global route                              4 min 10 s
+Detailed route                            11 min 43 s
+ECO round, fill                           9 min 5 s
+Final report, GDS                         4 min 8 s
+To GDS                                    48 min
+Hand-off (``make handoff``)               13 min 27 s
+Sign-off                                  9 min 23 s
+Own checks (``make checks``)              11 min 6 s
+``make signoff`` in all                   81 min 53 s
+``signoff run --release``                 9 min 27 s
+========================================  ==========
+
+The ECO round found setup +12.2 ps and hold +3.8 ps on the routed wires,
+changed 88 cells, routed 2,209 nets again, and left setup +12.1 ps and hold
++5.1 ps.
 
 Sign-off
 --------
 
-SIGNOFF_BLOCK
+The sign-off of ``make signoff`` ended::
+
+  PASS  rebuilt      14 of 14 items passed, 0 s
+  PASS  slack        42 of 42 items passed, 88 s
+  PASS  clocks       16 of 16 items passed, 164 s
+  PASS  power        4 of 4 items passed, 245 s
+  PASS  ir           2 of 2 items passed, 372 s
+  PASS  routing      6 of 6 items passed, 428 s
+  PASS  mutants      2 of 2 items passed, 530 s
+  PASS  drc          3 of 3 items passed, 562 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tamworth_rms: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and ``signoff run signoff/tamworth_rms.toml --release`` on the same build::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  rebuilt      14 of 14 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tamworth_rms: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``signoff/pending`` lists nothing. The sign-off's notes are those of release
+1.0: the SRAM paths are estimates on the typical-only view, ``drc`` ran on
+126 of the die's 630 windows and leaves 62,186 markers of 20 rules that stock
+blocks break too unjudged, ``lvs`` traces metal to the cells' pins without a
+device deck, and ``equiv`` and ``rtl`` compare with scan off.
 
 Timing, with extracted wires, 5% OCV and the specification's uncertainty:
 
@@ -59,7 +115,26 @@ shift setup, SS       +187.6  ``rst_n`` to ``g_hyp[4].u_homog.similar[0]$_SDFF_P
 Own checks
 ----------
 
-OWN_CHECKS
+``make checks`` ran the eleven own checks on the build and its hand-off
+folder, and ended ``checks: 11 passed, 0 failed``:
+
+===================  ====================================================
+Check                What it judged in this run
+===================  ====================================================
+``reset_xcheck``     no unknown output bit after reset, over idle and a frame
+``scan_shift``       16 of 16 chains shift two patterns
+``vt_mix``           SLVT 0.76% of cells, at most 25%
+``pin_match``        25 of 25 abutment pairs on the database
+``pin_match_views``  116 of 116 ports alike in the abstract, the six models
+                     and the netlist
+``outline``          die 345.6 x 172.8 um, 53.02% starting utilization
+``halo_budget``      halo outputs at most 159.0 ps, inputs at most 339.5 ps
+``abutted_timing``   three instances: setup +450.8 ps, hold +38.7 ps across
+                     the seams
+``clock_tree``       insertion at most 321.6 ps, skew at most 65.2 ps
+``idle_power``       7.8% of busy power (1.396 of 17.902 mW)
+``views_timing``     late arcs within 1.6 ps, early within 0.1 ps
+===================  ====================================================
 
 Against release 1.0
 -------------------
@@ -89,9 +164,9 @@ Skew with the SRAM pins, SS / TT / FF   59.8 / 55.2 /       65.2 / 53.1 /
 Clock slew, TT                          43.8 ps             57.8 ps
 Port skew                               29.5 ps             16.4 ps
 IR drop, VDD / VSS                      0.42 / 0.39%        0.42 / 0.39%
-Detailed route                          20 min              ROUTE_TIME
-ECO round                               21 min, every net   ECO_TIME
-                                        routed again        
+Detailed route                          20 min              11 min 43 s
+ECO round                               21 min, every net   9 min 5 s, 2,209 of
+                                        routed again        the nets routed again
 Die, pins                               345.6 x 172.8 um,   the same
                                         116 pins
 ======================================  ==================  ==================

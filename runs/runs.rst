@@ -175,3 +175,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 30,749.6 (routed)
      - :doc:`power_recovery`
+   * - release 1.1
+     - cda844a
+     - 5
+     - GDS from a clean checkout in one pass; whole sign-off run and ``--release``, ``SIGNOFF PASS``
+     - +10.5 (extracted, sign-off)
+     - 0
+     - +5.1 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 30,749.6 (routed)
+     - :doc:`release-1.1`

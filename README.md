@@ -77,9 +77,9 @@ this release gave one, since the workload leaves only 127 registers idle
 
 ## Targets and results
 
-Figures come from the release 1.1 run (commit cda844a), whose databases are
-byte for byte those of the recovery flow's closing run, unless the row names
-another run.
+Figures come from the release 1.1 run (commit cda844a), whose sign-off
+figures equal those of the recovery flow's closing run in `runs/signoff.csv`
+(the `record` check, 22 of 22), unless the row names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -123,8 +123,8 @@ Known weaknesses:
   its unit, and 107 is equal only where its output is read
   ([runs/function.rst](runs/function.rst)).
 - CI time varies with the load of the machine. An emulation of `.ci/run` on a
-  clean clone of commit 146208d, with an empty HOME and a cleared
-  environment, took 15 min 17 s with a detailed route and a hand-off beside
+  clean clone of commit 0a30b46, with an empty HOME and a cleared
+  environment, took 17 min 58 s at the lowest priority with a whole flow run beside
   it, against the 20-minute aim.
 
 ## Layout of the repository
@@ -175,11 +175,11 @@ target fails after them. `make checks` alone runs the own checks again on
 `build/flow` and `build/handoff`; without them each check fails and names the
 file that it missed. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 The flow repeats exactly at a fixed thread count, and the release run used
-12. In the release run the target took 100 minutes: 61 to GDS, of which 41
-went to the two detailed routes, 13 for the hand-off, 10 for the sign-off and
-12 for the own checks. A release then runs
+12. In the release 1.1 run the target took 82 minutes: 48 to GDS, of which
+21 went to the detailed route and the ECO round, 13 for the hand-off, 9 for
+the sign-off and 11 for the own checks. A release then runs
 `signoff run signoff/tamworth_rms.toml --release` on the same build, which
-adds the release bars and took 10 minutes.
+adds the release bars and took 9 minutes 27 s.
 
 ```
 make handoff
@@ -193,7 +193,7 @@ and decap cells, the SPEF of each corner, stand-alone constraints of `func`
 and `shift` at each corner and the pin-match table, and `manifest.csv` lists
 each file with its corner, mode, command and sha256. The target ends by timing
 the netlist with the hand-off constraints and with the project's own, and fails
-when they differ by more than 1 ps. In the release run it took 12 min 52 s
+when they differ by more than 1 ps. In the release 1.1 run it took 13 min 27 s
 at 12 threads. `make release-views` then copies the abstract, the models, the
 constraints and the pin-match table into `views/`, where they are committed
 and compared by the sign-off's `rebuilt` check. The views are described in
