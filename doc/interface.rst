@@ -119,6 +119,15 @@ A new configuration applies from the first frame start that is accepted after
 the pixel domain has copied it. Threshold, phases, mirrors and bypass change
 together, never within a frame.
 
+Threshold 511 selects the non-directional hypothesis alone. In a frame that is
+not in bypass and whose threshold is 511, every output pixel is the
+non-directional hypothesis' value at the pixel's Bayer color, whatever the
+counts are. Latency, valid, line start and frame start are those of any other
+threshold. Codes 0 to 510 count neighbors as described in the plan, and since a
+summed difference never exceeds 510, code 510 counts every neighbor inside the
+frame. This holds from release 1.2 (ECO 1). Earlier releases counted 511 like
+510, and so gave the horizontal hypothesis at every pixel.
+
 Control ring
 ------------
 

@@ -495,8 +495,21 @@ included. The trunk is built from SLVT ``BUFx12``, because an LVT trunk put
 the latest flop at 388 ps at SS. Its leaves, most of the tree's buffers, are
 LVT ``BUFx6f`` over clusters at most 30 um across. They spend far less
 internal power each cycle than SLVT ``BUFx12``, and the small clusters keep
-the flops' skew low. Clock nets are routed to the kit's own spacing, without a
-wider rule.
+the flops' skew low, so a leaf drives at most 20 sinks. The clock pins' slew
+is judged at TT against 60 ps, and the tree is held to 54 ps there.
+
+The trunk is every clock net that drives no register or SRAM clock pin: the
+nets from the clock pins through the trunk buffers, the clock gates and the
+SRAM and ring branches down to the leaf buffers' inputs. It carries the rule
+``clock_trunk``, twice the kit's spacing on M4 to M7, where its long wires
+run, and the kit's own spacing on M1 to M3, where the buffer pins are reached.
+A leaf net runs a few micrometres to its sinks and keeps the kit's spacing.
+Release 1.0 gave the trunk double spacing on every layer, and a router session
+opened on its routed database found 56 spacing misses within 0.2 um of the
+trunk buffers' pins on M1 and M2, because the pin access that the route stage
+had chosen could not keep the wider rule there. The rule is assigned after the
+tree is built and is kept in the database, so the route stage, the ECO round
+and any later metal change all read it.
 
 The SRAM clock pins are scheduled early within the skew target, to save hold
 buffers on their inputs. The skew at SS bounds how early they can be, and the
@@ -534,4 +547,84 @@ Cells                                  Use       Reason
 Other ``xp`` cells (``INVxp33``,       barred    Fractional drive, as the platform bars them
 ``NAND2xp33`` and the like)
 =====================================  ========  ==============================================
+
+Spare cells
+-----------
+
+Spare gates are placed in the base layers, so that a change of function can
+later be made in metal alone. They are created after global placement by
+``flow/spares.tcl`` in clusters of sixteen RVT cells:
+
+=============  =====  ==========================================
+Cell           Count  Use in a change
+=============  =====  ==========================================
+``INVx2``      3      Inversions, since the scan flops give only QN
+``BUFx2``      1      A longer net, or a higher fanout
+``NAND2x1``    2      Gates of two inputs
+``NOR2x1``     2
+``NAND3x1``    1      Gates of three inputs and wide ANDs
+``NOR3x1``     1
+``AOI22x1``    1      Selects and masks in one gate
+``OAI22x1``    1
+``AO22x1``     2
+``OA22x2``     1
+``TIELOx1``    1      Ties every input of the cluster low
+=============  =====  ==========================================
+
+Every input of a cluster is tied to its own ``TIELOx1``, and every output is
+left open, so an unused spare draws leakage only. A change takes an input
+off the tie net, so the tie net is routed again with the change. The cluster
+holds no flop, because a spare flop marked don't-touch stops the tree builder,
+and clocking one later would change the frozen clock tree and the scan
+chains. Spares and their tie nets are don't-touch, so no repair of the flow
+resizes, buffers or removes them, and every cell count of the project gives
+them apart from the function's cells.
+
+A coverage grid puts every point of the standard-cell area within 40 um of a
+cluster, and further clusters stand where a change is likeliest: at the
+select and output registers, at the configuration and sequencer, and at each
+homogeneity compare. The floorplan check holds their count, mix and spread.
+The count aims at 1 to 2% of the standard cells.
+
+Metal-only changes
+------------------
+
+A metal-only change connects spare gates and nothing else. No cell is added,
+removed, moved or resized, the fill and the clock nets stay as they are, and
+only the nets that the change connects and the tie nets that it opens are
+routed again, on M1 to M5. Every other net, the trunk included, is held in a
+separate router session as fixed shapes, the trunk's with its wider spacing
+added, and the new wiring is copied back into the routed database. The stage
+stops with an error if the router cannot finish. It never falls back to
+routing every net, as the flow's own ECO round does, because that moves the
+neighbors' wires and the trunk on every layer.
+
+ECO 1 (threshold 511)
+---------------------
+
+Code 511 of the threshold counted like 510 up to release 1.1. A chroma
+difference lies in -128 to 127, so a neighbor's summed absolute difference is
+at most 510, and both codes count every neighbor inside the frame for every
+hypothesis. Every count is then equal, and the tie rule gives H. ECO 1
+redefines 511: in a frame that is not in bypass and whose active threshold is
+511, every output pixel is the non-directional hypothesis' value, as if it had
+won. Image tuning uses it to compare the non-directional hypothesis with the
+adaptive result on the same scene without another readout path. Every other
+code, bypass, latency, valid, line start, frame start, reset, ring and scan
+behave as before.
+
+At the netlist the change reads the nine threshold copy registers that the
+homogeneity compare uses (``g_hyp[4].u_homog.threshold_copy``, one set after
+flat synthesis), ANDs their bits, and selects the delayed non-directional value
+``value_delay[6][4]`` in place of the winner's value on the ten D inputs of
+``u_select.winner_value``:
+
+.. code-block:: text
+
+   all_set  = NOR3(QN0, QN1, QN2) & NOR3(QN3, QN4, QN5) & NOR3(QN6, QN7, QN8)
+   D[i]     = all_set ? ~value_delay_QN[340 + i] : chosen[i]
+
+This takes three ``NOR3x1``, one ``NAND3x1`` and one ``INVx2`` for the AND,
+and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for each of the ten bits,
+25 spare gates in all. No flop is added.
 
