@@ -81,7 +81,81 @@ dict for {channel_index gates} $channels {
 # On the first rebuilt block every sink but two stood within 37.6 um of its leaf buffer; those two
 # stood 58.1 and 99.5 um away
 clock_gather_strays 40.0
+
+# Repeat the long wires to far leaves
+# The tree builder hung the leaves of the halo registers at the west and east edges straight off a
+# branch buffer 125 to 135 um away. At FF, where wire delay does not shrink with the cells, that wire
+# put the east halo registers' clock 66 ps after the reference register, and hold repair then put two
+# HB4xp67 before the east valid input. A leaf farther than 60 um from its driver is fed through a run
+# with a buffer every 60 um or less.
+set repeated 0
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} {
+    continue
+  }
+  set input [$leaf findITerm A]
+  set feed [$input getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found from_x from_y
+  lassign [$input getAvgXY] found to_x to_y
+  set distance [ord::dbu_to_microns [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
+  set stages [expr {int(ceil($distance / 60.0)) - 1}]
+  if {$stages < 1} {
+    continue
+  }
+  $input disconnect
+  set net $feed
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {$stage / double($stages + 1)}]
+    set x [ord::dbu_to_microns [expr {round($from_x + ($to_x - $from_x) * $fraction)}]]
+    set y [ord::dbu_to_microns [expr {round($from_y + ($to_y - $from_y) * $fraction)}]]
+    set net [clock_buffer [$leaf getName]_feed_$stage $x $y $net]
+  }
+  $input connect $net
+  puts [format "clock: %s %.1f um from its driver, fed through %d buffers" [$leaf getName] $distance $stages]
+  incr repeated
+}
+puts "clock: $repeated far leaves repeated"
 detailed_placement
+
+# Give the trunk its spacing rule
+# The trunk is every clock net that reaches no register or SRAM clock pin. It gets twice the kit's
+# spacing on M4 to M7, where its long wires run, and the kit's spacing on M1 to M3, because a router
+# session opened on release 1.0's routed block found 56 spacing misses at the trunk buffers' pins on
+# M1 and M2, where the pin access could not keep a wider rule.
+create_ndr -name clock_trunk -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_nets 0
+set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set outputs {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|ICG)} [$master getName]] && [[$iterm getMTerm] getName] in {A CLK}} {
+      set output [[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend outputs [$output getNet]
+      }
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
+  }
+  lappend pending {*}$outputs
+}
+puts "clock: rule clock_trunk on $trunk_nets trunk nets"
 
 # Reorder the scan chains by leaf, now that the leaves are final
 source [file join [file dirname [info script]] scan.tcl]

@@ -58,11 +58,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Clock tree
 # The trunk keeps SLVT buffers for the insertion delay, which reached 388 ps at SS with LVT ones. The
 # leaves, most of the tree's buffers, are LVT BUFx6f over clusters at most 30 um across, which halved
-# their count and cut the flops' skew at SS from 62 to 36 ps. The trunk takes no wider spacing rule, so
-# that a fresh router session holds it to the same rule as the route stage.
+# their count and cut the flops' skew at SS from 62 to 36 ps. A leaf takes at most 20 sinks, because
+# one with 31 flops put its clock pins at 57.8 ps of slew at TT. The builder's own spacing rule is left
+# off, and the post-tree hook gives the trunk a rule that its buffer pins can keep.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
   -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_buffer BUFx6f_ASAP7_75t_L -sink_clustering_max_diameter 30 \
-  -distance_between_buffers 60 -apply_ndr none
+  -sink_clustering_size 20 -distance_between_buffers 60 -apply_ndr none
 export CLOCK_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # After the tree, every gate goes to RVT, and setup repair speeds up the paths within this margin

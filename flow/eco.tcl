@@ -126,8 +126,8 @@ dict for {name old} $before {
 }
 
 # Open the wires of the changed nets and route them again
-# The clock trunk carries no wider spacing rule, so a fresh session's router finds the routed block as
-# clean as the route stage left it, and only these nets need routing.
+# The trunk's rule keeps the kit's spacing at its buffer pins, so a fresh session's router finds the
+# routed block as clean as the route stage left it, and only these nets need routing.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -159,3 +159,29 @@ if {$changed > 0} {
 } else {
   puts "eco: nothing to fix"
 }
+
+# Free the landings above the spare outputs
+# The route stage kept M2 and M3 squares above each open spare output. They go now, so that the
+# final database, its abstract and a later metal-only change see the routed wires alone.
+set landings [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] eq "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+      dict set landings "$x $y" 1
+    }
+  }
+}
+set freed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  set center "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  if {[[$box getTechLayer] getName] in {M2 M3} && [dict exists $landings $center]} {
+    odb::dbObstruction_destroy $obstruction
+    incr freed
+  }
+}
+puts "eco: $freed landings above [dict size $landings] spare outputs freed"
