@@ -8,9 +8,11 @@ export DESIGN_NICKNAME = tamworth_rms
 export PLATFORM = asap7
 
 # Design
+# DESIGN_FILE names another design file, such as an ECO's, whose RTL is synthesized instead
 NUM_HYP ?= 5
+DESIGN_FILE ?= $(PROJECT_DIR)/design.json
 RTL_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(PROJECT_DIR)/design.json)
+  $(DESIGN_FILE))
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_LIST))
 export VERILOG_TOP_PARAMS = NUM_HYP $(NUM_HYP)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc

@@ -31,10 +31,18 @@ signoff_partial() {
   [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -q '^FAIL' "$log"
 }
 
+# Patch a copy for ECO 1 and run its own testbench
+eco1_function() {
+  make --no-print-directory eco1-source \
+    && signoff_partial build/ci-eco1.log signoff/tamworth_rms_eco1.toml --only lock,design,bench -j "$jobs" \
+      --out build/signoff-ci-eco1
+}
+
 mkdir -p build
 
 check function signoff_partial build/ci-function.log signoff/tamworth_rms.toml \
   --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff-ci
+check eco1 eco1_function
 check abutted bash tests/run_abutted.sh
 check flow bash .ci/flow.sh
 

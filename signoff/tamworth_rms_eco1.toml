@@ -1,0 +1,49 @@
+include = "signoff/tamworth_rms_eco1.limits.toml"
+design = "eco/eco1_design.json"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop but the six synchronizer stages for a scan flop at the floorplan, and after global placement stitches sixteen chains by place, fifteen on clk and one on ring_clk, with scan_out (tied low in the RTL) rewired to each chain's last flop. Shift and test mode are held off in operation."
+
+# Ring to pixel domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request*"]
+reason = "Request of the four-phase handshake, synchronized by u_config.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding*"]
+reason = "The holding register stays frozen while the request is high, and the pixel domain loads it only on its synchronized request"
+
+# Pixel to ring domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge*", "u_config.reload_request*"]
+reason = "Acknowledge and reload request, synchronized by u_ring.u_acknowledge_sync and u_ring.u_reload_sync"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through reset synchronizers in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode the reset synchronizers are bypassed, and the ports drive the resets directly from the tester"
