@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by readers
 who had no part in it. They worked concrete cases through it and reported only
 faults they could show. A second reading of the plan later added R13 to R16,
-and a reading of the power recovery plan for release 1.1 added R17 to R24.
+a reading of the power recovery plan for release 1.1 added R17 to R24, and
+release 1.2 added F1 to F4 (findings on release 1.1) and E1 to E20 (a
+reading of the plan for spare cells, the trunk rule and ECO 1).
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 
@@ -214,3 +216,173 @@ the reason for none) and the test or run that covers it.
      - ``flow/power_split.tcl`` takes the mean leakage that the kit states for
        each cell, 0.997 mW at SS for release 1.0 against the timer's 0.660 mW.
      - ``runs/power_recovery.rst``.
+   * - F1
+     - Release 1.1 holds no spare cell, so ECO 1 cannot be made in metal on it.
+     - serious
+     - Spare clusters of 15 gates and a tie cell, placed after global placement
+       by ``flow/spares.tcl``.
+     - ``tests/floorplan_check.tcl`` (count, mix, spread) in CI; ECO 1's sign-
+       off.
+   * - F2
+     - The 1 GHz trunk ran at the kit's minimum spacing, so a signal switching
+       the other way beside it moves its arrival by an amount that nothing
+       measures.
+     - serious
+     - Rule ``clock_trunk``, double spacing on M4 to M7 and the kit's spacing
+       on M1 to M3, where release 1.0's 56 fresh-session misses lay at the
+       buffer pins. Held in the route stage, the ECO round and ECO 1.
+     - ``flow/reroute_study.tcl`` on both final databases;
+       ``flow/clock_coupling.tcl`` before and after.
+   * - F3
+     - Two ``HB4xp67`` before ``u_halo.east_pin_valid`` gave 215 ps at SS, so
+       the east valid input used 339.5 of its 350 ps.
+     - moderate
+     - The cause was the east halo leaf, hung 135 um off its branch buffer
+       without a repeater, which put the register's clock 66 ps after the
+       reference at FF. Leaves farther than 60 um from their driver are now
+       repeated.
+     - ``tests/halo_budget.tcl`` at SS, every halo input at most 300 ps.
+   * - F4
+     - A leaf ``BUFx6f`` driving 31 flops put their clock pins at 57.8 ps of
+       slew at TT against 60.
+     - moderate
+     - Leaves take at most 20 sinks (``-sink_clustering_size 20``).
+     - Sign-off ``clocks`` and ``electrical``; the clock pins' worst slew at
+       TT, SS and FF in the release record.
+   * - E1
+     - A detailed route on the routed database moves neighbors and trunk wires
+       whatever their wire type, and the ECO round falls back to routing every
+       net.
+     - serious
+     - ECO 1 routes only its nets in a session where every other net is held as
+       fixed shapes, and stops with an error instead of falling back.
+     - ECO 1's ``frozen`` check (layers M6 to M9, base layers, clock tree).
+   * - E2
+     - The locked testbench programs 511 in one frame of each phase run and
+       expects the horizontal hypothesis there.
+     - serious
+     - 511 is redefined only in ECO 1. The testbench patch changes that frame's
+       expected output, and the interface and integration notes state it.
+     - Locked testbench on the base; patched testbench on ECO 1;
+       ``tests/threshold_510_511.sh``.
+   * - E3
+     - A spare flop stops the tree builder, fails the scan check outside a
+       chain, and adds a sink to a frozen tree when clocked.
+     - serious
+     - The spare mix holds no flop.
+     - ``tests/floorplan_check.tcl`` (mix).
+   * - E4
+     - Each spare input that an ECO uses comes off a tie net, which is then
+       routed again too.
+     - moderate
+     - The rerouted-net target counts the connected nets and the opened tie
+       nets, as the ECO script lists them.
+     - ECO 1's sign-off ``nets_rerouted`` against the script's list.
+   * - E5
+     - Clock-pin slew is judged at TT, and the kit's SS slew is about 1.5 times
+       the TT one.
+     - minor
+     - The slew target is 54 ps at TT, with SS and FF reported beside it.
+     - Sign-off ``clocks``.
+   * - E6
+     - ECO 1 puts an RVT gate and a detour on the path into ``winner_value``,
+       which a metal-only change cannot resize.
+     - serious
+     - Clusters stand at the select and output registers, and the stage picks
+       the nearest free spare. The base's slack at those ten D pins is read
+       before the change.
+     - ECO 1's sign-off ``slack`` at SS; the base's slack at ``winner_value``
+       in the release record.
+   * - E7
+     - In the base, other nets can take every M2 track over an open spare
+       output, and with every other net held the ECO cannot reach that pin.
+     - serious
+     - The route stage keeps a 0.2 um square of M2 and M3 free above each open
+       spare output, and the ECO round frees it once it has routed.
+     - ECO 1's stage routes with 0 violations and no unrouted net.
+   * - E8
+     - The 511 detect would drive 20 gate inputs in several clusters from one
+       x1 gate.
+     - moderate
+     - Each cluster that takes part gets its own copy through a spare inverter
+       or buffer.
+     - Sign-off ``electrical`` on ECO 1.
+   * - E9
+     - A metal-only change cannot add a hold cell, and the spare mix holds
+       none.
+     - moderate
+     - None in the mix. The new paths start at flops of the same clock and pass
+       two gates.
+     - Sign-off hold at FF on ECO 1.
+   * - E10
+     - A net that the ECO routes again on M1 to M5 loses any M6 or M7 wiring it
+       had, which breaks the frozen upper layers.
+     - moderate
+     - The stage routes again only nets that used no M6 or M7 in the base, and
+       stops otherwise. ECO 1 reads the sequencer's threshold, whose flops lie
+       within 7 by 5 um.
+     - ECO 1's ``frozen`` check on M6 to M9.
+   * - E11
+     - A patch with a bypass term, or one that reads another copy of the
+       threshold, differs from the netlist change.
+     - moderate
+     - The patch reads the sequencer's threshold with no bypass term, exactly
+       as the netlist does.
+     - ECO 1's ``equiv`` and ``rtl`` checks.
+   * - E12
+     - A run of 510, 511, 510 alone misses bypass at 511 and a stale copy.
+     - moderate
+     - The ``threshold_switch`` run programs 510, 511, 510, 511 in bypass and
+       511 again, compares every pixel with the patched model, and requires 511
+       to change pixels of the first and last rows.
+     - Patched testbench run ``threshold_switch``.
+   * - E13
+     - Global routing may put long trunk runs on M2 or M3, where the rule keeps
+       only the kit's spacing.
+     - moderate
+     - None until measured. The trunk's length by layer is read on the routed
+       base.
+     - Release 1.2 record, trunk length by layer.
+   * - E14
+     - The halo inputs' minimum delay could be raised to the neighbor's own
+       launch time.
+     - moderate
+     - Not taken. The specification sets the minimum input delay at 0, so the
+       fix is at the late leaf (F3).
+     - ``tests/halo_budget.tcl``.
+   * - E15
+     - One ``TIELOx1`` ties 38 inputs, and no cluster has a tie-high.
+     - minor
+     - Kept. A spare inverter whose input is tied gives a constant 1 when a
+       change needs one.
+     - Sign-off ``electrical`` (fanout).
+   * - E16
+     - The plan named the threshold copy but did not show that it lines up with
+       every pixel's counts.
+     - minor
+     - The derivation is in the plan, section ECO 1.
+     - Patched testbench run ``threshold_switch``.
+   * - E17
+     - The spares' spread was undefined in the SRAM pin channels and in its
+       measure of distance.
+     - minor
+     - The floorplan check samples the standard-cell rows on a grid and uses
+       Manhattan distance.
+     - ``tests/floorplan_check.tcl``, shown to fail on a case.
+   * - E18
+     - The plan stated at most 20 sinks a leaf without a check, and called the
+       leaf nets short.
+     - minor
+     - The sentence is corrected. The leaf size is read on the routed block.
+     - ``tests/clock_tree.tcl`` and the release record.
+   * - E19
+     - Scan capture into ``winner_value`` changes when the threshold flops hold
+       ones.
+     - minor
+     - Stated in the plan. Shift is unchanged.
+     - ``tests/scan_shift.sh`` on ECO 1.
+   * - E20
+     - The plan gave two cell counts for the same synthesis.
+     - minor
+     - The floorplan section names its earlier run.
+     - Reading of the plan.

@@ -442,7 +442,7 @@ Floorplan
 ---------
 
 The outline is twice as wide as tall, sized so that cells and macros fill 53%
-of the core at the floorplan. At ``NUM_HYP`` 5 the first synthesis gave 35,825
+of the core at the floorplan. At ``NUM_HYP`` 5 the first synthesis, before the RTL freeze, gave 35,825
 cells. Once the scan flops are swapped in at the floorplan, the standard cells
 take 5,373 um2, and the nine SRAMs add 9 x 2,793 = 25,137 um2. The core
 therefore needs 30,510 / 0.53 = 57,566 um2, and the flow fits a 2:1 die to
@@ -503,7 +503,7 @@ nets from the clock pins through the trunk buffers, the clock gates and the
 SRAM and ring branches down to the leaf buffers' inputs. It carries the rule
 ``clock_trunk``, twice the kit's spacing on M4 to M7, where its long wires
 run, and the kit's own spacing on M1 to M3, where the buffer pins are reached.
-A leaf net runs a few micrometres to its sinks and keeps the kit's spacing.
+A leaf net spans its cluster, at most 30 um across, and keeps the kit's spacing.
 Release 1.0 gave the trunk double spacing on every layer, and a router session
 opened on its routed database found 56 spacing misses within 0.2 um of the
 trunk buffers' pins on M1 and M2, because the pin access that the route stage
@@ -613,11 +613,14 @@ adaptive result on the same scene without another readout path. Every other
 code, bypass, latency, valid, line start, frame start, reset, ring and scan
 behave as before.
 
-At the netlist the change reads the nine threshold copy registers that the
-homogeneity compare uses (``g_hyp[4].u_homog.threshold_copy``, one set after
-flat synthesis), ANDs their bits, and selects the delayed non-directional value
-``value_delay[6][4]`` in place of the winner's value on the ten D inputs of
-``u_select.winner_value``:
+The change is made at ``u_select.winner_value``, the register that takes the
+winner's value 12 cycles after the window column, ahead of the padding to the
+fixed latency, the bypass select and the zeros between lines. Those stages
+are untouched, so bypass frames, blanking and every flag leave exactly as
+before. At the netlist the change reads the sequencer's threshold register
+(``u_sequencer.threshold``, nine flops within 7 by 5 um), ANDs its bits, and
+selects the delayed non-directional value ``value_delay[6][4]`` in place of
+the winner's value on the ten D inputs of ``winner_value``:
 
 .. code-block:: text
 
@@ -626,5 +629,23 @@ flat synthesis), ANDs their bits, and selects the delayed non-directional value
 
 This takes three ``NOR3x1``, one ``NAND3x1`` and one ``INVx2`` for the AND,
 and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for each of the ten bits,
-25 spare gates in all. No flop is added.
+25 spare gates in all. No flop is added. The AND's two outputs each reach ten
+gates, so each cluster that takes part gets its own copy through a spare
+inverter or buffer. The nets that are routed again must have used no M6 or
+M7 wiring in the base, or the stage stops.
 
+The sequencer's register lines up with the counts of every pixel of the
+frame. With LS(0) the cycle in which a frame start is accepted, the new
+configuration is applied at LS(0)+1 and the sequencer loads its threshold at
+LS(0)+2301. The homogeneity units copy that register at every engine clock
+edge, and the engine clock runs only from LS(r)+2 to LS(r)+2200 of a line
+being processed, so the copy follows at LS(5)+2. The compare of stripe column
+s loads at LS+s+22 and ``winner_value`` at LS+s+24. The previous frame's last
+pixel is selected at LS(H+5)+2067, and the next frame can start at LS(H+6) at
+the earliest, so the register changes 2,794 cycles after the last select of
+the old frame and 13,087 cycles before the first select of the new one.
+Neither copy changes while the engine clock runs. A bypass frame never clocks
+the engine, and a pixel reset clears the register to 0.
+
+In scan capture the ten ``winner_value`` flops now take the non-directional
+value whenever the nine threshold flops hold ones. Shift is unchanged.
