@@ -126,7 +126,7 @@ detailed_placement
 # spacing on M4 to M7, where its long wires run, and the kit's spacing on M1 to M3, because a router
 # session opened on release 1.0's routed block found 56 spacing misses at the trunk buffers' pins on
 # M1 and M2, where the pin access could not keep a wider rule.
-create_ndr -name clock_trunk -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
+create_ndr -name clock_trunk -width *1 -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
