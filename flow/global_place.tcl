@@ -11,3 +11,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 source [file join [file dirname [info script]] scan.tcl]
 scan_stitch
 scan_write $::env(WORK_HOME)/scan_chains.txt "global placement"
+source [file join [file dirname [info script]] spares.tcl]

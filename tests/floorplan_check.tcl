@@ -403,6 +403,158 @@ check [expr {$chains == 16}] "16 scan chains ($chains)"
 check [expr {[dict size $chained] == $scan && [llength $chain_problems] == 0}] \
   "every scan flop in one chain, each chain on one clock ([dict size $chained] of $scan) [join $chain_problems {; }]"
 
+# Spare cells
+# Spares are 1 to 2% of the other standard cells, fill and taps aside. Every cluster holds exactly this
+# mix in RVT, with one tie cell whose net reaches every input and no output connected, and every point
+# of the standard-cell area lies within 40 um of a cluster.
+set spare_mix {INVx2 3 BUFx2 1 NAND2x1 2 NOR2x1 2 NAND3x1 1 NOR3x1 1 AOI22x1 1 OAI22x1 1 AO22x1 2 OA22x2 1}
+set spare_share {1.0 2.0}
+set spare_reach 40.0
+
+# Group the spares by cluster
+set clusters [dict create]
+set other_cells 0
+set misnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_(.+)_tie$} $name -> cluster] || [regexp {^spare_(.+)_[A-Za-z0-9]+_\d+$} $name -> cluster]} {
+    dict lappend clusters $cluster $inst
+  } elseif {[string match spare_* $name]} {
+    lappend misnamed $name
+  } elseif {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    incr other_cells
+  }
+}
+set spare_cells [llength [concat {*}[dict values $clusters]]]
+set share [expr {100.0 * $spare_cells / max($other_cells, 1)}]
+puts "spares: [dict size $clusters] clusters, $spare_cells cells, $other_cells other standard cells"
+check [expr {$share >= [lindex $spare_share 0] && $share <= [lindex $spare_share 1] && [llength $misnamed] == 0}] \
+  [format "%d spare cells, %.2f%% of the other standard cells, within %.0f to %.0f%% %s" $spare_cells $share \
+  {*}$spare_share [lrange $misnamed 0 4]]
+
+# Hold each cluster to the mix, its tie net and dont_touch
+set mix_problems {}
+set tie_problems {}
+set touchable {}
+set centers {}
+dict for {cluster cells} $clusters {
+  set counts [dict create]
+  set inputs {}
+  set tie ""
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch]} {
+      lappend touchable $name
+    }
+    if {![$inst isPlaced]} {
+      lappend mix_problems "$name is not placed"
+    }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    if {$name eq "spare_${cluster}_tie"} {
+      if {$master ne "TIELOx1_ASAP7_75t_R"} {
+        lappend mix_problems "$name is $master"
+      }
+      set tie $inst
+      continue
+    }
+    regexp {_([A-Za-z0-9]+)_\d+$} $name -> kind
+    if {$master ne "${kind}_ASAP7_75t_R"} {
+      lappend mix_problems "$name is $master"
+    }
+    dict incr counts $kind
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      } elseif {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend tie_problems "$name output on [[$iterm getNet] getName]"
+      }
+    }
+  }
+  lappend centers [list $cluster [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  if {[lsort -stride 2 $counts] ne [lsort -stride 2 $spare_mix]} {
+    lappend mix_problems "$cluster holds [lsort -stride 2 $counts]"
+  }
+  if {$tie eq ""} {
+    lappend mix_problems "$cluster has no tie cell"
+    continue
+  }
+
+  # Follow the tie net
+  set net [$block findNet spare_${cluster}_tie_net]
+  if {$net eq "NULL"} {
+    lappend tie_problems "$cluster has no net spare_${cluster}_tie_net"
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    lappend touchable [$net getName]
+  }
+  set tie_output ""
+  foreach iterm [$tie getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set tie_output $iterm
+    }
+  }
+  set expected [lsort [concat $inputs $tie_output]]
+  if {[lsort [$net getITerms]] ne $expected || [llength [$net getBTerms]] > 0} {
+    lappend tie_problems "[$net getName] has [llength [$net getITerms]] pins, not the tie output and\
+      [llength $inputs] inputs"
+  }
+}
+puts "spares: mix, tie nets and dont_touch read for [dict size $clusters] clusters"
+check [expr {[dict size $clusters] > 0 && [llength $mix_problems] == 0}] \
+  "every cluster holds exactly $spare_mix and one TIELOx1, all RVT and placed [lrange $mix_problems 0 4]"
+check [expr {[dict size $clusters] > 0 && [llength $tie_problems] == 0}] \
+  "every cluster's tie net reaches every input and nothing else, and no output is connected\
+  [lrange $tie_problems 0 4]"
+check [expr {[dict size $clusters] > 0 && [llength $touchable] == 0}] \
+  "every spare cell and tie net is dont_touch ([llength $touchable] not) [lrange $touchable 0 4]"
+
+# Sample the standard-cell area for the nearest cluster
+# The step is 2 um, so that the 4 um wide rows of each SRAM pin channel are sampled too. Points inside an
+# SRAM or its keep-out are skipped.
+set step [ord::microns_to_dbu 2.0]
+set sram_boxes [lmap entry $srams {
+  set box [[lindex $entry 0] getBBox]
+  list [expr {[$box xMin] - $keep_x}] [expr {[$box yMin] - $keep_y}] [expr {[$box xMax] + $keep_x}] \
+    [expr {[$box yMax] + $keep_y}]
+}]
+set worst 0.0
+set worst_point {}
+set samples 0
+for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+  for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+    set inside 0
+    foreach box $sram_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    incr samples
+    set nearest Inf
+    foreach center $centers {
+      set nearest [expr {min($nearest, hypot($x - [lindex $center 1], $y - [lindex $center 2]))}]
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_point [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+}
+set worst [expr {$worst eq "Inf" ? $worst : [ord::dbu_to_microns [expr {round($worst)}]]}]
+puts "spares: $samples points of the standard-cell area sampled"
+check [expr {$worst <= $spare_reach}] \
+  "every point of the standard-cell area within $spare_reach um of a cluster (worst $worst um at $worst_point)"
+
 puts "$checks checks, $failures failed"
 if {$failures > 0} {
   puts "floorplan check FAILED"
