@@ -133,20 +133,21 @@ handoff:
 	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  tclsh flow/handoff.tcl
 
-# Copy the release views of a finished hand-off into views/ (or RELEASE_VIEWS_DIR), checked against
-# its manifest
+# Copy the release views of a finished hand-off, by default the ECO 1 block's, into views/ (or
+# RELEASE_VIEWS_DIR), checked against its manifest
+RELEASE_HANDOFF ?= $(CURDIR)/build/eco1/handoff
 RELEASE_VIEWS_DIR ?= $(CURDIR)/views
 RELEASE_VIEWS := tamworth_rms.lef pin_match.txt \
 	$(foreach corner,ss tt ff,tamworth_rms_$(corner).lib tamworth_rms_$(corner)_early.lib) \
 	$(foreach mode,func shift,$(foreach corner,ss tt ff,tamworth_rms_$(mode)_$(corner).sdc))
 release-views:
-	@test -s $(HANDOFF)/manifest.csv || { echo "release-views: $(HANDOFF) has no manifest, run make handoff"; exit 1; }
+	@test -s $(RELEASE_HANDOFF)/manifest.csv || { echo "release-views: $(RELEASE_HANDOFF) has no manifest, run make handoff"; exit 1; }
 	@for name in $(RELEASE_VIEWS); do \
-	  sum=$$(grep "^$$name," $(HANDOFF)/manifest.csv | awk -F, '{print $$NF}'); \
-	  echo "$$sum  $(HANDOFF)/$$name" | sha256sum --quiet -c || { echo "release-views: $$name differs from the manifest"; exit 1; }; \
+	  sum=$$(grep "^$$name," $(RELEASE_HANDOFF)/manifest.csv | awk -F, '{print $$NF}'); \
+	  echo "$$sum  $(RELEASE_HANDOFF)/$$name" | sha256sum --quiet -c || { echo "release-views: $$name differs from the manifest"; exit 1; }; \
 	done
 	mkdir -p $(RELEASE_VIEWS_DIR)
-	cp $(addprefix $(HANDOFF)/,$(RELEASE_VIEWS)) $(RELEASE_VIEWS_DIR)/
+	cp $(addprefix $(RELEASE_HANDOFF)/,$(RELEASE_VIEWS)) $(RELEASE_VIEWS_DIR)/
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -164,15 +165,28 @@ checks:
 	bash tests/own_checks.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
+# The base block is built and signed off as it stands, and ECO 1 is then made on its routed database and
+# signed off with its own configuration. The hand-off, and the own checks, are of the ECO 1 block. The
+# hand-off comes before the sign-offs, because the ECO's compares the committed views with it. Every
+# step runs even when an earlier one fails, and the target fails after them.
 SIGNOFF_ARGS ?=
-# The hand-off comes first, because the sign-off compares the committed views with it. The sign-off
-# and the own checks run even when an earlier step fails, and the target fails after them.
+ECO1_FLOW := $(CURDIR)/build/eco1/flow
 signoff: finish
 	status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) eco1 || status=1; \
+	$(MAKE) eco1-synth || status=1; \
+	$(MAKE) handoff BUILD=$(ECO1_FLOW) || status=1; \
 	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
-	bash tests/own_checks.sh || status=1; \
+	signoff run signoff/tamworth_rms_eco1.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms_eco1 $(SIGNOFF_ARGS) || status=1; \
+	CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb \
+	  CHECK_RTL_PATCH=eco/eco1_rtl.patch bash tests/own_checks.sh || status=1; \
 	exit $$status
+
+# Clock wire length by layer, trunk and leaves apart, of the final database or of LAYERS_ODB
+LAYERS_ODB ?= $(RESULTS)/6_final.odb
+.PHONY: clock-layers
+clock-layers:
+	LAYERS_ODB=$(LAYERS_ODB) openroad -exit -no_init flow/clock_layers.tcl
 
 # Count the cells of every unit in a synthesis that keeps the hierarchy, into UNIT_COUNT_DIR
 UNIT_COUNT_DIR ?= $(CURDIR)/build/unit_count

@@ -104,20 +104,3 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
-
-# Release views, committed in views/ from the hand-off folder beside the flow build
-[[rebuilt]]
-committed = "views/tamworth_rms.lef"
-built = "$flow/../handoff/tamworth_rms.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "$flow/../handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.sdc"
-built = "$flow/../handoff/*.sdc"
-
-[[rebuilt]]
-committed = "views/pin_match.txt"
-built = "$flow/../handoff/pin_match.txt"

@@ -1,6 +1,41 @@
 include = "signoff/tamworth_rms_eco1.limits.toml"
 design = "eco/eco1_design.json"
 
+# ECO 1 build folder, and the base block that it starts from
+[vars]
+flow = "build/eco1/flow"
+base = "build/flow"
+
+# The equivalence check compares the final netlist with the patched RTL's own synthesis
+[files]
+synth = "build/eco1/synth/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
+# ECO 1 connects spare gates in metal on M1 to M5 and changes nothing else
+[frozen]
+start = "$base/results/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "ECO 1 is a metal-only change on the base's routed database: it connects spare gates that the base already holds, routes only the nets that it connects and the tie nets that it opens, on M1 to M5, and leaves every cell, the fill, the clock tree and the upper layers as they are."
+
+# Metal-only by the counts of the frozen check
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[macro]]
 name = "fakeram7_256x256"
 
@@ -47,3 +82,68 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "In test mode the reset synchronizers are bypassed, and the ports drive the resets directly from the tester"
+
+# Port budgets in scan shift, a fifth of the 10 ns shift period
+[[timing.port]]
+name = "raw_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "bayer_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "halo_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Scan ports, a fifth of the period in each mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Release views, committed in views/ from the ECO 1 block's hand-off
+[[rebuilt]]
+committed = "views/tamworth_rms.lef"
+built = "build/eco1/handoff/tamworth_rms.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/eco1/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/eco1/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/pin_match.txt"
+built = "build/eco1/handoff/pin_match.txt"
