@@ -297,8 +297,11 @@ the reason for none) and the test or run that covers it.
      - In the base, other nets can take every M2 track over an open spare
        output, and with every other net held the ECO cannot reach that pin.
      - serious
-     - The route stage keeps a 0.2 um square of M2 and M3 free above each open
-       spare output, and the ECO round frees it once it has routed.
+     - Tried and taken out: squares of M2 and M3 kept free over each open
+       output also covered the inputs of the packed clusters, and the first
+       base route stood at 734 violations after seven iterations, most of
+       them tie nets shorted to the squares. The ECO stage instead takes the
+       next free spare of the same kind when a pin cannot be reached.
      - ECO 1's stage routes with 0 violations and no unrouted net.
    * - E8
      - The 511 detect would drive 20 gate inputs in several clusters from one
@@ -366,8 +369,9 @@ the reason for none) and the test or run that covers it.
      - The spares' spread was undefined in the SRAM pin channels and in its
        measure of distance.
      - minor
-     - The floorplan check samples the standard-cell rows on a grid and uses
-       Manhattan distance.
+     - The standard-cell area is the rows, the SRAM pin channels included. The
+       floorplan check samples it every 5 um and holds every point within 40
+       um in a straight line of a cluster, which is up to 57 um of wire.
      - ``tests/floorplan_check.tcl``, shown to fail on a case.
    * - E18
      - The plan stated at most 20 sinks a leaf without a check, and called the

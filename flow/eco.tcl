@@ -159,29 +159,3 @@ if {$changed > 0} {
 } else {
   puts "eco: nothing to fix"
 }
-
-# Free the landings above the spare outputs
-# The route stage kept M2 and M3 squares above each open spare output. They go now, so that the
-# final database, its abstract and a later metal-only change see the routed wires alone.
-set landings [dict create]
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] eq "NULL"} {
-      lassign [$iterm getAvgXY] found x y
-      dict set landings "$x $y" 1
-    }
-  }
-}
-set freed 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  set center "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-  if {[[$box getTechLayer] getName] in {M2 M3} && [dict exists $landings $center]} {
-    odb::dbObstruction_destroy $obstruction
-    incr freed
-  }
-}
-puts "eco: $freed landings above [dict size $landings] spare outputs freed"
