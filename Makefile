@@ -202,3 +202,4 @@ mutant-proofs:
 	bash tests/mutant_equivalence/run.sh
 
 include eco/eco1.mk
+include flow/clock_coupling.mk
