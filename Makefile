@@ -186,3 +186,5 @@ unit-count:
 .PHONY: mutant-proofs
 mutant-proofs:
 	bash tests/mutant_equivalence/run.sh
+
+include flow/eco1.mk
