@@ -202,4 +202,5 @@ mutant-proofs:
 	bash tests/mutant_equivalence/run.sh
 
 include eco/eco1.mk
+include flow/eco1.mk
 include flow/clock_coupling.mk
