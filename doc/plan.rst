@@ -580,11 +580,15 @@ chains. Spares and their tie nets are don't-touch, so no repair of the flow
 resizes, buffers or removes them, and every cell count of the project gives
 them apart from the function's cells.
 
-A coverage grid puts every point of the standard-cell area within 40 um of a
-cluster, and further clusters stand where a change is likeliest: at the
-select and output registers, at the configuration and sequencer, and at each
-homogeneity compare. The floorplan check holds their count, mix and spread.
-The count aims at 1 to 2% of the standard cells.
+The standard-cell area is the rows: the south half and the five SRAM pin
+channels. A grid of 24 clusters, 14 across the south half and two up each
+channel, puts every point of the rows within 35 um of a cluster in a straight
+line, and 10 more stand where a change is likeliest: three side by side at the
+select and output registers, one each at the configuration and the sequencer,
+and one at each homogeneity compare. The 34 clusters hold 544 cells and
+56.5 um2, 1.5% of the other standard cells at placement. The floorplan check
+holds their count (1 to 2% of the other standard cells), mix, ties and spread
+(every point of the rows within 40 um, which leaves room for legalization).
 
 Metal-only changes
 ------------------

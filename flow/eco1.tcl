@@ -4,8 +4,9 @@ read_db $::env(ECO1_BASE_ODB)
 set block [ord::get_db_block]
 
 # Register names
-# Flat synthesis merged the five units' threshold copies into this one set.
-set threshold_flop {g_hyp\[4\].u_homog.threshold_copy\[%d\]$_DFF_P_}
+# The sequencer's threshold register, which the homogeneity units copy, and which changes only while
+# the engine clock is stopped
+set threshold_flop {u_sequencer.threshold\[%d\]$_SDFFE_PP0P_}
 set winner_flop {u_select.winner_value\[%d\]$_DFF_P_}
 set hypothesis_value_flop {u_select.value_delay\[%d\]$_DFF_P_}
 set channel_flop {g_hyp\[4\].u_recon_center.channel\[%d\]$_DFF_P_}
