@@ -219,6 +219,15 @@ connect $full_high A $full_low_net joined
 set full_high_net [new_net eco1_threshold_full]
 connect $full_high Y $full_high_net new
 
+# Drive the selects' low-active input from an inverter of its own
+# Driven by the NAND3x1 itself, the ten select inputs across three clusters had 323.4 ps of slew at SS
+# against the limit of 320.
+set winner_pins [lmap bit {0 1 2 3 4 5 6 7 8 9} {[[find_flop $winner_flop $bit] findITerm D] getBBox}]
+lassign [take_spare inverter [center $winner_pins]] select_low
+connect $select_low A $full_high_net joined
+set full_low_net [new_net eco1_threshold_full_n_select]
+connect $select_low Y $full_low_net new
+
 # Select the non-directional value when the threshold is full
 # D = AO22(full, value, full_n, old D), or OA22(full, old D, full_n, value), which gives the same.
 for {set bit 0} {$bit < 10} {incr bit} {
