@@ -191,6 +191,68 @@ dict for {name reason} $listed {
 }
 puts "eco1 check: [dict size $listed] listed nets, $unrouted unrouted, $upper_changed shapes changed on M6 and up"
 
+# Check the changed nets' spacing to the nets with a non-default rule
+# The new wires must keep the trunk rule's spacing wherever it is wider than the kit's. Ruled shapes
+# are filed in 5 um bins, grown by their spacing.
+set bin [ord::microns_to_dbu 5.0]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set bins [dict create]
+set ruled_nets 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr ruled_nets
+  set spacings [rule_spacings $rule]
+  foreach box [layer_boxes [wire_shapes [$net getWire]]] {
+    lassign $box layer left bottom right top
+    if {![dict exists $spacings $layer]} {
+      continue
+    }
+    set spacing [dict get $spacings $layer]
+    for {set x [expr {($left - $spacing) / $bin}]} {$x <= ($right + $spacing) / $bin} {incr x} {
+      for {set y [expr {($bottom - $spacing) / $bin}]} {$y <= ($top + $spacing) / $bin} {incr y} {
+        dict lappend bins [list [$layer getName] $x $y] [list $left $bottom $right $top $spacing [$net getName]]
+      }
+    }
+  }
+}
+set closest ""
+set too_close 0
+dict for {name reason} $listed {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach box [layer_boxes [wire_shapes [$net getWire]]] {
+    lassign $box layer left bottom right top
+    set nearby {}
+    for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+      for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
+        set key [list [$layer getName] $x $y]
+        if {[dict exists $bins $key]} {
+          lappend nearby {*}[dict get $bins $key]
+        }
+      }
+    }
+    foreach ruled [lsort -unique $nearby] {
+      lassign $ruled x1 y1 x2 y2 spacing trunk
+      set gap [expr {hypot(max(0, max($x1 - $right, $left - $x2)), max(0, max($y1 - $top, $bottom - $y2)))}]
+      if {$closest eq "" || $gap < $closest} {
+        set closest $gap
+      }
+      if {$gap < $spacing} {
+        fail [format "listed net %s comes %.3f um from %s on %s, inside its rule's %.3f um" $name \
+          [expr {$gap / $dbu}] $trunk [$layer getName] [expr {$spacing / $dbu}]]
+        incr too_close
+      }
+    }
+  }
+}
+puts [format "eco1 check: %d nets with a non-default rule, the changed nets' nearest ruled shape %s, %d too close" \
+  $ruled_nets [expr {$closest eq "" ? "beyond 5 um" : [format "%.3f um" [expr {$closest / $dbu}]]}] $too_close]
+
 # Compare fill, blockages and obstructions
 proc fill_shapes {block} {
   set shapes [lmap fill [$block getFills] {
@@ -233,6 +295,7 @@ puts "eco1 check: router violations $violations"
 puts "FIGURE eco1_cells_changed $cells_changed"
 puts "FIGURE eco1_held_nets_changed $held_changed"
 puts "FIGURE eco1_upper_layer_shapes_changed $upper_changed"
+puts "FIGURE eco1_rule_spacing_misses $too_close"
 puts "FIGURE eco1_nets_rerouted [dict size $listed]"
 if {$failures > 0} {
   error "eco1 check: $failures failures"

@@ -79,34 +79,17 @@ if {[llength $unrouted] > 0} {
 # blockage grown by the extra spacing. New wires then keep the rule's spacing from the trunk.
 set blockages 0
 foreach {net rule net_shapes} $ruled {
-  set extra [dict create]
-  foreach layer [$tech getLayers] {
-    set layer_rule [expr {[$layer getType] eq "ROUTING" ? [$rule getLayerRule $layer] : "NULL"}]
-    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
-      dict set extra $layer [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+  set spacings [rule_spacings $rule]
+  foreach box [layer_boxes $net_shapes] {
+    lassign $box layer left bottom right top
+    if {![dict exists $spacings $layer]} {
+      continue
     }
-  }
-  foreach shape $net_shapes {
-    lassign $shape kind object x1 y1 x2 y2
-    if {$kind eq "via"} {
-      set boxes [lmap box [$object getBoxes] {
-        list [$box getTechLayer] [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
-          [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]
-      }]
-    } else {
-      set boxes [list [list $object $x1 $y1 $x2 $y2]]
-    }
-    foreach box $boxes {
-      lassign $box layer left bottom right top
-      if {![dict exists $extra $layer]} {
-        continue
-      }
-      set margin [dict get $extra $layer]
-      set blockage [odb::dbObstruction_create $block $layer [expr {$left - $margin}] [expr {$bottom - $margin}] \
-        [expr {$right + $margin}] [expr {$top + $margin}]]
-      $blockage setEffectiveWidth [expr {min($right - $left, $top - $bottom)}]
-      incr blockages
-    }
+    set margin [expr {[dict get $spacings $layer] - [$layer getSpacing]}]
+    set blockage [odb::dbObstruction_create $block $layer [expr {$left - $margin}] [expr {$bottom - $margin}] \
+      [expr {$right + $margin}] [expr {$top + $margin}]]
+    $blockage setEffectiveWidth [expr {min($right - $left, $top - $bottom)}]
+    incr blockages
   }
   $net setNonDefaultRule NULL
 }

@@ -57,3 +57,32 @@ proc wire_shapes {wire} {
 proc shape_names {wire} {
   return [lsort [lmap shape [wire_shapes $wire] {lreplace $shape 1 1 [[lindex $shape 1] getName]}]]
 }
+
+# Flatten shapes into layer rectangles, a via into its layer boxes
+proc layer_boxes {shapes} {
+  set boxes {}
+  foreach shape $shapes {
+    lassign $shape kind object x1 y1 x2 y2
+    if {$kind eq "via"} {
+      foreach box [$object getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
+          [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]]
+      }
+    } else {
+      lappend boxes [list $object $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+
+# Give a non-default rule's spacing on each layer where it is wider than the layer's own
+proc rule_spacings {rule} {
+  set spacings [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set layer_rule [expr {[$layer getType] eq "ROUTING" ? [$rule getLayerRule $layer] : "NULL"}]
+    if {$layer_rule ne "NULL" && [$layer_rule getSpacing] > [$layer getSpacing]} {
+      dict set spacings $layer [$layer_rule getSpacing]
+    }
+  }
+  return $spacings
+}

@@ -77,24 +77,13 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [wire_shapes [$net getWire]] {
-    lassign $shape kind object x1 y1 x2 y2
-    if {$kind eq "via"} {
-      set boxes [lmap box [$object getBoxes] {
-        list [$box getTechLayer] [expr {$x1 + [$box xMin]}] [expr {$y1 + [$box yMin]}] \
-          [expr {$x1 + [$box xMax]}] [expr {$y1 + [$box yMax]}]
-      }]
-    } else {
-      set boxes [list [list $object $x1 $y1 $x2 $y2]]
+  foreach box [layer_boxes [wire_shapes [$net getWire]]] {
+    lassign $box layer left bottom right top
+    if {$layer ni $lower_layers} {
+      continue
     }
-    foreach box $boxes {
-      lassign $box layer left bottom right top
-      if {$layer ni $lower_layers} {
-        continue
-      }
-      for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
-        dict lappend routed $row [list $left $bottom $right $top]
-      }
+    for {set row [expr {$bottom / $row_height}]} {$row <= $top / $row_height} {incr row} {
+      dict lappend routed $row [list $left $bottom $right $top]
     }
   }
 }
