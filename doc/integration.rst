@@ -127,10 +127,14 @@ TT      204.2, 223.3, 243.8    190.7, 205.1, 219.3    53.1        118.4, 122.5, 
 FF      164.7, 182.2, 201.6    155.3, 168.9, 182.5    46.3        96.7, 101.1, 109.2     12.5
 ======  =====================  =====================  ==========  =====================  ==========
 
-Every clock net, the trunk included, is routed to the kit's own spacing,
-with no wider rule, and the sign-off's routing and DRC checks hold it to that
-spacing. (The trunk of release 1.0 carried a rule of double spacing and kept
-less than it beside 56 buffer pins.) The ``clk`` skew counts the flops and the
+The clock trunk, every clock net above the leaf buffers, carries the rule
+``clock_trunk``: twice the kit's spacing on M4 to M7 and the kit's own spacing
+on M1 to M3, where it reaches its buffer pins. Most of the trunk runs on M4 and
+M5. Leaf nets keep the kit's spacing. The sign-off does not analyze
+crosstalk; ``flow/clock_coupling.tcl`` bounds it by counting the clock nets'
+coupling capacitance twice and not at all (``runs/clock_coupling.rst``). If
+your own routing passes over the block, keep its wires out of the block's
+area on M1 to M7, as the abstract's obstructions require. The ``clk`` skew counts the flops and the
 SRAMs together. The SRAM clock pins
 are scheduled early on purpose, to save hold buffers on the SRAM inputs. The
 specification allows 350 ps of insertion and 80 ps of skew at every corner.
@@ -287,6 +291,16 @@ it at its next frame start. The host must issue no update in the line time
 (2,560 ``clk`` cycles) before any ``raw_frame_start``, whichever frame the
 update is meant for. Otherwise one frame can be split between two
 configurations across the row.
+
+Threshold 511 selects the non-directional hypothesis alone, from release 1.2
+on. In a frame that is not in bypass and whose threshold is 511, every output
+pixel is that hypothesis' value, whatever the counts, with the latency and
+flags of any other threshold. Release 1.1 and earlier counted 511 like 510 and
+so gave the horizontal hypothesis at every pixel. Program 511 only when you
+want the comparison image, in every instance of the row alike. In scan capture
+the ten ``u_select.winner_value`` flops now take the non-directional value
+when the nine ``u_sequencer.threshold`` flops hold ones, so test patterns
+generated for release 1.1 differ there.
 
 Scan
 ----

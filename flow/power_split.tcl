@@ -30,10 +30,11 @@ puts "power_split: database $odb"
 # Kinds of cell
 # The clock network is every cell reached from a clock port through buffers, inverters and clock gates,
 # as the sign-off's clock group counts it. Registers are the kit's flip-flops and latches, hold buffers
-# the cells that the flow's hold repair names hold followed by a number, and SRAMs the macros.
-set kinds {clock registers combinational hold srams}
+# the cells that the flow's hold repair names hold followed by a number, spares the unused gates and
+# ties of the spare clusters, and SRAMs the macros.
+set kinds {clock registers combinational hold spares srams}
 set kind_labels {clock "Clock network" registers Registers combinational "Combinational logic" \
-  hold "Hold buffers" srams SRAMs}
+  hold "Hold buffers" spares "Spare cells" srams SRAMs}
 set kind_of [dict create]
 set nets {}
 foreach port {clk ring_clk} {
@@ -87,6 +88,8 @@ foreach inst [$block getInsts] {
     dict set kind_of $name registers
   } elseif {[regexp {^hold[0-9]+$} $name]} {
     dict set kind_of $name hold
+  } elseif {[string match spare_* $name]} {
+    dict set kind_of $name spares
   } else {
     dict set kind_of $name combinational
   }
