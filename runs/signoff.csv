@@ -6,16 +6,36 @@ tamworth_rms,bench_idle_end_ns,223930
 tamworth_rms,bench_idle_start_ns,203930
 tamworth_rms,bench_latency_clocks,15408
 tamworth_rms,bench_pixels_per_kclock,1000
-tamworth_rms,cell_area_um2,5612.61
+tamworth_rms,cell_area_um2,5710.42
 tamworth_rms,core_area_um2,57498.9
 tamworth_rms,die_area_um2,59719.7
 tamworth_rms,excepted_endpoints,1120
 tamworth_rms,exceptions,8
-tamworth_rms,hold_slack_ns,0.005143
+tamworth_rms,hold_slack_ns,0.005725
 tamworth_rms,max_delays_ns,1
 tamworth_rms,period_ns,1
-tamworth_rms,power_mw,31.922
-tamworth_rms,setup_slack_ns,0.010493
+tamworth_rms,power_mw,32.5267
+tamworth_rms,setup_slack_ns,0.049893
 tamworth_rms,synth_cells,35833
 tamworth_rms,timed_endpoints,31399
-tamworth_rms,wire_length_um,433790
+tamworth_rms,wire_length_um,436670
+tamworth_rms_eco1,bench_busy_end_ns,121910
+tamworth_rms_eco1,bench_busy_start_ns,86070
+tamworth_rms_eco1,bench_cycles,223931
+tamworth_rms_eco1,bench_idle_end_ns,223930
+tamworth_rms_eco1,bench_idle_start_ns,203930
+tamworth_rms_eco1,bench_latency_clocks,15408
+tamworth_rms_eco1,bench_pixels_per_kclock,1000
+tamworth_rms_eco1,cell_area_um2,5710.42
+tamworth_rms_eco1,core_area_um2,57498.9
+tamworth_rms_eco1,die_area_um2,59719.7
+tamworth_rms_eco1,excepted_endpoints,1120
+tamworth_rms_eco1,exceptions,8
+tamworth_rms_eco1,hold_slack_ns,0.00568
+tamworth_rms_eco1,max_delays_ns,1
+tamworth_rms_eco1,period_ns,1
+tamworth_rms_eco1,power_mw,32.5314
+tamworth_rms_eco1,setup_slack_ns,0.049893
+tamworth_rms_eco1,synth_cells,35668
+tamworth_rms_eco1,timed_endpoints,31399
+tamworth_rms_eco1,wire_length_um,437361
