@@ -19,6 +19,9 @@ ECO1_FILES = ECO1_NETS=$(RESULTS)/eco1_nets.txt \
 	ECO1_CONNECTIONS=$(BUILD)/reports/eco1_connections.txt \
 	ECO1_ROUTE_REPORT=$(BUILD)/reports/eco1_route.txt \
 	ECO1_ROUTE_DRC=$(BUILD)/reports/eco1_route_drc.rpt \
+	ECO1_KEEPOUTS=$(RESULTS)/eco1_keepouts.txt \
+	ECO1_DRC_REPORT=$(BUILD)/reports/eco1_drc.rpt \
+	ECO1_DRC_COUNT=$(RESULTS)/eco1_drc_count.txt \
 	ECO1_TOP_LAYER=$(ECO1_TOP_LAYER) \
 	ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
 ECO1_MAKE = $(MAKE) --no-print-directory NUM_CORES=$(ECO1_THREADS)
@@ -37,9 +40,17 @@ eco1-stages:
 	rm -f $(RESULTS)/eco1_* $(RESULTS)/6_*
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1.tcl RUN_LOG_NAME_STEM=eco1_1_edit $(ECO1_FILES) \
 	  ECO1_BASE_ODB=$(ECO1_BASE)/6_final.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_2_route $(ECO1_FILES)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_splice.tcl RUN_LOG_NAME_STEM=eco1_3_splice $(ECO1_FILES) \
-	  ECO1_OUT_ODB=$(RESULTS)/6_1_fill.odb
+# Route, splice and check the rules up to four rounds, each keeping the next route off the misses of
+# the last, since the held wires carry no corner spacing in the routing session
+	@for round in 1 2 3 4; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_2_route_$$round $(ECO1_FILES) || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_splice.tcl RUN_LOG_NAME_STEM=eco1_3_splice_$$round $(ECO1_FILES) \
+	    ECO1_OUT_ODB=$(RESULTS)/6_1_fill.odb || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_drc.tcl RUN_LOG_NAME_STEM=eco1_3_drc_$$round $(ECO1_FILES) \
+	    ECO1_OUT_ODB=$(RESULTS)/6_1_fill.odb || exit 1; \
+	  if [ "$$(cat $(RESULTS)/eco1_drc_count.txt)" = 0 ]; then echo "eco1: rules met after round $$round"; break; fi; \
+	  if [ $$round = 4 ]; then echo "eco1: rule misses remain after round $$round"; exit 1; fi; \
+	done
 	$(MAKE) --no-print-directory eco1-check-stage
 	cp $(ECO1_BASE)/6_final.sdc $(RESULTS)/6_1_fill.sdc
 	cp $(ECO1_BASE)/6_final.sdc $(RESULTS)/6_final.sdc

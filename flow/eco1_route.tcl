@@ -95,6 +95,25 @@ foreach {net rule net_shapes} $ruled {
 }
 puts "eco1 route: [expr {[llength $ruled] / 3}] nets with a non-default rule, $blockages spacing blockages"
 
+# Keep the route off the rule misses of an earlier round
+# Each line of the keep-out file is a layer and a box in database units, written by the rule check.
+set keepouts 0
+if {[file readable $::env(ECO1_KEEPOUTS)]} {
+  set file [open $::env(ECO1_KEEPOUTS)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 0} {
+      continue
+    }
+    if {[llength $line] != 5 || [$tech findLayer [lindex $line 0]] eq "NULL"} {
+      error "eco1 route: bad keep-out line: $line"
+    }
+    odb::dbObstruction_create $block [$tech findLayer [lindex $line 0]] {*}[lrange $line 1 4]
+    incr keepouts
+  }
+  close $file
+}
+puts "eco1 route: $keepouts keep-outs from earlier rule checks"
+
 # Route the changed nets below M6
 # M6 and up keep every wire, via and fill, so the new wires stay on M2 to M5.
 set bottom $::env(MIN_ROUTING_LAYER)
