@@ -178,8 +178,38 @@ figures``.
 Release 1.2
 -----------
 
-Not run yet. The after figures come from ``make clock-coupling`` on the final
-database of release 1.2, whose trunk carries the double spacing rule again.
+The run used the closing build's base database of release 1.2 (the base
+stages at commit 17e31b8), whose trunk carries the rule ``clock_trunk``:
+
+.. code-block:: text
+
+   make clock-coupling COUPLING_ODB=build/flow/results/6_final.odb COUPLING_DIR=build/studies/clock_coupling_base12
+   clock_coupling: extracted, 467 all nets, 69853 coupling capacitors of 728.5 fF times 1.0, 1357.0 fF to ground
+   clock_coupling: trunk_double, 117 trunk nets, 18618 coupling capacitors of 218.9 fF times 2.0, 403.9 fF to ground
+   clock_coupling: every corner, variant and figure present, table in .../clock_coupling_base12/clock_coupling.txt
+
+The trunk now holds 117 nets, since leaves of at most 20 sinks and the
+repeaters of far leaves add nets above the leaves. Its coupling fell from
+48% to 35% of its wire capacitance, and from 262.3 to 218.9 fF although it
+has 41% more nets.
+
+================  =======================  =======================
+Copy              Setup at SS (ps)         Hold at FF (ps)
+                  1.1       1.2            1.1       1.2
+================  =======================  =======================
+``extracted``     +11.6     +49.2          +5.0      +6.1
+``clock_double``  +14.1     +49.5          -0.4      +5.8
+``clock_zero``    +8.7      +49.0          -0.6      +1.8
+``trunk_double``  +15.4     +49.2          -1.0      +6.4
+``trunk_zero``    +6.9      +49.1          -1.5      +2.6
+================  =======================  =======================
+
+Every bounding copy now keeps hold at FF positive. The worst, +1.8 ps, comes
+with every clock net's coupling at zero, at
+``u_line_store.column_pixels[61]$_DFFE_PP_/SI``, a scan link. The largest
+change of a clock pin's arrival fell from +48.1 and -51.8 ps to +27.6 and
+-29.5 ps at SS, and from +28.4 and -30.3 ps to +15.5 and -16.5 ps at FF. The
+derated skew grows by at most 6.4 ps at SS and 2.5 ps at FF.
 
 What was not run or not judged
 ------------------------------
