@@ -178,8 +178,9 @@ figures``.
 Release 1.2
 -----------
 
-The run used the closing build's base database of release 1.2 (the base
-stages at commit 17e31b8), whose trunk carries the rule ``clock_trunk``:
+The run used the base database of release 1.2's closing build, synthesized,
+placed and clocked at commit 1b93f7e and routed at commit 17e31b8, whose trunk
+carries the rule ``clock_trunk``:
 
 .. code-block:: text
 
