@@ -289,8 +289,8 @@ the reason for none) and the test or run that covers it.
        which a metal-only change cannot resize.
      - serious
      - Clusters stand at the select and output registers, and the stage picks
-       the nearest free spare. The base's slack at those ten D pins is read
-       before the change.
+       the nearest free spare. The base keeps 194.8 to 262.0 ps of setup at SS
+       at those ten D pins (release 1.1 rebuild, route stage).
      - ECO 1's sign-off ``slack`` at SS; the base's slack at ``winner_value``
        in the release record.
    * - E7
@@ -307,8 +307,9 @@ the reason for none) and the test or run that covers it.
      - The 511 detect would drive 20 gate inputs in several clusters from one
        x1 gate.
      - moderate
-     - Each cluster that takes part gets its own copy through a spare inverter
-       or buffer.
+     - The low-active select comes from a spare inverter beside the select
+       registers. From the NAND3x1 itself the ten inputs reached 323.4 ps of
+       slew at SS against 320 in the first ECO 1 sign-off.
      - Sign-off ``electrical`` on ECO 1.
    * - E9
      - A metal-only change cannot add a hold cell, and the spare mix holds
@@ -324,7 +325,11 @@ the reason for none) and the test or run that covers it.
      - The stage routes again only nets that used no M6 or M7 in the base, and
        stops otherwise. ECO 1 reads the sequencer's threshold, whose flops lie
        within 7 by 5 um.
-     - ECO 1's ``frozen`` check on M6 to M9.
+     - ECO 1's ``frozen`` check on M6 to M9, and the stage's own check of the
+       upper layers. The held wires carry no corner spacing in the routing
+       session, so the stage also checks the rules with every net ordinary and
+       routes again with keep-outs (8 corner misses in the first ECO 1 sign-
+       off).
    * - E11
      - A patch with a bypass term, or one that reads another copy of the
        threshold, differs from the netlist change.
@@ -343,9 +348,10 @@ the reason for none) and the test or run that covers it.
      - Global routing may put long trunk runs on M2 or M3, where the rule keeps
        only the kit's spacing.
      - moderate
-     - None until measured. The trunk's length by layer is read on the routed
-       base.
-     - Release 1.2 record, trunk length by layer.
+     - Measured, no change needed. On the release 1.2 base
+       ``flow/clock_layers.tcl`` gives the trunk 2,635 um on M4 and 1,429 um on
+       M5, against 17 um on M2 and 52 um on M3, which the pin stubs take.
+     - ``make clock-layers`` on the closing build's base.
    * - E14
      - The halo inputs' minimum delay could be raised to the neighbor's own
        launch time.

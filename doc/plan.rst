@@ -596,9 +596,13 @@ Metal-only changes
 A metal-only change connects spare gates and nothing else. No cell is added,
 removed, moved or resized, the fill and the clock nets stay as they are, and
 only the nets that the change connects and the tie nets that it opens are
-routed again, on M1 to M5. Every other net, the trunk included, is held in a
+routed again, on M2 to M5. Every other net, the trunk included, is held in a
 separate router session as fixed shapes, the trunk's with its wider spacing
-added, and the new wiring is copied back into the routed database. The stage
+added, and the new wiring is copied back into the routed database. The
+router keeps no corner-to-corner spacing against fixed shapes, so a session
+in which every net is ordinary again checks the rules around the new wiring,
+and the route is repeated with a keep-out at each miss, for at most four
+rounds. The stage
 stops with an error if the router cannot finish. It never falls back to
 routing every net, as the flow's own ECO round does, because that moves the
 neighbors' wires and the trunk on every layer.
@@ -631,12 +635,16 @@ the winner's value on the ten D inputs of ``winner_value``:
    all_set  = NOR3(QN0, QN1, QN2) & NOR3(QN3, QN4, QN5) & NOR3(QN6, QN7, QN8)
    D[i]     = all_set ? ~value_delay_QN[340 + i] : chosen[i]
 
-This takes three ``NOR3x1``, one ``NAND3x1`` and one ``INVx2`` for the AND,
-and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for each of the ten bits,
-25 spare gates in all. No flop is added. The AND's two outputs each reach ten
-gates, so each cluster that takes part gets its own copy through a spare
-inverter or buffer. The nets that are routed again must have used no M6 or
-M7 wiring in the base, or the stage stops.
+This takes three ``NOR3x1``, one ``NAND3x1`` and two ``INVx2`` for the AND
+and its two polarities, and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for
+each of the ten bits, 26 spare gates in all. No flop is added. The
+low-active select comes from an inverter beside the select registers, because
+from the ``NAND3x1`` itself its ten inputs in three clusters had 323.4 ps of
+slew at SS against the kit's 320. The nets that are routed again must have
+used no M6 or M7 wiring in the base, or the stage stops. The base keeps
+between 194.8 and 262.0 ps of setup at SS at the ten D inputs of
+``winner_value`` (release 1.1 rebuild, route stage), which the select gate
+and its wires use.
 
 The sequencer's register lines up with the counts of every pixel of the
 frame. With LS(0) the cycle in which a frame start is accepted, the new
