@@ -222,7 +222,6 @@ the reason for none) and the test or run that covers it.
      - Spare clusters of 15 gates and a tie cell, placed after global placement
        by ``flow/spares.tcl``.
      - ``tests/floorplan_check.tcl`` (count, mix, spread) in CI; ECO 1's sign-off.
-       
    * - F2
      - The 1 GHz trunk ran at the kit's minimum spacing, so a signal switching
        the other way beside it moves its arrival by an amount that nothing
@@ -329,7 +328,6 @@ the reason for none) and the test or run that covers it.
        upper layers. The held wires carry no corner spacing in the routing
        session, so the stage also checks the rules with every net ordinary and
        routes again with keep-outs (8 corner misses in the first ECO 1 sign-off).
-       
    * - E11
      - A patch with a bypass term, or one that reads another copy of the
        threshold, differs from the netlist change.
