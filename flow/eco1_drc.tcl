@@ -12,13 +12,16 @@ set listed [dict create]
 set file [open $::env(ECO1_NETS)]
 foreach line [split [read $file] \n] {
   if {[llength $line] > 0} {
-    dict set listed [lindex $line 0] 1
+    dict set listed [string map {\\ {}} [lindex $line 0]] 1
   }
 }
 close $file
 set bounds {}
 dict for {name flag} $listed {
-  set net [$block findNet $name]
+  set net [$block findNet [regsub -all {([][])} $name {\\\1}]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
   if {$net eq "NULL"} {
     error "eco1 drc: no net $name"
   }
@@ -61,7 +64,9 @@ set grow 0.05
 set keepouts [open $::env(ECO1_KEEPOUTS) a]
 set touching 0
 foreach {all type sources left bottom right top layer} $entries {
-  set names [lmap source $sources {regsub {^net:} $source {}}]
+  # The report escapes brackets in net names, and the list reading of the sources line drops the
+  # escapes, so both sides are compared without them.
+  set names [lmap source $sources {string map {\\ {}} [regsub {^net:} $source {}]}]
   set ours [lmap name $names {expr {[dict exists $listed $name] ? $name : [continue]}}]
   puts "eco1 drc: $type on $layer at ($left, $bottom): $sources"
   if {[llength $ours] == 0} {
