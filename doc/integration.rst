@@ -8,14 +8,15 @@ gives what you need to place, clock, power, reset, test and time the row. The
 ports and their cycle timing are in the interface specification
 (:doc:`interface`).
 
-Each figure names the build that produced it. The release 1.1 build is the
-``make signoff`` build of commit cda844a from a clean checkout
-(``runs/release-1.1.rst``), and its figures here come from its final database
-(``6_final.odb``), the flow's SPEF of it, its sign-off report, its own checks
-and its hand-off folder (``runs/release-1.1.rst``). Its sign-off figures
-equal those of the recovery flow's closing run (commit 146208d,
-``runs/power_recovery.rst``); the databases were not compared byte for byte.
-The closing build is the release 1.0 block: the ``make signoff`` build whose
+Each figure names the build that produced it. The release 1.2 block is the
+ECO 1 block of commit b4a6bb6 (``runs/release-1.2.rst``), which is the block
+that you receive: its hand-off folder and the committed views come from the
+release 1.2 build, whose base was built from a clean checkout. Figures of the
+release 1.2 build come from its sign-off reports and own checks. Figures
+marked release 1.1 build come from the ``make signoff`` build of commit
+cda844a (``runs/release-1.1.rst``) and were not measured again; the ports,
+pins, outline and power grid are unchanged since, and the clock tree and the
+halo timing have changed. The closing build is the release 1.0 block: the ``make signoff`` build whose
 stages up to detailed routing ran at commit 55ca43f and whose ECO round ran
 at commit 5839624 (``runs/closing.rst``), which the release 1.0 build (commit
 4935f63, ``runs/release-1.0.rst``) repeated byte for byte. The release-2 build
@@ -115,16 +116,16 @@ The table gives the delay from each clock pin to the clock pins of the flops
 and of the SRAMs (minimum, mean and maximum), as ``tests/clock_tree.tcl``
 measures it. It times the routed block with its extracted wires and no
 derates, with the constraints' driving cell (``BUFx2_ASAP7_75t_R``) setting
-the slew at the pin, one corner a session. On the release 1.1 build's final
-database:
+the slew at the pin, one corner a session. On the release 1.2 build's ECO 1
+block:
 
 ======  =====================  =====================  ==========  =====================  ==========
 Corner  ``clk`` to 6,666       ``clk`` to the 9 SRAM  ``clk``     ``ring_clk`` to 70     ``ring_clk``
         flops (ps)             clock pins (ps)        skew (ps)   flops (ps)             skew (ps)
 ======  =====================  =====================  ==========  =====================  ==========
-SS      277.2, 299.2, 321.6    256.4, 272.3, 287.9    65.2        158.2, 162.1, 167.5    9.2
-TT      204.2, 223.3, 243.8    190.7, 205.1, 219.3    53.1        118.4, 122.5, 129.6    11.2
-FF      164.7, 182.2, 201.6    155.3, 168.9, 182.5    46.3        96.7, 101.1, 109.2     12.5
+SS      256.8, 280.9, 299.3    244.4, 255.2, 264.9    54.9        150.5, 154.7, 157.4    6.9
+TT      191.1, 209.6, 224.9    182.2, 192.0, 200.6    42.6        113.4, 117.9, 120.4    6.9
+FF      155.7, 171.0, 185.8    148.6, 157.9, 166.0    37.2        92.9, 97.6, 101.0      8.2
 ======  =====================  =====================  ==========  =====================  ==========
 
 The clock trunk, every clock net above the leaf buffers, carries the rule
@@ -539,7 +540,8 @@ Committed views
 ~~~~~~~~~~~~~~~
 
 ``make release-views`` copies the abstract, the six models, the six
-constraint files and the pin-match table from the hand-off folder into
+constraint files and the pin-match table from the ECO 1 block's hand-off
+folder (``build/eco1/handoff``) into
 ``views/``, after checking each against its sha256 in the manifest. These are
 the copies that you take from the repository. The sign-off's ``rebuilt``
 check compares each committed copy with the one in the hand-off folder beside
@@ -547,7 +549,10 @@ the build that it judges. The files must be equal, except that Liberty
 figures may differ by up to 1%. The views of commit 4935f63 passed that
 check against the hand-off folder of the release 1.0 build (14 of 14), and
 all 14 files were equal byte for byte. The views of commit cda844a passed it
-against the hand-off folder of the release 1.1 build (14 of 14). The GDS, the netlists and the SPEF are
+against the hand-off folder of the release 1.1 build (14 of 14). The views of
+commit b4a6bb6, release 1.2's ECO 1 block, passed it against the release 1.2
+build's ECO 1 hand-off (14 of 14). Their ports, pins and pin match equal
+release 1.1's; the abstract's obstructions and the models' figures differ. The GDS, the netlists and the SPEF are
 not committed, so you take them from the hand-off folder of the signed-off
 build.
 

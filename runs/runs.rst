@@ -186,3 +186,36 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 30,749.6 (routed)
      - :doc:`release-1.1`
+   * - release 1.2 base, first
+     - 1b93f7e
+     - 5
+     - detailed route, stopped at 734 violations after seven iterations (landings above spare outputs)
+     - +80.6 (placement estimate, after the tree)
+     - 0
+     - +10.0 ps (global route, flow's margin)
+     - 0 (global route)
+     - 734 (router, iteration 7)
+     - not read
+     - :doc:`release-1.2`
+   * - release 1.2 closing
+     - 1b93f7e to 17e31b8 (base), 95a7f12 (ECO 1)
+     - 5
+     - base to GDS with the route stage again from global route; ECO 1 three times; whole sign-off of both configurations
+     - +49.9 (base, extracted, sign-off)
+     - 0
+     - +5.7 ps at FF (met)
+     - 0 (global route)
+     - 0 (router); ECO 1's first sign-off 8 corner misses
+     - 5,710.4 + 25,137 (routed)
+     - :doc:`release-1.2`
+   * - release 1.2
+     - b4a6bb6 (built from a43afd9 and 95a7f12)
+     - 5
+     - GDS from a clean checkout; ``make signoff`` and ``--release`` on both configurations
+     - +49.9 (extracted, sign-off)
+     - 0
+     - +5.7 ps at FF
+     - 0 (global route)
+     - 0 (router); 0 judged deck markers
+     - 5,710.4 + 25,137 (routed)
+     - :doc:`release-1.2`
