@@ -4,6 +4,15 @@ NUM_CORES ?= 4
 NUM_HYP ?= 5
 FLOW_HOME ?= /opt/orfs/flow
 
+# GRADE=1200 builds the 1.2 GHz grade from its own patched copy of the RTL, into its own folder
+include flow/grade.mk
+ifeq ($(GRADE),1200)
+BUILD ?= $(CURDIR)/build/1200/flow
+DESIGN_FILE ?= $(CURDIR)/grade/design_1200.json
+GRADE_SOURCE_TARGET := grade-source
+endif
+DESIGN_FILE ?= $(CURDIR)/design.json
+
 BUILD ?= $(CURDIR)/build/flow
 RESULTS := $(BUILD)/results
 
@@ -31,6 +40,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(BUILD)/objects \
 	NUM_CORES=$(NUM_CORES) \
 	NUM_HYP=$(NUM_HYP) \
+	GRADE=$(GRADE) \
+	DESIGN_FILE=$(DESIGN_FILE) \
 	DONT_USE_CELLS="$(DONT_USE)" \
 	ADDER_MAP_FILE=
 
@@ -42,7 +53,7 @@ $(BUILD)/num_hyp: FORCE
 	@mkdir -p $(BUILD)
 	@echo $(NUM_HYP) | cmp -s - $@ || echo $(NUM_HYP) > $@
 
-synth: $(BUILD)/num_hyp
+synth: $(BUILD)/num_hyp $(GRADE_SOURCE_TARGET)
 	@if [ $(BUILD)/num_hyp -nt $(RESULTS)/1_synth.odb ]; then rm -f $(RESULTS)/[1-7]_*; fi
 	$(ORFS) synth
 	@tclsh flow/count_cells.tcl $(BUILD)/reports/synth_stat.txt $(BUILD)/cell_count.txt
@@ -202,5 +213,6 @@ mutant-proofs:
 	bash tests/mutant_equivalence/run.sh
 
 include eco/eco1.mk
+include grade/grade.mk
 include flow/eco1.mk
 include flow/clock_coupling.mk

@@ -3,7 +3,9 @@
 # The flow reads a copy of this file, so the files beside it are found through FLOW_SDC
 set constraints [file dirname $::env(FLOW_SDC)]
 
-set clk_period 1000
+set clk_period $::env(PIXEL_PERIOD)
+set crossing_delay $::env(CROSSING_DELAY)
+set halo_share $::env(HALO_SHARE)
 source $constraints/clocks.sdc
 source $constraints/boundary.sdc
 source $constraints/derates.sdc

@@ -1,6 +1,9 @@
 # Tamworth-RMS functional mode
 
-set clk_period 1000
+# The grade sets the pixel clock period, the crossings' bound and the halo share, in ps
+set clk_period $::env(PIXEL_PERIOD)
+set crossing_delay $::env(CROSSING_DELAY)
+set halo_share $::env(HALO_SHARE)
 source constraints/clocks.sdc
 
 # Hold scan shift and test mode off

@@ -1,6 +1,10 @@
 # Tamworth-RMS scan shift mode
 
 set clk_period 10000
+
+# The crossings keep the functional period's bound, since the shift period would exceed every grade's
+# longest max delay
+set crossing_delay $::env(CROSSING_DELAY)
 source constraints/clocks.sdc
 
 # Hold scan shift and test mode on

@@ -1,6 +1,7 @@
 # Tamworth-RMS timing views
 
-set clk_period 1000
+set clk_period $::env(PIXEL_PERIOD)
+set crossing_delay $::env(CROSSING_DELAY)
 source constraints/clocks.sdc
 
 # Hold scan shift and test mode off

@@ -7,6 +7,9 @@ export DESIGN_NAME = tamworth_rms
 export DESIGN_NICKNAME = tamworth_rms
 export PLATFORM = asap7
 
+# Speed grade
+include $(FLOW_DIR)/grade.mk
+
 # Design
 # DESIGN_FILE names another design file, such as an ECO's, whose RTL is synthesized instead
 NUM_HYP ?= 5
@@ -35,7 +38,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ABC_CLOCK_PERIOD_IN_PS = $(PIXEL_PERIOD)
 export ADDER_MAP_FILE =
 
 # Floorplan

@@ -13,13 +13,16 @@ gds = "$flow/results/6_final.gds"
 [[macro]]
 name = "fakeram7_256x256"
 
+# The 1.0 GHz grade: pixel clock period, crossings' bound and halo share in ps
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { PIXEL_PERIOD = "1000", CROSSING_DELAY = "1000", HALO_SHARE = "350" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CROSSING_DELAY = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,109 @@
+include = "signoff/tamworth_rms_1200.limits.toml"
+design = "grade/design_1200.json"
+
+# The 1.2 GHz grade's build folder; -D flow=FOLDER judges another build
+[vars]
+flow = "build/1200/flow"
+
+[files]
+synth = "$flow/results/1_2_yosys.v"
+odb = "$flow/results/6_final.odb"
+gds = "$flow/results/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+# The 1.2 GHz grade: pixel clock period, crossings' bound and halo share in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PIXEL_PERIOD = "833", CROSSING_DELAY = "833", HALO_SHARE = "250" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CROSSING_DELAY = "833" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The flow swaps every flop but the six synchronizer stages for a scan flop at the floorplan, and after global placement stitches sixteen chains by place, fifteen on clk and one on ring_clk, with scan_out (tied low in the RTL) rewired to each chain's last flop. Shift and test mode are held off in operation."
+
+# Ring to pixel domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request*"]
+reason = "Request of the four-phase handshake, synchronized by u_config.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.holding*"]
+reason = "The holding register stays frozen while the request is high, and the pixel domain loads it only on its synchronized request"
+
+# Pixel to ring domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge*", "u_config.reload_request*"]
+reason = "Acknowledge and reload request, synchronized by u_ring.u_acknowledge_sync and u_ring.u_reload_sync"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Both resets are asserted asynchronously and released through reset synchronizers in each domain that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In test mode the reset synchronizers are bypassed, and the ports drive the resets directly from the tester"
+
+# Port budgets in scan shift, a fifth of the 10 ns shift period
+[[timing.port]]
+name = "raw_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "bayer_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "halo_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# Scan ports, 200 ps in the functional mode as in the 1.0 GHz grade, and a fifth of the period in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
