@@ -24,11 +24,11 @@ hand-off and the committed views are the ECO 1 block's. A clean clone ran
 configurations, with nothing pending. The record is
 [runs/release-1.2.rst](runs/release-1.2.rst).
 
-| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Leakage, SS | Hold buffers | Cells | Standard-cell area |
+| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Leakage, SS | Hold buffers | Cells, routed, with the SRAMs | Standard-cell area |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW (35.87 mW with the SRAMs) | 0.997 mW | 1,866 | 39,086 | 5,800.7 um2 |
 | 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
-| 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,968, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
+| 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
 
 The block goes to chip integration as the hand-off folder that `make handoff`
 builds from the ECO 1 block (GDS, LEF abstract, a late and an early Liberty
@@ -97,7 +97,7 @@ run. The base's own sign-off figures equal them where ECO 1 does not reach.
 | Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +49.9 ps (func SS, `g_hyp[2].u_homog.difference[85]`), +186.3 ps (shift SS); hold +5.7 ps (FF, a scan link into `u_line_store.column_pixels[61]`) | signoff `slack` |
 | Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` |
 | Latency | at most 15,408 clocks | 15,408 | bench `workload` |
-| Size | about 50,000 cells, 3 to 5 hypotheses | 35,842 cells at synthesis, 37,968 routed with the nine SRAMs and 544 spare cells (480 hold buffers), `NUM_HYP` 5; count by unit in [doc/plan.rst](doc/plan.rst) | flow synthesis, `flow/hold_classes.tcl` |
+| Size | about 50,000 cells, 3 to 5 hypotheses | 35,833 cells at synthesis for the base and 35,668 for ECO 1's patched RTL (both sign-offs of the release run); 37,968 standard cells routed besides the nine SRAMs, 544 of them spares and 480 hold buffers (closing build); `NUM_HYP` 5; count by unit in [doc/plan.rst](doc/plan.rst) | signoff `size`, `placement`; `flow/hold_classes.tcl` |
 | Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (`die_area_um2` 59,720), 53.02% | signoff `goals`, `tests/outline.tcl` |
 | Vt mix | SLVT at most 25% of cells | SLVT 0.82%, LVT 1.04%, RVT 98.14% (spares counted, all RVT) | `tests/vt_mix.tcl` |
 | Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` |
