@@ -30,6 +30,12 @@ configurations, with nothing pending. The record is
 | 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
 | 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
 
+Each row holds the figures of that release's run record. Release 1.2's row
+comes from its release run of b4a6bb6, except the leakage and the hold
+buffers, which `make power-split` and `flow/hold_classes.tcl` gave on the
+closing build's base. Release 1.1's leakage, hold buffers and cells come from
+the power recovery's closing run (146208d), which its release run repeated.
+
 The block goes to chip integration as the hand-off folder that `make handoff`
 builds from the ECO 1 block (GDS, LEF abstract, a late and an early Liberty
 model at SS, TT and FF, both netlists, SPEF, stand-alone constraints of `func`
@@ -41,18 +47,18 @@ reset, scan and blockages, and say what the sign-off did not judge.
 Targets of release 1.2, which are the project's own and not limits of the
 specification:
 
-| Target | Release 1.1 | Release 1.2 | Source |
+| Target | Release 1.1 (cda844a) | Release 1.2 (release run of b4a6bb6) | Source |
 |---|---|---|---|
 | Both configurations at `SIGNOFF PASS`, every own check passing on the hand-off block, the locked testbench passing on the base unchanged | one configuration | met: `SIGNOFF PASS` with `--release` for `tamworth_rms` (29 passed) and `tamworth_rms_eco1` (31 passed); 11 of 11 own checks on the ECO 1 block; the locked testbench passes on the base and the patched one on ECO 1 | signoff, `make checks` |
 | ECO 1 metal-only by `[frozen]`, M6 to M9 unchanged | no ECO | met: ports, pins, pin order, outline, base layers, clock tree and M6 to M9 with 0 changes; 0 cells added, removed, moved or resized | signoff `frozen`, `flow/eco1_check.tcl` |
 | `nets_rerouted` equal to the nets that the ECO script lists | no ECO | met: 62 rerouted, 62 listed (26 new, 29 joined, 7 tie nets opened) | signoff `frozen`, `eco1_nets.txt` |
 | Trunk rule held, 0 misses in a fresh router session on both final databases | no rule | `clock_trunk` on 92 nets; 0 misses after the router's 64 iterations, on the closing build's base and its ECO 1 database (met) | `flow/reroute_study.tcl` |
 | Every halo input at most 300 ps | 339.5 ps | 224.2 ps at most (`halo_e_in_pixel[0]`), `halo_e_in_valid` 221.3 ps (met) | `tests/halo_budget.tcl` |
-| Every clock pin's slew at most 54 ps at TT | 57.8 ps | 41.9 ps at TT (met); 55.3 ps at SS and 37.6 ps at FF beside it | signoff `clocks`, `electrical` |
-| Spare cells 1 to 2% of the standard cells, area and leakage stated | none | 544 cells in 34 clusters, 1.5% at placement and 1.45% routed; 56.5 um2; 0.0008 mW at SS | `flow/spares.tcl`, `tests/floorplan_check.tcl`, `flow/power_split.tcl` |
-| Leakage at SS at least 40% below release 1.0 (0.997 mW) | 0.153 mW | 0.172 mW, 82.7% below (met) | `flow/power_split.tcl` |
+| Every clock pin's slew at most 54 ps at TT | 57.8 ps | 41.9 ps at TT (met); 55.3 ps at SS and 37.6 ps at FF beside it, not traced to a run of the release | signoff `clocks`, `electrical` |
+| Spare cells 1 to 2% of the standard cells, area and leakage stated | none | 544 cells in 34 clusters, 1.5% at placement and 1.45% routed; 56.5 um2; 0.0008 mW at SS (closing build) | `flow/spares.tcl`, `tests/floorplan_check.tcl`, `flow/power_split.tcl` |
+| Leakage at SS at least 40% below release 1.0 (0.997 mW) | 0.153 mW | 0.172 mW on the closing build, 82.7% below (met) | `flow/power_split.tcl` |
 | Busy power at least 10% below release 1.0 (23.055 mW) | 17.902 mW | 18.655 mW, 19.1% below (met) | `tests/idle_power.tcl` |
-| At most 933 hold buffers | 383 | 480 (met) | `flow/hold_classes.tcl` |
+| At most 933 hold buffers | 383 | 480 on the closing build (met) | `flow/hold_classes.tcl` |
 | Standard-cell area at most 5,800.7 um2 without the spares | 5,612.6 um2 | 5,653.9 um2 (met); 5,710.4 um2 with the spares | signoff `placement` |
 | Idle power at most 12%, clock tree within 350 ps and 80 ps at every corner with the SRAM pins | 7.8%; 321.6 ps, 65.2 ps | 8.6% (met); insertion to the flops at most 299.3, 224.9 and 185.8 ps and skew with the SRAM pins 54.9, 42.6 and 37.2 ps at SS, TT and FF (met) | `tests/idle_power.tcl`, `tests/clock_tree.tcl` |
 | Outline, pins and views' ports unchanged | met | met: die 345.6 x 172.8 um, 116 pins at the same places and layers, 116 of 116 ports alike in the abstract, models and netlist | `tests/pin_match.tcl`, signoff `frozen` |
@@ -71,9 +77,10 @@ Closed in this release:
   +1.8 ps, against -1.5 ps on release 1.1
   ([runs/clock_coupling.rst](runs/clock_coupling.rst)).
 - F3: the east halo leaf hung 135 um off its branch buffer, which put its
-  registers' clock 66 ps after the reference at FF and made hold repair put two
-  `HB4xp67` before the east valid input. Leaves farther than 60 um from their
-  driver are now repeated.
+  registers' clock 66 ps after the reference at FF (placement estimate of the
+  release 1.1 rebuild) and made hold repair put two `HB4xp67` before the east
+  valid input in release 1.1. Leaves farther than 60 um from their driver are
+  now repeated.
 - F4: leaves take at most 20 sinks.
 - ECO 1 is built by make from the base's routed database as a metal-only
   stage, with its own sign-off configuration, and never routes nets that it
@@ -83,8 +90,9 @@ Open: the weaknesses listed under the targets table.
 
 The RTL is frozen: it has not changed since commit e4e97a3, and a change now
 needs a reason from a report, a review or a failing test. No power report of
-this release gave one, since the workload leaves only 127 registers idle
-(0.111 mW). The die and core are set as coordinates in `flow/floorplan.tcl`.
+this release gave one, and the power recovery study found only 127 registers
+idle over the workload on release 1.0's block (0.111 mW). The die and core
+are set as coordinates in `flow/floorplan.tcl`.
 
 ## Targets and results
 
@@ -126,8 +134,9 @@ Known weaknesses:
   at SS ([runs/power_recovery.rst](runs/power_recovery.rst)).
 - SRAM figures rest on the typical-only view and are estimates.
 - Eleven spare clusters (the far grid points and most pin-channel ones) stand
-  where placement left almost no logic, and ECO 1 used 26 of the 37 spares of
-  the kinds it needs within 25 um of the select registers.
+  where placement left almost no logic, and 37 spares of the kinds that ECO 1
+  needs lie within 25 um of the select registers. Neither count is traced to
+  a run of the release. ECO 1 used 26 spares in the release run.
 - ECO 1's route holds every other net as fixed shapes, which carry no
   corner-to-corner spacing in the router. The stage finds such misses with a
   rule check and routes again with keep-outs; in the release run the first
@@ -139,8 +148,8 @@ Known weaknesses:
 - Mutant survivors 104 and 107 are unproved ([runs/function.rst](runs/function.rst)).
 - CI time: an emulation of `.ci/run` on a clean clone of commit 15f5834 with an
   empty HOME and a cleared environment passed (4 of 4) in 26 min 29 s at the
-  lowest priority beside two full flow runs, over the 20-minute aim; the
-  patched testbench adds about 17 s.
+  lowest priority beside two full flow runs, over the 20-minute aim. That run
+  included ECO 1's patched testbench, whose bench check took 17 s.
 
 ## Layout of the repository
 
