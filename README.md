@@ -34,7 +34,8 @@ Each row holds the figures of that release's run record. Release 1.2's row
 comes from its release run of b4a6bb6, except the leakage and the hold
 buffers, which `make power-split` and `flow/hold_classes.tcl` gave on the
 closing build's base. Release 1.1's leakage, hold buffers and cells come from
-the power recovery's closing run (146208d), which its release run repeated.
+the power and area recovery's closing run (146208d), which its release run
+repeated.
 
 The block goes to chip integration as the hand-off folder that `make handoff`
 builds from the ECO 1 block (GDS, LEF abstract, a late and an early Liberty
@@ -90,9 +91,9 @@ Open: the weaknesses listed under the targets table.
 
 The RTL is frozen: it has not changed since commit e4e97a3, and a change now
 needs a reason from a report, a review or a failing test. No power report of
-this release gave one, and the power recovery study found only 127 registers
-idle over the workload on release 1.0's block (0.111 mW). The die and core
-are set as coordinates in `flow/floorplan.tcl`.
+this release gave one, and the power and area recovery study found only 127
+registers idle over the workload on release 1.0's block (0.111 mW). The die
+and core are set as coordinates in `flow/floorplan.tcl`.
 
 ## Targets and results
 
