@@ -378,22 +378,25 @@ Size
 The block was first estimated at about 50,000 cells with four hypotheses. At
 ``NUM_HYP`` 5, with every unit at full function, the flow's flat synthesis
 (``make synth``) of commit cda844a gives 35,842 cells, nine of them SRAMs, and
-29,616.2 um2 of cell area with the SRAMs. Placement buffers, hold repair and
-the clock tree add to this, and the routed block of release 1.1 holds 37,154
-cells, 383 of them hold buffers and nine of them SRAMs (release 1.0: 39,086
-cells with 1,866 hold buffers). The planned size is therefore about 35,800
-cells and nine SRAMs at synthesis, and about 37,200 cells routed.
+29,616.2 um2 of cell area with the SRAMs, and the release run of b4a6bb6 gave
+the same. The sign-off's ``size`` check of that release run counts 35,833 cells
+for the base and 35,668 for ECO 1's patched RTL. Placement buffers, hold repair
+and the clock tree add to this, and the routed block of release 1.1 holds
+37,154 cells, 383 of them hold buffers and nine of them SRAMs (release 1.0:
+39,086 cells with 1,866 hold buffers). The planned size is therefore about
+35,800 cells and nine SRAMs at synthesis, and about 37,200 cells routed.
 
 Because the flow's synthesis is flat, the count by unit comes from a second
 synthesis that keeps the hierarchy. ``make unit-count`` runs
 ``flow/unit_count.tcl``, which reads the same RTL at the same ``NUM_HYP`` and
-maps it with the flow's libraries (RVT, LVT and SLVT at SS), don't-use list, mapping
-script and clock period, with ``fakeram7_256x256`` as a Liberty cell. It writes
-``unit_count.txt`` into ``build/unit_count`` (``UNIT_COUNT_DIR`` moves it).
-The table below is its run with the three flavors of the release 1.1 flow,
-on the RTL that is frozen since commit e4e97a3, which took 1 min 28 s on one
-thread. Areas are Liberty areas, so an SRAM counts 2,751.9 um2 here
-against the 2,793 um2 of its outline in the floorplan.
+maps it with the flow's libraries (RVT, LVT and SLVT at SS), don't-use list,
+mapping script and clock period, with ``fakeram7_256x256`` as a Liberty cell.
+It writes ``unit_count.txt`` into ``build/unit_count`` (``UNIT_COUNT_DIR``
+moves it). The table below is its run with the three flavors of the release 1.1
+flow, on the RTL that is frozen since commit e4e97a3, which took 1 min 28 s on
+one thread. That run is not in the run table. Areas are Liberty areas, so an
+SRAM counts 2,751.9 um2 here against the 2,793 um2 of its outline in the
+floorplan.
 
 =================================  =========  ======  ==========
 Unit                               Instances  Cells   Area (um2)
@@ -442,11 +445,12 @@ Floorplan
 ---------
 
 The outline is twice as wide as tall, sized so that cells and macros fill 53%
-of the core at the floorplan. At ``NUM_HYP`` 5 the first synthesis, before the RTL freeze, gave 35,825
-cells. Once the scan flops are swapped in at the floorplan, the standard cells
-take 5,373 um2, and the nine SRAMs add 9 x 2,793 = 25,137 um2. The core
-therefore needs 30,510 / 0.53 = 57,566 um2, and the flow fits a 2:1 die to
-the placement grid:
+of the core at the floorplan. At ``NUM_HYP`` 5 the first synthesis, before the
+RTL freeze, gave 35,825 cells (run synth-5, commit c4a9b96). Once the scan
+flops are swapped in at the floorplan, the standard cells take 5,373 um2 (a
+floorplan not traced to a recorded run), and the nine SRAMs add 9 x 2,793 =
+25,137 um2. The core therefore needs 30,510 / 0.53 = 57,566 um2, and the flow
+fits a 2:1 die to the placement grid:
 
 ==============  ===================  ===========
 Item            Size (um)            Area (um2)
@@ -456,10 +460,11 @@ Core            341.28 x 168.48      57,499
 Cells + SRAMs                        30,510
 ==============  ===================  ===========
 
-This gives 53.06% at the floorplan. An SRAM is 84 um tall and 33.25 um wide,
-so the nine SRAMs (299 um of width) stand in one row across the north half,
-and the logic takes the south half. The 42 um that remain leave pin channels
-of about 8 um.
+This gives 53.06% at the floorplan, and the release run of b4a6bb6 measured
+5,350.3 um2 of standard cells and 53.02% there. An SRAM is 84 um tall and 33.25
+um wide, so the nine SRAMs (299 um of width) stand in one row across the north
+half, and the logic takes the south half. The 42 um that remain leave pin
+channels of about 8 um.
 
 The SRAM pins are all on one vertical edge (M4), so the SRAMs stand in facing
 pairs, the west one mirrored (MY) and the east one unmirrored (R0), with a
@@ -491,12 +496,13 @@ mW.
 
 The clock enters at the south middle. The tree's insertion delay must be at
 most 350 ps and its skew at most 80 ps at every corner, SRAM clock pins
-included. The trunk is built from SLVT ``BUFx12``, because an LVT trunk put
-the latest flop at 388 ps at SS. Its leaves, most of the tree's buffers, are
-LVT ``BUFx6f`` over clusters at most 30 um across. They spend far less
-internal power each cycle than SLVT ``BUFx12``, and the small clusters keep
-the flops' skew low, so a leaf drives at most 20 sinks. The clock pins' slew
-is judged at TT against 60 ps, and the tree is held to 54 ps there.
+included. The trunk is built from SLVT ``BUFx12``, because an LVT trunk put the
+latest flop at 388 ps at SS (clock tree trials on release 1.0's placement, in
+the power and area recovery record). Its leaves, most of the tree's buffers,
+are LVT ``BUFx6f`` over clusters at most 30 um across. They spend far less
+internal power each cycle than SLVT ``BUFx12``, and the small clusters keep the
+flops' skew low, so a leaf drives at most 20 sinks. The clock pins' slew is
+judged at TT against 60 ps, and the tree is held to 54 ps there.
 
 The trunk is every clock net that drives no register or SRAM clock pin: the
 nets from the clock pins through the trunk buffers, the clock gates and the
@@ -514,25 +520,26 @@ and any later metal change all read it.
 The SRAM clock pins are scheduled early within the skew target, to save hold
 buffers on their inputs. The skew at SS bounds how early they can be, and the
 branch's long wires bound how much earlier a shorter branch makes them at FF.
-With one trunk stage less, the earliest SRAM pin and the latest flop stood
-89 ps apart at SS. With one stage less on each run, the SRAM pins came 4 ps
-earlier at SS but 1 ps later at FF (``runs/power_recovery.rst``).
+With one trunk stage less, the earliest SRAM pin and the latest flop stood 89
+ps apart at SS. With one stage less on each run, the SRAM pins came 4 ps
+earlier at SS but 1 ps later at FF (clock tree trials of the power and area
+recovery record).
 
 Every flavor of the kit is used, and RVT is the main one, because leakage at
-the hot corner sets the sensor's dark current. The flops, ties and hold
-buffers are RVT, and so is the ports' driving cell (``BUFx2_ASAP7_75t_R``).
-After the clock tree, every gate outside the clock network is set to RVT, and
-setup repair moves a gate to LVT or SLVT only where its path would keep less
-than 80 ps at SS on the placement estimate. The margin covers the step from
-placement estimates to the global router's, which took 42 ps from the worst
-path of a trial build (+50.0 to +8.1 ps). For that repair the SRAMs' arcs and checks are derated by 1.4,
-because their view is typical only and the kit's cells are about that much
-slower at SS than at TT. Few paths need a faster flavor. On the release 1.0
-block with every such gate in RVT, setup at SS fell from +148.5 ps to
--82.7 ps on the placement estimate, with a total negative slack of only
--912.7 ps. The worst paths are in the reconstruction datapaths, from an
-operand weight register through its product adder tree.
-SLVT may be at most 25% of cells.
+the hot corner sets the sensor's dark current. The flops, ties and hold buffers
+are RVT, and so is the ports' driving cell (``BUFx2_ASAP7_75t_R``). After the
+clock tree, every gate outside the clock network is set to RVT, and setup
+repair moves a gate to LVT or SLVT only where its path would keep less than 80
+ps at SS on the placement estimate. The margin covers the step from placement
+estimates to the global router's, which took 42 ps from the worst path of the
+trial build of the power and area recovery record (+50.0 to +8.1 ps). For that
+repair the SRAMs' arcs and checks are derated by 1.4, because their view is
+typical only and the kit's cells are about that much slower at SS than at TT.
+Few paths need a faster flavor. On the release 1.0 block with every such gate
+in RVT (power and area recovery record), setup at SS fell from +148.5 ps to
+-82.7 ps on the placement estimate, with a total negative slack of only -912.7
+ps. The worst paths are in the reconstruction datapaths, from an operand weight
+register through its product adder tree. SLVT may be at most 25% of cells.
 
 Hold repair may use these cells, and the same list holds in every stage that
 repairs timing, the ECO round included:
@@ -585,10 +592,11 @@ channels. A grid of 24 clusters, 14 across the south half and two up each
 channel, puts every point of the rows within 35 um of a cluster in a straight
 line, and 10 more stand where a change is likeliest: three side by side at the
 select and output registers, one each at the configuration and the sequencer,
-and one at each homogeneity compare. The 34 clusters hold 544 cells and
-56.5 um2, 1.5% of the other standard cells at placement. The floorplan check
-holds their count (1 to 2% of the other standard cells), mix, ties and spread
-(every point of the rows within 40 um, which leaves room for legalization).
+and one at each homogeneity compare. The 34 clusters hold 544 cells and 56.5
+um2, 1.5% of the other standard cells at placement in the release run of
+b4a6bb6. The floorplan check holds their count (1 to 2% of the other standard
+cells), mix, ties and spread (every point of the rows within 40 um, which
+leaves room for legalization).
 
 Metal-only changes
 ------------------
@@ -623,28 +631,29 @@ behave as before.
 
 The change is made at ``u_select.winner_value``, the register that takes the
 winner's value 12 cycles after the window column, ahead of the padding to the
-fixed latency, the bypass select and the zeros between lines. Those stages
-are untouched, so bypass frames, blanking and every flag leave exactly as
-before. At the netlist the change reads the sequencer's threshold register
-(``u_sequencer.threshold``, nine flops within 7 by 5 um), ANDs its bits, and
-selects the delayed non-directional value ``value_delay[6][4]`` in place of
-the winner's value on the ten D inputs of ``winner_value``:
+fixed latency, the bypass select and the zeros between lines. Those stages are
+untouched, so bypass frames, blanking and every flag leave exactly as before.
+At the netlist the change reads the sequencer's threshold register
+(``u_sequencer.threshold``, nine flops within 8.0 by 5.7 um in the release run
+of b4a6bb6), ANDs its bits, and selects the delayed non-directional value
+``value_delay[6][4]`` in place of the winner's value on the ten D inputs of
+``winner_value``:
 
 .. code-block:: text
 
    all_set  = NOR3(QN0, QN1, QN2) & NOR3(QN3, QN4, QN5) & NOR3(QN6, QN7, QN8)
    D[i]     = all_set ? ~value_delay_QN[340 + i] : chosen[i]
 
-This takes three ``NOR3x1``, one ``NAND3x1`` and two ``INVx2`` for the AND
-and its two polarities, and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for
-each of the ten bits, 26 spare gates in all. No flop is added. The
-low-active select comes from an inverter beside the select registers, because
-from the ``NAND3x1`` itself its ten inputs in three clusters had 323.4 ps of
-slew at SS against the kit's 320. The nets that are routed again must have
-used no M6 or M7 wiring in the base, or the stage stops. The base keeps
-between 194.8 and 262.0 ps of setup at SS at the ten D inputs of
-``winner_value`` (release 1.1 rebuild, route stage), which the select gate
-and its wires use.
+This takes three ``NOR3x1``, one ``NAND3x1`` and two ``INVx2`` for the AND and
+its two polarities, and an ``INVx2`` and an ``AO22x1`` (or ``OA22x2``) for each
+of the ten bits, 26 spare gates in all. No flop is added. The low-active select
+comes from an inverter beside the select registers, because from the
+``NAND3x1`` itself its ten inputs in three clusters had 323.4 ps of slew at SS
+against the kit's 320 (first ECO 1 sign-off of the closing build). The nets
+that are routed again must have used no M6 or M7 wiring in the base, or the
+stage stops. The base keeps between 194.8 and 262.0 ps of setup at SS at the
+ten D inputs of ``winner_value`` (release 1.1 rebuild, route stage), which the
+select gate and its wires use.
 
 The sequencer's register lines up with the counts of every pixel of the
 frame. With LS(0) the cycle in which a frame start is accepted, the new
