@@ -670,3 +670,165 @@ the engine, and a pixel reset clears the register to 0.
 
 In scan capture the ten ``winner_value`` flops now take the non-directional
 value whenever the nine threshold flops hold ones. Shift is unchanged.
+
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade is the same block re-implemented on new base layers with a
+pixel clock of 0.833 ns, so that a full-resolution readout runs at 36 frames
+per second with the same 2,560-clock line. It drops into the array in place of
+the 1.0 GHz block, with the same outline, pins, layers, port list and pin
+order. Its function is release 1.2's, that is the frozen RTL with ECO 1's
+patch. ``make grade-source`` copies ``rtl/``, ``model/`` and ``tb/`` into
+``build/1200/source`` and applies ECO 1's patches and then the grade's own
+(``grade/*.patch``, none so far). Because the base layers are new, ECO 1's
+logic is synthesized rather than made on spares. The grade keeps the spare
+clusters of the base.
+
+``GRADE=1200`` selects the grade in every make target. It builds into
+``build/1200`` and signs off with ``signoff/tamworth_rms_1200.toml``. The
+specification changes three limits for the grade and keeps every other:
+
+=============================  ===============  ===============
+Limit                          1.0 GHz          1.2 GHz
+=============================  ===============  ===============
+Pixel clock period, ``func``   1.000 ns         0.833 ns
+Longest ``set_max_delay``      1.000 ns         0.833 ns
+SRAM power in the IR drop      1.5 mW each      1.8 mW each
+=============================  ===============  ===============
+
+The port delays stay physical times (north input 400 ps, south output 450 ps,
+halo links 350 ps each way, ring ports 5 ns), because the column readout and
+the output formatter keep theirs. Scan shift keeps 10 ns and the ring clock
+100 MHz, so the ring is now asynchronous at a ratio of 12 pixel clocks per ring
+clock.
+
+Both grades read one set of constraint files. The pixel period, the bound of
+the crossings and each side's share of a halo link come from the environment,
+which the flow sets from ``flow/grade.mk`` and each sign-off mode from its
+``vars``:
+
+=====================  =======  =======  ===============================================
+Variable               1.0 GHz  1.2 GHz  Use
+=====================  =======  =======  ===============================================
+``PIXEL_PERIOD``       1000     833      Period of ``clk`` in ``func`` (ps)
+``CROSSING_DELAY``     1000     833      ``set_max_delay`` of the crossings and reset
+                                         inputs, in both modes
+``HALO_SHARE``         350      250      Time that each side of the abutment may spend
+                                         on a halo link (ps)
+=====================  =======  =======  ===============================================
+
+The crossings keep the functional period in ``shift`` too, because the shift
+period of 10 ns exceeds the longest ``set_max_delay`` of both grades. A halo
+input or output is constrained with the neighbor's share, the period less
+this side's share and the 30 ps of setup uncertainty (553 ps at 0.833 ns).
+Two abutted grade instances therefore leave 833 - 2 x 250 - 30 = 303 ps for
+the skew between their clocks at the seam, against 270 ps at 1.0 GHz.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A register-to-register path at 0.833 ns has 803 ps after the setup
+uncertainty, less the capture flop's setup time and the skew between its
+clocks, 167 ps less than at 1.0 GHz. The table compares the worst path of each
+class on the placement estimate at SS (``make timing``, ideal clocks, the
+flavors that synthesis chose) in release 1.2's base at 1.0 GHz and in the
+grade's first placement at 0.833 ns, both from the same flow.
+
+==================================  =================  ===================  ==============================
+Class                               Release 1.2,       Grade, first         Budget at 0.833 ns
+                                    1.0 GHz (slack)    placement (slack)
+==================================  =================  ===================  ==============================
+SRAM read into ``read_stage``       +431.6 ps          +261.6 ps            803 ps less 240 ps of macro
+                                                                            clock-to-output
+SRAM inputs                         +300.9 ps          +193.5 ps            803 ps less the macro's setup
+Window into the operand selects     +267.9 ps          +150.0 ps            803 ps
+Reconstruction adder trees          +208.8 ps          +61.3 ps             803 ps
+Reconstruction into homogeneity     +268.9 ps          +82.8 ps             803 ps
+Homogeneity difference              +177.6 ps          +9.4 ps              803 ps
+Homogeneity threshold compare       +138.5 ps          +20.8 ps             803 ps
+Into the select registers           +267.3 ps          +163.7 ps            803 ps
+North input into ``u_input``        +250.1 ps          +11.0 ps             403 ps after 400 ps outside
+South output from ``u_select``      +301.9 ps          +141.5 ps            353 ps before 450 ps outside
+Halo inputs                         +246.3 ps          +146.4 ps            250 ps (350 ps at 1.0 GHz)
+Halo outputs                        +160.6 ps          +50.6 ps             250 ps (350 ps at 1.0 GHz)
+==================================  =================  ===================  ==============================
+
+The SRAM read is the macro's clock-to-output, 218 ps in its typical view and
+240 ps with the sign-off's 10% derate, then the wire from the pin channel to
+``read_stage`` in the pin channel's foot. It keeps over 250 ps, and the SRAM
+clock pins, which are scheduled early, only add to it. The homogeneity compare
+(``center`` and ``neighbor`` into ``difference``, whose ``neighbor`` to
+``difference`` path is release 1.2's worst routed path at +49.9 ps at SS with
+98% of the cells on RVT), the threshold compare behind it (``difference``
+sums into ``similar``), and the reconstruction adder trees behind the window's
+fan-out through the cluster-phase operand selects are the critical internal
+classes. The north input is critical for a physical reason: the
+input registers stand south of the SRAM row, about 125 um from the raw pins,
+and the wire across the row takes most of the 403 ps.
+
+Release 1.2's worst routed path used about 905 ps of its 1,000 ps on RVT
+cells. At 0.833 ns it may use about 788 ps, which is 0.87 times as much. In
+the kit's SS views an LVT gate is about 0.82 times as slow as its RVT twin
+(``NAND2x1`` at a small load: 25.1, 20.5 and 17.6 ps on RVT, LVT and SLVT),
+and SLVT about 0.70 times. The RVT probe of release 1.0's block shows the same
+ratio on whole paths: the block went from +148.5 ps with LVT to -82.7 ps with
+RVT on the placement estimate, 231 ps on a path of about 1,050 ps. LVT on the
+critical classes alone would leave release 1.0's block at about -18.5 ps at
+0.833 ns, so the worst stages need SLVT.
+
+Synthesis and flavors
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps against the grade's period (``ABC_CLOCK_PERIOD_IN_PS`` of 833).
+It gives the same netlist size as at 1,000 ps (35,677 cells and 29,588.8 um2
+with the SRAMs, against 35,668 cells and the same area for ECO 1's patched RTL
+at 1,000 ps), so the grade's speed comes from the flavors and the sizing after
+placement, not from synthesis.
+
+The flops, ties, hold buffers and spares stay RVT, as in release 1.2. An LVT
+scan flop is 20 ps faster from clock to output at SS (``SDFHx1``: 80.4 ps on
+RVT, 60.3 ps on LVT), but every flop on LVT makes each short path 20 ps
+faster at FF too and would bring back hold buffers. Release 1.0, with LVT
+flops and its early SRAM clocks, needed 1,866. Setup repair may still move
+the launching flop of a critical path. After the clock tree every gate is
+set to RVT, and setup repair then speeds up only the paths that need it,
+by a faster flavor before a larger cell, because a flavor swap costs no area
+and the area target leaves 147 um2 above release 1.2. SLVT is expected on the
+adder trees, the homogeneity compare and the north input's buffers, LVT on
+the rest of those paths, and RVT everywhere else (control, sequencer, ring,
+delay lines). The expected shares are 5 to 10% SLVT and 20 to 35% LVT.
+
+Leakage bounds the faster flavors more than the 25% limit on SLVT. In
+release 1.2's closing build a combinational cell leaks about 2.0 nW at SS on
+RVT, 29 nW on LVT and 85 nW on SLVT (``make power-split``). With about
+10,000 cells on LVT and 3,000 on SLVT the standard cells leak about 0.7 mW at
+SS, against release 1.0's 0.997 mW.
+
+Clock tree, hold and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for the 1.0 GHz block. Its insertion (299.3 ps at SS in
+release 1.2) and skew (54.9 ps) do not depend on the period, but the skew now
+takes 6.6% of the period instead of 5.5%. Hold at FF depends on the short
+paths, which stay RVT, so hold repair is expected near release 1.2's 480
+buffers, with more where a launching flop moves to a faster flavor. The limit
+is 933.
+
+The standard cells drew 13.81 mW over the workload at TT in release 1.2 at
+1.0 GHz, almost all of it switching. At 1.2 GHz this scales to about 16.6 mW,
+and the faster flavors and larger cells on the critical paths add about 5%,
+about 17.5 mW against the target of 20.57 mW (release 1.0's 17.146 mW at
+1.0 GHz, scaled to the same energy per pixel). Full load scales from 18.655 mW
+to about 22.4 mW, and idle power, mostly the ungated part of the clock tree,
+scales with it and stays near 9%. With nine SRAMs at 1.8 mW the block draws
+about 34 mW, and the static drop, 0.38% in release 1.2, stays near 0.45%.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the SRAM row, the pins and the spare grid are the base's,
+because the grade must drop into the same array slot. The north input is the
+only class that the floorplan limits. Its registers cannot move into the SRAM
+row, so the wire across the row is buffered on faster cells by setup repair,
+and the input registers are kept at the row's south edge.

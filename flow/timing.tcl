@@ -47,6 +47,39 @@ foreach {group from to} {
   }
 }
 puts $report ""
+
+# Worst slack of each class of internal path
+set srams [get_cells -filter "ref_name == fakeram7_256x256" *]
+if {[llength $srams] == 0} {
+  error "timing: no SRAM instance in $database"
+}
+foreach {group from to} [list \
+  "SRAM reads" $srams "" \
+  "SRAM inputs" "" $srams \
+  "window to reconstruction" [get_cells u_window.*] [get_cells g_hyp*.u_recon_*] \
+  "reconstruction" [get_cells g_hyp*.u_recon_*] [get_cells g_hyp*.u_recon_*] \
+  "reconstruction to homogeneity" [get_cells g_hyp*.u_recon_*] [get_cells g_hyp*.u_homog.*] \
+  "homogeneity compare" [get_cells {g_hyp*.u_homog.neighbor* g_hyp*.u_homog.center*}] \
+    [get_cells g_hyp*.u_homog.difference*] \
+  "homogeneity threshold" "" [get_cells g_hyp*.u_homog.similar*] \
+  "into select" "" [get_cells u_select.*] \
+] {
+  set options {}
+  if {$from ne ""} {
+    lappend options -from $from
+  }
+  if {$to ne ""} {
+    lappend options -to $to
+  }
+  set worst [lindex [find_timing_paths -path_delay max {*}$options -group_path_count 1 -sort_by_slack] 0]
+  if {$worst eq ""} {
+    error "timing: no path in the class $group"
+  }
+  puts $report [format "%-30s worst slack %8.1f ps, arrival %6.1f ps, from %s to %s" $group \
+    [expr {[$worst slack] * 1e12}] [expr {[$worst data_arrival_time] * 1e12}] \
+    [get_full_name [[[$worst path] start_path] pin]] [get_full_name [$worst pin]]]
+}
+puts $report ""
 puts $report [format "%-8s %-60s %-60s %s" slack startpoint endpoint "start (um) / end (um)"]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
   set ends {}
