@@ -10,6 +10,8 @@ ifeq ($(GRADE),1200)
 BUILD ?= $(CURDIR)/build/1200/flow
 DESIGN_FILE ?= $(CURDIR)/grade/design_1200.json
 GRADE_SOURCE_TARGET := grade-source
+RELEASE_HANDOFF ?= $(CURDIR)/build/1200/handoff
+RELEASE_VIEWS_DIR ?= $(CURDIR)/views/1200
 endif
 DESIGN_FILE ?= $(CURDIR)/design.json
 
@@ -144,8 +146,8 @@ handoff:
 	HANDOFF_RESULTS=$(RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_THREADS=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 	  tclsh flow/handoff.tcl
 
-# Copy the release views of a finished hand-off, by default the ECO 1 block's, into views/ (or
-# RELEASE_VIEWS_DIR), checked against its manifest
+# Copy the release views of a finished hand-off, by default the ECO 1 block's into views/ and the
+# grade's into views/1200 (or RELEASE_VIEWS_DIR), checked against its manifest
 RELEASE_HANDOFF ?= $(CURDIR)/build/eco1/handoff
 RELEASE_VIEWS_DIR ?= $(CURDIR)/views
 RELEASE_VIEWS := tamworth_rms.lef pin_match.txt \
@@ -176,21 +178,49 @@ checks:
 	bash tests/own_checks.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
-# The base block is built and signed off as it stands, and ECO 1 is then made on its routed database and
-# signed off with its own configuration. The hand-off, and the own checks, are of the ECO 1 block. The
-# hand-off comes before the sign-offs, because the ECO's compares the committed views with it. Every
+# The 1.0 GHz base is built and signed off as it stands, and ECO 1 is then made on its routed database
+# and signed off with its own configuration. The 1.2 GHz grade builds beside them from its own patched
+# copy. Each grade runs at its own pinned thread count, because the router's result depends on it, and
+# the two counts fill the machine's 15 cores. The hand-offs come before the sign-offs, because each
+# compares its committed views with its hand-off, and the own checks run on both hand-off blocks. Every
 # step runs even when an earlier one fails, and the target fails after them.
 SIGNOFF_ARGS ?=
+BASE_CORES := 10
+GRADE_CORES := 5
 ECO1_FLOW := $(CURDIR)/build/eco1/flow
-signoff: finish
+GRADE_LOG := $(CURDIR)/build/signoff-1200.log
+.PHONY: signoff-1000 signoff-1200
+signoff:
+	mkdir -p build
+	@echo "signoff: the 1.2 GHz grade's steps log to $(GRADE_LOG)"
 	status=0; \
+	$(MAKE) --no-print-directory signoff-1200 > $(GRADE_LOG) 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-1000 || status=1; \
+	wait $$grade || { status=1; echo "signoff: the 1.2 GHz grade failed"; }; \
+	grep -h '^SIGNOFF \|^checks: [0-9]' $(GRADE_LOG); \
+	exit $$status
+
+signoff-1000:
+	status=0; \
+	$(MAKE) finish NUM_CORES=$(BASE_CORES) || status=1; \
 	$(MAKE) eco1 || status=1; \
-	$(MAKE) eco1-synth || status=1; \
-	$(MAKE) handoff BUILD=$(ECO1_FLOW) || status=1; \
-	signoff run signoff/tamworth_rms.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tamworth_rms_eco1.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms_eco1 $(SIGNOFF_ARGS) || status=1; \
-	CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb \
-	  CHECK_RTL_PATCH=eco/eco1_rtl.patch bash tests/own_checks.sh || status=1; \
+	$(MAKE) eco1-synth NUM_CORES=$(BASE_CORES) || status=1; \
+	$(MAKE) handoff BUILD=$(ECO1_FLOW) NUM_CORES=$(BASE_CORES) || status=1; \
+	signoff run signoff/tamworth_rms.toml -j $(BASE_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tamworth_rms_eco1.toml -j $(BASE_CORES) --out build/signoff/tamworth_rms_eco1 $(SIGNOFF_ARGS) || status=1; \
+	CHECK_GRADE=1000 CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_OUT=build/checks \
+	  CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb CHECK_RTL_PATCH=eco/eco1_rtl.patch \
+	  bash tests/own_checks.sh || status=1; \
+	exit $$status
+
+signoff-1200:
+	status=0; \
+	$(MAKE) finish GRADE=1200 NUM_CORES=$(GRADE_CORES) || status=1; \
+	$(MAKE) handoff GRADE=1200 NUM_CORES=$(GRADE_CORES) || status=1; \
+	signoff run signoff/tamworth_rms_1200.toml -j $(GRADE_CORES) --out build/signoff/tamworth_rms_1200 $(SIGNOFF_ARGS) || status=1; \
+	CHECK_GRADE=1200 CHECK_FLOW=build/1200/flow CHECK_HANDOFF=build/1200/handoff CHECK_OUT=build/checks/1200 \
+	  CHECK_RTL_PATCH="eco/eco1_rtl.patch $(wildcard grade/*.patch)" CHECK_RELEASE_VIEWS=views \
+	  bash tests/own_checks.sh || status=1; \
 	exit $$status
 
 # Clock wire length by layer, trunk and leaves apart, of the final database or of LAYERS_ODB

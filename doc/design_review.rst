@@ -6,7 +6,10 @@ who had no part in it. They worked concrete cases through it and reported only
 faults they could show. A second reading of the plan later added R13 to R16,
 a reading of the power recovery plan for release 1.1 added R17 to R24, and
 release 1.2 added F1 to F4 (findings on release 1.1) and E1 to E20 (a
-reading of the plan for spare cells, the trunk rule and ECO 1).
+reading of the plan for spare cells, the trunk rule and ECO 1). Release 1.3
+added F5 to F8 (findings on release 1.2), G1 to G5 (a reading of the 1.2 GHz
+grade's plan before its limits were fixed) and H1 to H9 (a reading of the
+grade's plan in this specification).
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 
@@ -394,3 +397,132 @@ the reason for none) and the test or run that covers it.
      - minor
      - The floorplan section names its earlier run.
      - Reading of the plan.
+   * - F5
+     - Release 1.2 built its base at a43afd9, ran ``make signoff`` at 95a7f12
+       and ``--release`` at b4a6bb6. A fault that a later commit brings into a
+       script that the base stage reads is never run by the release run.
+     - serious
+     - The closing runs' views and ``runs/signoff.csv`` are committed first,
+       and the clean-checkout ``make signoff`` and ``--release`` then run on
+       exactly that commit.
+     - The release 1.3 record.
+   * - F6
+     - ECO 1's rule check reports 57 misses between held nets around the
+       select registers that no sign-off check explains. If they are breaks
+       in the base, a later ECO meets them; if not, the ECO stage's count means
+       something other than it says.
+     - moderate
+     - The same check runs on the whole routed block of both grades, and its
+       misses are classed by type, layer and net.
+     - ``make rule-check``, ``runs/rule_check.rst``.
+   * - F7
+     - CI took 26.5 minutes against its 20-minute aim before the grade added
+       its own bench and placement.
+     - moderate
+     - CI places the grade only, runs each bench once and leaves the base's
+       flow to ``make signoff``.
+     - The CI time in the README.
+   * - F8
+     - The README's size row gave commit cda844a's synthesis (35,842 cells)
+       as the release's, while the release run's sign-off read 35,833 for the
+       base and 35,668 for ECO 1.
+     - minor
+     - Every figure of the README and the plan names the run that made it.
+     - Reading of the README and the plan.
+   * - G1
+     - North and south budgets as shares of the period would give the
+       readout 333 ps at 0.833 ns, and a block that spent the rest would
+       arrive 67 ps after the edge.
+     - serious
+     - The grade keeps the specification's port delays in ps.
+     - The grade's sign-off ``sdc`` and ``slack`` checks.
+   * - G2
+     - An RTL change for the grade in ``rtl/`` would rebuild release 1.2's
+       base and move ECO 1's tap on ``value_delay[6][4]``.
+     - serious
+     - A grade change is a patch on the grade's own copy, after ECO 1's.
+     - Release 1.2's two sign-offs at HEAD with their record.
+   * - G3
+     - The crossings' bound cannot read the mode's period, since shift's
+       10 ns exceeds the longest ``set_max_delay``.
+     - moderate
+     - ``CROSSING_DELAY`` is the grade's functional period in both modes.
+     - The ``sdc`` check in both modes of both grades.
+   * - G4
+     - An energy target of release 1.0's full load scaled to 1.2 GHz
+       (27.7 mW) would pass a grade that spends 7% more energy a pixel.
+     - moderate
+     - The target is the standard cells' power over the workload at TT, at
+       most 20.57 mW, with full load beside it.
+     - The grade's sign-off power and ``tests/idle_power.tcl``.
+   * - G5
+     - ECO 1's testbench and model patches were not locked, so a weaker
+       ``threshold_switch`` run would judge ECO 1 and the grade.
+     - moderate
+     - Both patches are locked beside the testbench and model.
+     - The ``lock`` check of every configuration.
+   * - H1
+     - The plan budgeted the seams' setup only. With the middle instance's
+       clocks 50 ps late, hold at a halo input needs its data to change after
+       that edge.
+     - serious
+     - The plan states the hold budget that the constraints already carry:
+       outputs hold 50 ps past the mean arrival, inputs take data from it,
+       and hold repair pads the outputs.
+     - ``tests/abutted_timing.tcl`` at 0.833 ns, FF and SS, middle clocks
+       50 ps early and late.
+   * - H2
+     - The plan kept the halo links at 350 ps and also set a 250 ps share.
+     - moderate
+     - The plan says that 350 ps is what each side may assume of the other,
+       and the 250 ps share is the project's own, tighter, constraint.
+     - The grade's sign-off ``sdc`` check and ``tests/halo_budget.tcl``.
+   * - H3
+     - The north input kept 11.0 ps at the grade's first placement against
+       the 80 ps margin of setup repair, with its registers 125 um from the
+       raw pins.
+     - moderate
+     - Pending the routed result of the first full run.
+     - ``make timing`` at placement and the grade's sign-off.
+   * - H4
+     - Constraint files that read the environment are not stand-alone for
+       the hand-off, and a missing variable could time a grade at 1.0 GHz.
+     - moderate
+     - The files set no default, so a missing variable stops the session.
+       The hand-off constraints are written by the timer with literal values.
+     - ``tests/handoff_sdc.tcl`` in ``make handoff``, and release 1.2's
+       sign-offs at HEAD.
+   * - H5
+     - At 0.833 ns the ring's edges drift across the pixel cycle, so the
+       crossings meet every phase and two synchronizer latencies.
+     - moderate
+     - No change. The drift is what an asynchronous crossing must tolerate,
+       and the bench's ring runs now exercise it. The sign-off simulates the
+       netlists without delays, so no timing-annotated run is made.
+     - The grade's bench (``ring``, ``reset_pixel``, ``reset_ring``) and the
+       sign-off's ``crossings`` check.
+   * - H6
+     - Half of 833 ps is not a whole picosecond, so the testbench's clock runs
+       at 834 ps.
+     - minor
+     - None. The testbench is fixed, and 834 ps is within the sign-off's 1%
+       of the period. The plan states it.
+     - The grade's bench.
+   * - H7
+     - The SRAM rows used the sign-off's 10% derate while setup repair uses
+       1.4, and were not marked as estimates.
+     - minor
+     - Both figures are given and marked as estimates.
+     - Reading of the plan.
+   * - H8
+     - The 480 hold buffers did not name their run.
+     - minor
+     - The plan names the release run of b4a6bb6.
+     - Reading of the plan.
+   * - H9
+     - The planned comparison with release 1.2's views covered signal pins
+       only, so a shifted supply strap would pass.
+     - minor
+     - The comparison of the grade's abstract with release 1.2's covers the
+       supply pins too.
+     - The grade's own pin checks.

@@ -700,8 +700,16 @@ SRAM power in the IR drop      1.5 mW each      1.8 mW each
 The port delays stay physical times (north input 400 ps, south output 450 ps,
 halo links 350 ps each way, ring ports 5 ns), because the column readout and
 the output formatter keep theirs. Scan shift keeps 10 ns and the ring clock
-100 MHz, so the ring is now asynchronous at a ratio of 12 pixel clocks per ring
-clock.
+100 MHz. The ring is asynchronous to the pixel clock as before, but 12 pixel
+periods are now 9,996 ps, so each ring edge falls 4 ps later in the pixel cycle
+than the one before, and the crossings see every phase and both synchronizer
+latencies. The testbench's clock toggles every half period at 1 ps resolution,
+so it runs the grade at 834 ps, within the sign-off's 1% of the period, and its
+ring edges then drift by 8 ps a cycle.
+
+The halo links' 350 ps is what each side may assume of the other, and both
+grades constrain the other side more tightly than that. The halo share below
+is the project's own and does not change the specification's figure.
 
 Both grades read one set of constraint files. The pixel period, the bound of
 the crossings and each side's share of a halo link come from the environment,
@@ -724,6 +732,24 @@ input or output is constrained with the neighbor's share, the period less
 this side's share and the 30 ps of setup uncertainty (553 ps at 0.833 ns).
 Two abutted grade instances therefore leave 833 - 2 x 250 - 30 = 303 ps for
 the skew between their clocks at the seam, against 270 ps at 1.0 GHz.
+
+Hold across a seam is budgeted in the same constraints, unchanged from
+1.0 GHz. Every port budget refers to the mean clock arrival of the block's
+registers, and the sign-off holds the port registers near it. A halo output
+holds its data at least 50 ps past that arrival (``set_output_delay -min
+-50``), and a halo input takes data from that arrival on (``-min 0``), so a
+neighbor whose clock comes 50 ps late still sees the old data. Hold repair
+pads the outputs where the register's clock-to-output and its wire are
+shorter than that. The ring ports carry the same minimum. Three abutted
+instances timed flat at FF, with the middle one's clocks 50 ps early and late
+(``tests/abutted_timing.tcl``), show whether the seams hold with the blocks'
+real trees.
+
+The constraint files set no default for these variables, so a session that
+reads them without a grade stops with an error instead of timing at 1.0 GHz.
+The hand-off constraints are written by the timer after reading them
+(``flow/handoff_sdc.tcl``), so every period and delay in them is a literal
+and they stand alone.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -757,7 +783,10 @@ Halo outputs                        +160.6 ps          +50.6 ps             250 
 The SRAM read is the macro's clock-to-output, 218 ps in its typical view and
 240 ps with the sign-off's 10% derate, then the wire from the pin channel to
 ``read_stage`` in the pin channel's foot. It keeps over 250 ps, and the SRAM
-clock pins, which are scheduled early, only add to it. The homogeneity compare
+clock pins, which are scheduled early, only add to it. The setup repair after
+the tree derates the SRAM by 1.4 instead (305 ps of clock-to-output), and
+there the read keeps about 196 ps. Both SRAM rows rest on the typical-only
+view and are estimates. The homogeneity compare
 (``center`` and ``neighbor`` into ``difference``, whose ``neighbor`` to
 ``difference`` path is release 1.2's worst routed path at +49.9 ps at SS with
 98% of the cells on RVT), the threshold compare behind it (``difference``
@@ -811,8 +840,8 @@ Clock tree, hold and power
 The tree is built as for the 1.0 GHz block. Its insertion (299.3 ps at SS in
 release 1.2) and skew (54.9 ps) do not depend on the period, but the skew now
 takes 6.6% of the period instead of 5.5%. Hold at FF depends on the short
-paths, which stay RVT, so hold repair is expected near release 1.2's 480
-buffers, with more where a launching flop moves to a faster flavor. The limit
+paths, which stay RVT, so hold repair is expected near the 480 buffers of
+release 1.2's base (release run of b4a6bb6; release 1.1's block had 383), with more where a launching flop moves to a faster flavor. The limit
 is 933.
 
 The standard cells drew 13.81 mW over the workload at TT in release 1.2 at
