@@ -12,6 +12,8 @@ DESIGN_FILE ?= $(CURDIR)/grade/design_1200.json
 GRADE_SOURCE_TARGET := grade-source
 RELEASE_HANDOFF ?= $(CURDIR)/build/1200/handoff
 RELEASE_VIEWS_DIR ?= $(CURDIR)/views/1200
+POWER_SIGNOFF ?= $(CURDIR)/build/signoff/tamworth_rms_1200
+POWER_OUT ?= $(CURDIR)/build/1200/power_split
 endif
 DESIGN_FILE ?= $(CURDIR)/design.json
 
