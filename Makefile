@@ -199,6 +199,24 @@ LAYERS_ODB ?= $(RESULTS)/6_final.odb
 clock-layers:
 	LAYERS_ODB=$(LAYERS_ODB) openroad -exit -no_init flow/clock_layers.tcl
 
+# Run the router's rule check over the whole routed block (RULE_ODB), sort its markers by type, layer
+# and the nets on each side, measure the room around the trunk, and run the kit's deck on the GDS beside
+# it (RULE_GDS) at every marker. RULE_REPORT and RULE_MARKERS read an earlier report instead.
+RULE_ODB ?= $(RESULTS)/6_final.odb
+RULE_GDS ?= $(basename $(RULE_ODB)).gds
+RULE_OUT ?= $(BUILD)/rule_check
+PYTHON_EXE ?= python3
+.PHONY: rule-check
+rule-check:
+	RULE_ODB=$(abspath $(RULE_ODB)) RULE_OUT=$(abspath $(RULE_OUT)) \
+	  $(if $(RULE_REPORT),RULE_REPORT=$(abspath $(RULE_REPORT)) RULE_MARKERS=$(RULE_MARKERS)) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/rule_check.tcl
+	@if [ -s $(RULE_OUT)/rule_check_entries.tsv ] && [ $$(wc -l < $(RULE_OUT)/rule_check_entries.tsv) -gt 1 ]; then \
+	  DECK_GDS=$(abspath $(RULE_GDS)) DECK_ENTRIES=$(abspath $(RULE_OUT))/rule_check_entries.tsv DECK_OUT=$(abspath $(RULE_OUT))/deck \
+	    DECK_SOURCE=$(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc DECK_THREADS=$(NUM_CORES) \
+	    $(PYTHON_EXE) flow/rule_check_deck.py; \
+	else echo "rule-check: no router markers, the deck is not run"; fi
+
 # Count the cells of every unit in a synthesis that keeps the hierarchy, into UNIT_COUNT_DIR
 UNIT_COUNT_DIR ?= $(CURDIR)/build/unit_count
 .PHONY: unit-count
