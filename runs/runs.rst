@@ -219,3 +219,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 5,710.4 + 25,137 (routed)
      - :doc:`release-1.2`
+   * - rule check
+     - b4a6bb6's databases, read at 31d8c98
+     - 5
+     - router's rule check over the die, kit deck at each marker
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 189 (router, both final databases; 188 on the route stage's); 4 with a deck marker of their layer
+     - n/a
+     - :doc:`rule_check`
