@@ -147,8 +147,8 @@ B, 29 markers, corners of two nets on M2 and M3
    there. They lie on a few lines, the M2 track at y = 53.856 um (11 markers)
    and the M3 tracks at x = 161.586, 185.526 and 209.466 um, 42 routing cells
    apart. That pattern suggests the seams between the detailed router's work
-   regions, which was not confirmed. They are breaks of the written rule by 0.3 nm that neither the
-   deck nor the sign-off judges.
+   regions, which was not confirmed. They are breaks of the written rule by
+   0.3 nm that neither the deck nor the sign-off judges.
 C, 4 markers on M4
    The deck finds ``M4.S.5`` (parallel run of less than 44 nm on adjacent
    tracks) at three of them, one of the rules that the sign-off counts as
@@ -169,8 +169,8 @@ E, 8 markers at the SRAMs' edges
 
 So the count of ECO 1's stage means "markers of the router's own reading of
 the LEF", and most of it is class A, which the deck does not see as a fault.
-The 57 of the release run fall within these classes, since the whole-die
-check of the ECO 1 block lists the same markers as the base. A later ECO
+Each of the 57 entries of the release run's second round stands line for
+line among the 189 of the ECO 1 block. A later ECO
 around the same places will meet them again as held misses, and its rule check
 only keeps its own nets off them, which is what it needs.
 
