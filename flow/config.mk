@@ -93,6 +93,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
 # sign-off's.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 5
+# The grade's round also routes again the nets whose line ends the router left 19.7 nm apart at
+# their corners. The 1.0 GHz base keeps the route that it was signed off with.
+ifeq ($(GRADE),1200)
+export ROUTE_CORNER_REPAIR = 1
+endif
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

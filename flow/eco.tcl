@@ -159,3 +159,8 @@ if {$changed > 0} {
 } else {
   puts "eco: nothing to fix"
 }
+
+# Repair the corners that the router leaves between two nets, where the grade asks for it
+if {[info exists ::env(ROUTE_CORNER_REPAIR)] && $::env(ROUTE_CORNER_REPAIR)} {
+  source [file join [file dirname [info script]] corner_repair.tcl]
+}
