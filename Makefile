@@ -165,7 +165,7 @@ clean-flow:
 
 FORCE:
 
-# Checks of every landing: function, abutted test and the flow through placement
+# Checks of every landing: both testbenches, the abutted test and the 1.2 GHz grade through placement
 .PHONY: ci
 ci:
 	bash tests/ci.sh

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Flow through placement, with its checks and the early sign-off
+# 1.2 GHz grade through placement, with its checks and the early sign-off
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -7,7 +7,8 @@ cd "$(dirname "$0")/.."
 # Use the system Python, whose packages the flow needs, whatever HOME holds
 export PATH=/usr/local/sbin:/usr/local/bin:/usr/sbin:/usr/bin:/sbin:/bin
 export HOME="${HOME:-/tmp}"
-threads=8
+threads=${NUM_CORES:-8}
+results=build/1200/flow/results
 
 # Install the packages that the flow uses
 packages="make python3-yaml tcl time"
@@ -27,16 +28,16 @@ done
 # Synthesize, floorplan and place
 # Routability-driven global placement is left to the full build, because it takes most of the placement
 # time and changes nothing that these checks judge.
-echo "flow: synthesis to detailed placement with $threads threads"
-make place NUM_CORES=$threads GPL_ROUTABILITY_DRIVEN=0
-cat build/flow/cell_count.txt
+echo "flow: synthesis to detailed placement of the 1.2 GHz grade with $threads threads"
+make place GRADE=1200 NUM_CORES=$threads GPL_ROUTABILITY_DRIVEN=0
+cat build/1200/flow/cell_count.txt
 
 # Check the placed design
 echo "flow: placement checks"
-make check-place NUM_CORES=$threads
+make check-place GRADE=1200 NUM_CORES=$threads
 echo "flow: floorplan and scan check"
-openroad -exit -no_init -threads $threads tests/floorplan_check.tcl
+CHECK_RESULTS=$results openroad -exit -no_init -threads $threads tests/floorplan_check.tcl
 
 # Hold the constraints and taps to the sign-off limits
 echo "flow: early sign-off"
-signoff run signoff/tamworth_rms.toml -j $threads --early build/flow/results/3_place.odb --out build/signoff-early
+signoff run signoff/tamworth_rms_1200.toml -j $threads --early $results/3_place.odb --out build/signoff-early-1200
