@@ -178,7 +178,8 @@ checks:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The base block is built and signed off as it stands, and ECO 1 is then made on its routed database and
 # signed off with its own configuration. The hand-off, and the own checks, are of the ECO 1 block. The
-# hand-off comes before the sign-offs, because the ECO's compares the committed views with it. Every
+# hand-off comes before the sign-offs, because the ECO's compares the committed views with it. CI places
+# only the 1.2 GHz grade, so the base's placed design gets the floorplan and scan check here. Every
 # step runs even when an earlier one fails, and the target fails after them.
 SIGNOFF_ARGS ?=
 ECO1_FLOW := $(CURDIR)/build/eco1/flow
@@ -191,6 +192,7 @@ signoff: finish
 	signoff run signoff/tamworth_rms_eco1.toml -j $(NUM_CORES) --out build/signoff/tamworth_rms_eco1 $(SIGNOFF_ARGS) || status=1; \
 	CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb \
 	  CHECK_RTL_PATCH=eco/eco1_rtl.patch bash tests/own_checks.sh || status=1; \
+	openroad -exit -no_init -threads $(NUM_CORES) tests/floorplan_check.tcl || status=1; \
 	exit $$status
 
 # Clock wire length by layer, trunk and leaves apart, of the final database or of LAYERS_ODB
