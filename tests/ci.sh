@@ -24,7 +24,7 @@ check() {
   local start=$SECONDS
   echo "ci: $name started: $*"
   "$@" 2>&1 | tee "$logs/$name.log" \
-    | grep --line-buffered -E '^(flow|abutted): |^(PASS|FAIL|N/A) |^SIGNOFF' | sed -u "s/^/ci: $name: /"
+    | grep --line-buffered -E '^(flow|abutted): |^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' | sed -u "s/^/ci: $name: /"
   local status=${PIPESTATUS[0]}
   echo "$status" > "$logs/$name.status"
   echo "ci: $name ended with status $status after $((SECONDS - start)) s"
@@ -36,7 +36,7 @@ signoff_partial() {
   shift
   signoff run "$@" 2>&1 | tee "$log"
   local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -q '^FAIL' "$log"
+  [ "$status" -eq 0 ] && grep -q '^SIGNOFF PARTIAL' "$log" && ! grep -qE '^(FAIL|ERROR)' "$log"
 }
 
 # Run the benches one after another
