@@ -219,3 +219,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 5,710.4 + 25,137 (routed)
      - :doc:`release-1.2`
+   * - CI, 1.2 GHz grade
+     - cba9772
+     - 5
+     - detailed placement with ``GPL_ROUTABILITY_DRIVEN=0`` at 4 threads, ``make check-place``, floorplan check, early sign-off
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 5,667 + 25,137 (placed)
+     - :doc:`ci_time`

@@ -137,10 +137,8 @@ Known weaknesses:
   views and record it produced were committed as b4a6bb6, on which
   `--release` ran.
 - Mutant survivors 104 and 107 are unproved ([runs/function.rst](runs/function.rst)).
-- CI time: an emulation of `.ci/run` on a clean clone of commit 15f5834 with an
-  empty HOME and a cleared environment passed (4 of 4) in 26 min 29 s at the
-  lowest priority beside two full flow runs, over the 20-minute aim; the
-  patched testbench adds about 17 s.
+- CI places only the 1.2 GHz grade, so a change that breaks only the base's
+  placement shows first in `make signoff`.
 
 ## Layout of the repository
 
@@ -171,11 +169,28 @@ use.
 make ci
 ```
 
-It runs `signoff run signoff/tamworth_rms.toml --only lock,design,bench,coverage,mutants`,
-ECO 1's patched testbench (`signoff run signoff/tamworth_rms_eco1.toml --only lock,design,bench`
-on the copy that `make eco1-source` patches), the three-instance test, and the flow through placement with the floorplan
-check and `signoff run --early` on the placed database. It ends with a line
-`ci: N passed, M failed`.
+It runs two lanes side by side. The first takes the 1.2 GHz grade
+(`GRADE=1200`) through placement and runs `make check-place`, the floorplan and
+scan check and `signoff run signoff/tamworth_rms_1200.toml --early` on the
+placed database. The second runs
+`signoff run signoff/tamworth_rms.toml --only lock,design,bench,coverage,mutants`
+on the frozen RTL, `signoff run signoff/tamworth_rms_1200.toml --only lock,design,bench`
+on the grade's patched copy at 0.833 ns, and the three-instance test.
+`NUM_CORES` (8 by default) is split evenly between the lanes, so
+`NUM_CORES=15` gives the flow 8 threads. Each check's log is kept in
+`build/ci`, and the command ends with a line `ci: N passed, M failed`.
+
+Two runs are left to `make signoff`: the base's flow, which shares its
+floorplan, scripts and constraint files with the grade, and ECO 1's testbench
+at 1.0 ns, which is the patched RTL and testbench that the grade's bench runs.
+`make signoff` also runs the floorplan and scan check on the base's placed
+design.
+
+On a clean clone of commit cba9772 with an empty HOME, `.ci/run` passed
+(4 of 4) in 13 min 43 s at nice 5 with the default 8 threads. The flow lane
+took 820 s and the bench lane 230 s. Another flow at 5 threads and other
+checks at up to 4 threads ran on the same 15 cores meanwhile, so these are
+the times of a loaded machine ([runs/ci_time.rst](runs/ci_time.rst)).
 
 ## Build and sign-off
 
