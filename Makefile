@@ -169,7 +169,7 @@ clean-flow:
 
 FORCE:
 
-# Checks of every landing: function, abutted test and the flow through placement
+# Checks of every landing: both testbenches, the abutted test and the 1.2 GHz grade through placement
 .PHONY: ci
 ci:
 	bash tests/ci.sh
@@ -184,7 +184,8 @@ checks:
 # and signed off with its own configuration. The 1.2 GHz grade builds beside them from its own patched
 # copy. Each grade runs at its own pinned thread count, because the router's result depends on it, and
 # the two counts fill the machine's 15 cores. The hand-offs come before the sign-offs, because each
-# compares its committed views with its hand-off, and the own checks run on both hand-off blocks. Every
+# compares its committed views with its hand-off, and the own checks run on both hand-off blocks. CI
+# places only the grade, so the base's placed design gets the floorplan and scan check here. Every
 # step runs even when an earlier one fails, and the target fails after them.
 SIGNOFF_ARGS ?=
 BASE_CORES := 10
@@ -213,6 +214,7 @@ signoff-1000:
 	CHECK_GRADE=1000 CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_OUT=build/checks \
 	  CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb CHECK_RTL_PATCH=eco/eco1_rtl.patch \
 	  bash tests/own_checks.sh || status=1; \
+	openroad -exit -no_init -threads $(BASE_CORES) tests/floorplan_check.tcl || status=1; \
 	exit $$status
 
 signoff-1200:

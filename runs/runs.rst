@@ -230,3 +230,14 @@ standard-cell area plus the SRAMs.
      - 189 (router, both final databases; 188 on the route stage's); 4 with a deck marker of their layer
      - n/a
      - :doc:`rule_check`
+   * - CI, 1.2 GHz grade
+     - cba9772
+     - 5
+     - detailed placement with ``GPL_ROUTABILITY_DRIVEN=0`` at 4 threads, ``make check-place``, floorplan check, early sign-off
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 5,667 + 25,137 (placed)
+     - :doc:`ci_time`
