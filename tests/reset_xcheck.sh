@@ -4,9 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/checks/reset_xcheck
+out=${XCHECK_OUT:-build/checks/reset_xcheck}
 num_hyp=${NUM_HYP:-5}
-patch_file=""
+patch_files=()
 plusargs=()
 
 # Fail with a reason
@@ -20,7 +20,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --patch)
       [ $# -ge 2 ] || fail "--patch needs a file"
-      patch_file=$2
+      patch_files+=("$2")
       shift 2
       ;;
     +*)
@@ -43,16 +43,19 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 rm -rf "$out"
 mkdir -p "$out"
 
-# Patch a copy of the RTL
+# Patch a copy of the RTL, model and testbench, one patch after another
 # A bad case under tests/cases is applied to a copy in the build folder, never to rtl/.
 source_root=.
-if [ -n "$patch_file" ]; then
-  [ -f "$patch_file" ] || fail "no patch $patch_file"
+if [ ${#patch_files[@]} -gt 0 ]; then
   source_root=$out/source
   mkdir -p "$source_root"
-  cp --parents $files "$source_root/" || fail "cannot copy the RTL"
-  patch -p1 -d "$source_root" < "$patch_file" > "$out/patch.log" 2>&1 || fail "$patch_file does not apply, see $out/patch.log"
-  echo "reset_xcheck: RTL patched with $patch_file"
+  cp -rp rtl model tb "$source_root/" || fail "cannot copy the RTL"
+  for patch_file in "${patch_files[@]}"; do
+    [ -f "$patch_file" ] || fail "no patch $patch_file"
+    patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d "$source_root" < "$patch_file" \
+      >> "$out/patch.log" 2>&1 || fail "$patch_file does not apply, see $out/patch.log"
+    echo "reset_xcheck: RTL patched with $patch_file"
+  done
 fi
 sources=()
 for file in $files; do
