@@ -3,7 +3,6 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 source tests/corner_liberty.tcl
 
-set limit_ps 350.0
 set odb [expr {[info exists ::env(HALO_ODB)] ? $::env(HALO_ODB) : "build/flow/results/6_final.odb"}]
 set spef [expr {[info exists ::env(HALO_SPEF)] ? $::env(HALO_SPEF) : "[file rootname $odb].spef"}]
 set corner [expr {[info exists ::env(HALO_CORNER)] ? $::env(HALO_CORNER) : "SS"}]
@@ -20,6 +19,14 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
+# Take the limit from the grade's halo share
+foreach name {PIXEL_PERIOD HALO_SHARE} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    give_up "$name gives no figure in ps (tests/own_checks.sh sets it from the grade)"
+  }
+}
+set limit_ps [expr {double($::env(HALO_SHARE))}]
+
 # Load the block at one corner
 if {![file readable $odb]} {
   give_up "cannot read the database $odb"
@@ -28,7 +35,7 @@ if {[catch {read_corner_liberty $corner} message]} {
   give_up $message
 }
 read_db $odb
-puts "halo_budget: database $odb at $corner"
+puts "halo_budget: database $odb at $corner, halo share $::env(HALO_SHARE) ps of a $::env(PIXEL_PERIOD) ps period"
 
 # Count the loads on the clock port to tell a built tree from a placed netlist
 set clock_loads [llength [[[ord::get_db_block] findNet clk] getITerms]]
