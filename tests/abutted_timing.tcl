@@ -128,6 +128,12 @@ proc row_node {node net port instance row_net numbers} {
 # Write the row, then time setup at SS and hold at FF, each in a session of its own
 # OpenSTA times nothing after a second link_design, so the block is linked alone only here.
 if {$stage eq "row"} {
+  foreach name {PIXEL_PERIOD CROSSING_DELAY} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+      give_up "$name gives no figure in ps (tests/own_checks.sh sets it from the grade)"
+    }
+  }
+  puts "abutted_timing: pixel clock period $::env(PIXEL_PERIOD) ps, crossings bound at $::env(CROSSING_DELAY) ps"
   if {![file readable $netlist]} {
     give_up "cannot read the netlist $netlist"
   }
@@ -310,7 +316,7 @@ if {$stage eq "row"} {
     puts "abutted_timing: FAIL at [join $failed {, }]"
     exit 1
   }
-  puts "abutted_timing: PASS, setup at SS and hold at FF"
+  puts "abutted_timing: PASS, setup at SS and hold at FF at $::env(PIXEL_PERIOD) ps"
   exit 0
 }
 
@@ -364,8 +370,9 @@ if {$spef eq "none"} {
   give_up "cannot read the parasitics $spef or $seams_file"
 }
 
-# Constrain the row as the block is constrained in its functional mode
-set clk_period 1000
+# Constrain the row as the block is constrained in its functional mode, at the grade's period
+set clk_period $::env(PIXEL_PERIOD)
+set crossing_delay $::env(CROSSING_DELAY)
 source constraints/clocks.sdc
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 source constraints/boundary.sdc
