@@ -6,6 +6,8 @@ source tests/corner_liberty.tcl
 
 set latency_limit 350.0
 set skew_limit 80.0
+set slew_limit 54.0
+set slew_corner TT
 set odb [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "build/flow/results/6_final.odb"}]
 set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "[file rootname $odb].spef"}]
 
@@ -23,7 +25,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
     puts "clock_tree: FAIL at [join $failed {, }]"
     exit 1
   }
-  puts "clock_tree: PASS at SS, TT and FF"
+  puts "clock_tree: PASS at SS, TT and FF, clock pin slew judged at $slew_corner"
   exit 0
 }
 set corner $::env(CLOCK_CORNER)
@@ -142,8 +144,14 @@ foreach library [[ord::get_db] getLibs] {
 }
 set latencies {}
 set unclocked 0
+set worst_slew {0 none}
+set time_scale [expr {[sta::unit_scale time] * 1e12}]
 foreach pin [sta::all_registers -clock_pins] {
   set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters ? "srams" : "flops"}]
+  set slew [expr {[get_property $pin slew_max] * $time_scale}]
+  if {$slew > [lindex $worst_slew 0]} {
+    set worst_slew [list $slew [get_full_name $pin]]
+  }
   set found [arrivals $pin]
   if {[dict size $found] == 0} {
     incr unclocked
@@ -176,6 +184,15 @@ foreach clock {clk ring_clk} {
     puts [format "clock_tree: %s %s skew %.1f ps is over %.0f ps" $corner $clock $skew $skew_limit]
     incr failures
   }
+}
+
+# Judge the slew at every register and SRAM clock pin at the typical corner, and print it at the others
+lassign $worst_slew slew slew_pin
+set verdict [expr {$corner ne $slew_corner ? "not judged at $corner" : $slew > $slew_limit ? "over" : "within"}]
+puts [format "clock_tree: %s clock pin slew at most %.1f ps (%s), limit %.0f ps at %s, %s" \
+  $corner $slew $slew_pin $slew_limit $slew_corner $verdict]
+if {$corner eq $slew_corner && $slew > $slew_limit} {
+  incr failures
 }
 
 if {$failures > 0} {
