@@ -63,14 +63,19 @@ if {[llength $unknown] > 0} {
   puts "vt_mix: FAIL [llength $unknown] cells have no flavor suffix, first [lrange [lsort -unique $unknown] 0 4]"
   set failed 1
 }
-set slvt_pct [expr {$cells > 0 ? 100.0 * [dict get $counts SL] / $cells : 0.0}]
+set shares {}
+foreach {suffix flavor} {SL slvt L lvt R rvt} {
+  dict set shares $flavor [expr {$cells > 0 ? 100.0 * [dict get $counts $suffix] / $cells : 0.0}]
+  puts [format "FIGURE %s_pct %.2f" $flavor [dict get $shares $flavor]]
+}
+set slvt_pct [dict get $shares slvt]
 if {$slvt_pct > $slvt_limit_pct} {
   puts [format "vt_mix: FAIL SLVT is %.2f%% of cells, over %.0f%%" $slvt_pct $slvt_limit_pct]
   set failed 1
 }
-puts [format "FIGURE slvt_pct %.2f" $slvt_pct]
+set others [format "LVT %.2f%% and RVT %.2f%% beside it" [dict get $shares lvt] [dict get $shares rvt]]
 if {$failed} {
-  puts "vt_mix: FAIL"
+  puts "vt_mix: FAIL, $others"
   exit 1
 }
-puts [format "vt_mix: PASS, SLVT %.2f%% of cells, at most %.0f%%" $slvt_pct $slvt_limit_pct]
+puts [format "vt_mix: PASS, SLVT %.2f%% of cells, at most %.0f%%, %s" $slvt_pct $slvt_limit_pct $others]
