@@ -22,6 +22,9 @@ for tool in verilator yosys; do
   command -v $tool >/dev/null || give_up "$tool is not installed"
 done
 [ -r "$netlist" ] || give_up "cannot read the netlist $netlist"
+[[ ${PIXEL_PERIOD:-} =~ ^[0-9]+$ ]] || give_up "PIXEL_PERIOD gives no pixel clock period in ps"
+period_ns=$(awk -v period="$PIXEL_PERIOD" 'BEGIN { printf "%.3f", period / 1000 }')
+echo "idle_activity: pixel clock period $period_ns ns"
 mkdir -p "$out"
 rm -f "$out"/busy.saif "$out"/idle.saif "$out"/windows.txt
 
@@ -48,7 +51,7 @@ if ! verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -W
     $rtl_files tests/models/*.sv model/rms_model.sv tb/tamworth_rms_tb.sv > "$out/rtl_build.log" 2>&1; then
   give_up "the RTL bench did not build, see $out/rtl_build.log"
 fi
-"$out/rtl/rtl_bench" +test=workload > "$out/rtl_run.log" 2>&1
+"$out/rtl/rtl_bench" +test=workload +period_ns="$period_ns" > "$out/rtl_run.log" 2>&1
 grep -q "^BENCH PASS" "$out/rtl_run.log" || give_up "the RTL workload run failed, see $out/rtl_run.log"
 windows=""
 for figure in busy_start_ns busy_end_ns idle_start_ns idle_end_ns; do
@@ -80,7 +83,7 @@ echo "idle_activity: built in $(( $(date +%s) - start )) s"
 # Run the workload on the netlist, tracing each window into its own SAIF
 echo "idle_activity: running the workload on the netlist"
 start=$(date +%s)
-"$out/netlist/netlist_bench" +test=workload +verilator+rand+reset+2 +verilator+seed+7 $windows +activity_dir="$out" \
+"$out/netlist/netlist_bench" +test=workload +period_ns="$period_ns" +verilator+rand+reset+2 +verilator+seed+7 $windows +activity_dir="$out" \
   > "$out/netlist_run.log" 2>&1
 status=$?
 echo "idle_activity: run ended with status $status after $(( $(date +%s) - start )) s"

@@ -85,7 +85,7 @@ if {$tree_built} {
 }
 puts [format "idle_power: clk period %.0f ps from the constraints" [expr {[[sta::find_clock clk] period] * 1e12}]]
 
-# Read the edges of each window as the simulation traced them
+# Read the simulated clock period and the edges of each window as the simulation traced them
 set log_file $out/netlist_run.log
 if {![file readable $log_file]} {
   give_up "cannot read $log_file"
@@ -93,6 +93,11 @@ if {![file readable $log_file]} {
 set channel [open $log_file]
 set log [read $channel]
 close $channel
+if {![regexp -line {^test workload .* clk ([0-9.]+) ns,} $log -> simulated_ns]} {
+  give_up "$log_file gives no clock period"
+}
+set simulated_ps [expr {$simulated_ns * 1000.0}]
+puts [format "idle_power: simulated at a clk period of %.0f ps" $simulated_ps]
 set windows {}
 foreach window {busy idle} {
   if {![regexp "WINDOW $window open_ps (\\d+)" $log -> open] || ![regexp "WINDOW $window close_ps (\\d+)" $log -> close]} {
@@ -152,6 +157,14 @@ foreach window {busy idle} {
     give_up "report_activity_annotation gave no counts: $annotation"
   }
   set coverage [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+
+  # Refuse a report at another period than the simulation's, since the unannotated pins and the clock
+  # take their activity from it
+  set period_ps [expr {[[sta::find_clock clk] period] * 1e12}]
+  if {abs($period_ps - $simulated_ps) > 0.5} {
+    give_up [format "%s window: the power report times clk at %.0f ps, the activity was simulated at %.0f ps" \
+      $window $period_ps $simulated_ps]
+  }
   puts [format "idle_power: %s window, %d pins from the simulation, %d without, %.1f%%" $window $annotated $unannotated $coverage]
 
   # Hold the figure to simulated activity rather than the timer's propagated guesses
