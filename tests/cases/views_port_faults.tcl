@@ -10,18 +10,7 @@ foreach name {tamworth_rms.lef tamworth_rms_ss.lib tamworth_rms_tt.lib tamworth_
 }
 file copy $netlist $copy/tamworth_rms.v
 
-# Read and write a copied file
-proc read_text {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-proc write_text {file text} {
-  set channel [open $file w]
-  puts -nonewline $channel $text
-  close $channel
-}
+source tests/case_text.tcl
 
 # Replace one pattern in a copied file, once
 proc edit {file pattern replacement} {

@@ -13,18 +13,7 @@ foreach corner $corners {
   }
 }
 
-# Read and write a copied model
-proc read_text {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-proc write_text {file text} {
-  set channel [open $file w]
-  puts -nonewline $channel $text
-  close $channel
-}
+source tests/case_text.tcl
 
 # Return the start and end of a pin group in a model
 proc pin_span {text file port} {
