@@ -173,7 +173,9 @@ ci:
 # Own checks on the routed block, and the whole sign-off from a clean checkout
 .PHONY: checks signoff
 checks:
-	bash tests/own_checks.sh
+	CHECK_GRADE=$(GRADE) CHECK_FLOW=$(BUILD) CHECK_HANDOFF=$(HANDOFF) CHECK_OUT=$(abspath $(BUILD)/../checks) \
+	  $(if $(filter 1200,$(GRADE)),CHECK_RTL_PATCH="$(GRADE_PATCHES)" CHECK_RELEASE_VIEWS=$(CURDIR)/views) \
+	  bash tests/own_checks.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
 # The base block is built and signed off as it stands, and ECO 1 is then made on its routed database and
