@@ -67,6 +67,15 @@ int main(int argc, char** argv) {
     }
     context->time(bench->nextTimeSlot());
   }
+  // Close the last window at the finish when the bench ends it there
+  // The bench prints its edges to 0.1 ns, so at a period that is no whole number of 0.1 ns (833 ps) the printed end
+  // can lie up to 50 ps after the finish.
+  if (saif && windows[current].end - context->time() <= 50) {
+    saif->close();
+    saif.reset();
+    std::printf("WINDOW %s close_ps %llu\n", windows[current].name.c_str(), static_cast<unsigned long long>(context->time()));
+    current++;
+  }
   if (saif) {
     saif->close();
     std::printf("WINDOW %s cut_ps %llu\n", windows[current].name.c_str(), static_cast<unsigned long long>(context->time()));

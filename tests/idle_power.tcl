@@ -97,7 +97,7 @@ if {![regexp -line {^test workload .* clk ([0-9.]+) ns,} $log -> simulated_ns]} 
   give_up "$log_file gives no clock period"
 }
 set simulated_ps [expr {$simulated_ns * 1000.0}]
-puts [format "idle_power: simulated at a clk period of %.0f ps" $simulated_ps]
+puts [format "idle_power: simulated at a requested clk period of %.0f ps" $simulated_ps]
 set windows {}
 foreach window {busy idle} {
   if {![regexp "WINDOW $window open_ps (\\d+)" $log -> open] || ![regexp "WINDOW $window close_ps (\\d+)" $log -> close]} {
@@ -159,9 +159,10 @@ foreach window {busy idle} {
   set coverage [expr {100.0 * $annotated / ($annotated + $unannotated)}]
 
   # Refuse a report at another period than the simulation's, since the unannotated pins and the clock
-  # take their activity from it
+  # take their activity from it. The bench rounds its half period to the 1 ps precision (833 ps runs at
+  # 834 ps), so 1 ps apart counts as the same period.
   set period_ps [expr {[[sta::find_clock clk] period] * 1e12}]
-  if {abs($period_ps - $simulated_ps) > 0.5} {
+  if {abs($period_ps - $simulated_ps) > 1.0} {
     give_up [format "%s window: the power report times clk at %.0f ps, the activity was simulated at %.0f ps" \
       $window $period_ps $simulated_ps]
   }
