@@ -54,7 +54,7 @@ if [ ${#patch_files[@]} -gt 0 ]; then
     [ -f "$patch_file" ] || fail "no patch $patch_file"
     patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- -d "$source_root" < "$patch_file" \
       >> "$out/patch.log" 2>&1 || fail "$patch_file does not apply, see $out/patch.log"
-    echo "reset_xcheck: RTL patched with $patch_file"
+    echo "reset_xcheck: copy patched with $patch_file"
   done
 fi
 sources=()
