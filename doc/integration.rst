@@ -497,7 +497,7 @@ Checks
 and refuses a file in the folder that the manifest does not list. The GDS is
 the flow's ``6_final.gds`` unchanged, the file that the sign-off's DRC and
 LVS read, and the manifest gives its sha256. Two checks run inside
-``make handoff`` and a third among the own checks:
+``make handoff`` and two more among the own checks:
 
 - ``tests/pin_match.tcl`` with ``CHECK_VIEWS`` set. It fails when a west halo
   or ring pin of the abstract is not at its east partner's offset, layer and
@@ -516,6 +516,12 @@ LVS read, and the manifest gives its sha256. Two checks run inside
 - ``tests/views_timing.tcl``, among the own checks (``make checks``), times
   every port arc of the routed block and of the models at each corner, at
   loads of 5 and 20 fF, and fails when an arc differs by more than 10 ps.
+- ``tests/pin_match_release.tcl``, among the own checks of the 1.2 GHz grade
+  (``make checks GRADE=1200``), reads the grade's abstract and six models
+  beside the committed views of release 1.2. It fails when the size, a pin's
+  shapes, layer, direction or use, or the order of the pins differs in any of
+  them, or when either side can't be read, so that the grade can take the
+  1.0 GHz block's place in the array.
 
 ``make handoff`` ran in the release 1.1 run (commit cda844a) at 12 threads
 and passed in 13 min 27 s, with worst slacks of the hand-off constraints

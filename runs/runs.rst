@@ -219,3 +219,14 @@ standard-cell area plus the SRAMs.
      - 0 (router); 0 judged deck markers
      - 5,710.4 + 25,137 (routed)
      - :doc:`release-1.2`
+   * - own checks by grade
+     - d416ace
+     - 5
+     - own checks on release 1.2's ECO 1 block at the 1000 and 1200 grades, no new build
+     - not rerun
+     - not rerun
+     - +31.3 ps at FF across the seams
+     - not rerun
+     - not rerun
+     - not rerun
+     - :doc:`own_checks_grades`

@@ -198,6 +198,45 @@ checks 14. A release then runs `signoff run ... --release` on both
 configurations on the same build.
 
 ```
+make checks GRADE=1200
+```
+
+It runs the own checks (`tests/own_checks.sh`) on a routed block and its
+hand-off. Without `GRADE` they judge the base in `build/flow` and
+`build/handoff` at 1.0 GHz, with logs and tables in `build/checks`. With
+`GRADE=1200` they judge the 1.2 GHz grade in `build/1200/flow` and
+`build/1200/handoff`, patch the reset simulation's copy of the RTL with ECO 1's
+and the grade's patches, compare the grade's abstract and models with the
+committed views, and write into `build/1200/checks`. The script itself reads
+these variables:
+
+| Variable | Meaning | Default |
+|---|---|---|
+| `CHECK_GRADE` | 1000 or 1200, which sets the pixel clock period, the halo share and the crossings' bound from `flow/grade.mk` | 1000 |
+| `CHECK_FLOW` | flow folder of the routed block | `build/flow` |
+| `CHECK_HANDOFF` | the block's hand-off folder | `build/handoff` |
+| `CHECK_FLOORPLAN` | floorplan database that the outline is judged on | `2_floorplan.odb` of `CHECK_FLOW` |
+| `CHECK_RTL_PATCH` | patches of the RTL, model and testbench, in the order they are applied | none |
+| `CHECK_RELEASE_VIEWS` | views folder that the hand-off's abstract and six models must match pin for pin (`pin_match_release`) | none, and the check is not run |
+| `CHECK_OUT` | folder of the logs and tables | `build/checks` |
+
+The targets that change with the grade:
+
+| Check | 1.0 GHz | 1.2 GHz |
+|---|---|---|
+| `halo_budget` | every halo input and output at most 350 ps inside the block at SS | at most 250 ps |
+| `abutted_timing` | three instances flat at 1,000 ps, middle clocks 50 ps early and late, setup at SS and hold at FF across the seams | the same at 833 ps |
+| `idle_power` | standard-cell idle power at most 12% of full load, simulated and reported at 1,000 ps | the same at 833 ps |
+| `views_timing` | model arcs within 10 ps of the block at 1,000 ps | the same at 833 ps |
+| `pin_match_release` | run when `CHECK_RELEASE_VIEWS` is set | every pin's shapes, layer and direction, and the pin order, equal to release 1.2's abstract and models in `views/` |
+
+The clock tree (at most 350 ps insertion and 80 ps skew at every corner with
+the SRAM pins, every register and SRAM clock pin's slew at most 54 ps at TT),
+the Vt mix (SLVT at most 25% of cells, LVT and RVT printed beside it), the
+outline, the abutment pin pairs and the views' ports are judged alike in both
+grades.
+
+```
 make handoff
 ```
 
