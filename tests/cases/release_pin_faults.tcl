@@ -1,4 +1,4 @@
-# Grade views with a moved pin, two pins swapped and a port turned round
+# Grade views with a moved pin, a moved supply strap, two pins swapped and a port turned round
 
 # Copy the abstract and the Liberty models
 set copy $out/case_release_pin_faults
@@ -22,6 +22,14 @@ if {![regexp $pattern $text -> head left bottom right top]} {
 set moved [format "%s%s %.3f %s %.3f ;" $head $left [expr {$bottom + 0.144}] $right [expr {$top + 0.144}]]
 regsub $pattern $text [string map {\\ \\\\ & \\&} $moved] text
 
+# Move the first VSS strap 0.144 um right, as a shifted supply strap
+set pattern {(PIN VSS\n(?:[^\n]*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+) (\S+) ;}
+if {![regexp $pattern $text -> head left bottom right top]} {
+  error "case: no shape of VSS in $lef_file"
+}
+set moved [format "%s%.3f %s %.3f %s ;" $head [expr {$left + 0.144}] $bottom [expr {$right + 0.144}] $top]
+regsub $pattern $text [string map {\\ \\\\ & \\&} $moved] text
+
 # Swap the raw line start and raw valid inputs in the abstract's pin order
 set first {  PIN raw_line_start\n.*?  END raw_line_start\n}
 set second {  PIN raw_valid\n.*?  END raw_valid\n}
@@ -38,4 +46,4 @@ if {[regsub {(pin\("ring_in_data"\) \{\s*direction : )input} $text {\1output} te
   error "case: no input ring_in_data in $file"
 }
 write_text $file $text
-puts "pin_match_release: block: case views copied to $copy with three faults"
+puts "pin_match_release: block: case views copied to $copy with four faults"
