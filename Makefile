@@ -225,7 +225,7 @@ signoff-1200:
 	$(MAKE) handoff GRADE=1200 NUM_CORES=$(GRADE_CORES) || status=1; \
 	signoff run signoff/tamworth_rms_1200.toml -j $(GRADE_CORES) --out build/signoff/tamworth_rms_1200 $(SIGNOFF_ARGS) || status=1; \
 	CHECK_GRADE=1200 CHECK_FLOW=build/1200/flow CHECK_HANDOFF=build/1200/handoff CHECK_OUT=build/checks/1200 \
-	  CHECK_RTL_PATCH="eco/eco1_rtl.patch $(wildcard grade/*.patch)" CHECK_RELEASE_VIEWS=views \
+	  CHECK_RTL_PATCH="$(GRADE_PATCHES)" CHECK_RELEASE_VIEWS=views \
 	  bash tests/own_checks.sh || status=1; \
 	exit $$status
 
