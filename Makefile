@@ -98,7 +98,8 @@ scan-chains:
 check-place:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check.tcl RUN_LOG_NAME_STEM=check_place
 
-# Report setup timing after placement at the slow corner, one mode a session
+# Report setup timing at the slow corner, one mode a session: after placement on the estimate, or with
+# TIMING_ODB=6_final.odb and TIMING_SPEF set in the environment, on the routed block's extracted wires
 timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_func TIMING_MODE=func
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/timing.tcl RUN_LOG_NAME_STEM=timing_shift TIMING_MODE=shift
