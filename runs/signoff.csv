@@ -19,6 +19,26 @@ tamworth_rms,setup_slack_ns,0.049893
 tamworth_rms,synth_cells,35833
 tamworth_rms,timed_endpoints,31399
 tamworth_rms,wire_length_um,436670
+tamworth_rms_1200,bench_busy_end_ns,101934
+tamworth_rms_1200,bench_busy_start_ns,72043.4
+tamworth_rms_1200,bench_cycles,224244
+tamworth_rms_1200,bench_idle_end_ns,187019
+tamworth_rms_1200,bench_idle_start_ns,170339
+tamworth_rms_1200,bench_latency_clocks,15408
+tamworth_rms_1200,bench_pixels_per_kclock,1000
+tamworth_rms_1200,cell_area_um2,5685.76
+tamworth_rms_1200,core_area_um2,57498.9
+tamworth_rms_1200,die_area_um2,59719.7
+tamworth_rms_1200,excepted_endpoints,1120
+tamworth_rms_1200,exceptions,8
+tamworth_rms_1200,hold_slack_ns,0.002683
+tamworth_rms_1200,max_delays_ns,0.833
+tamworth_rms_1200,period_ns,0.833
+tamworth_rms_1200,power_mw,38.8944
+tamworth_rms_1200,setup_slack_ns,0.004299
+tamworth_rms_1200,synth_cells,35668
+tamworth_rms_1200,timed_endpoints,31399
+tamworth_rms_1200,wire_length_um,425280
 tamworth_rms_eco1,bench_busy_end_ns,121910
 tamworth_rms_eco1,bench_busy_start_ns,86070
 tamworth_rms_eco1,bench_cycles,223931

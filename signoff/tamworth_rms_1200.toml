@@ -107,3 +107,20 @@ input_ns = [0.0, 2.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# The grade's committed views, which make release-views GRADE=1200 copies from its hand-off
+[[rebuilt]]
+committed = "views/1200/tamworth_rms.lef"
+built = "build/1200/handoff/tamworth_rms.lef"
+
+[[rebuilt]]
+committed = "views/1200/*.lib"
+built = "build/1200/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/1200/*.sdc"
+built = "build/1200/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/1200/pin_match.txt"
+built = "build/1200/handoff/pin_match.txt"
