@@ -190,7 +190,9 @@ because the route stage writes no GDS.
 A fix at the cause would run ``drt::check_drc`` over the die at the end of
 the route stage, fail the stage on a marker of class B, and route the listed
 nets again in an incremental ``detailed_route``. That changes the flow that
-builds release 1.2, so it was not made or tested here.
+builds release 1.2, so it was not made or tested here. The 1.2 GHz grade,
+which is built anew, carries such a repair in its ECO round; release 1.2's
+base keeps its 29 corners (see the grade's section below).
 
 Bad input
 ---------
@@ -216,4 +218,53 @@ Not checked
   wires, so markers farther than 50 nm from a router marker were not read.
 - Why the router's final count and a fresh check of its database differ was
   not found.
-- The 1.2 GHz grade has no routed block yet.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's ECO round ends with a corner repair (``flow/corner_repair.tcl``,
+``ROUTE_CORNER_REPAIR = 1`` for ``GRADE=1200``): it runs the same
+``drt::check_drc`` over the die, takes the corner-spacing markers between two
+signal nets, and routes those nets again once. The whole-block check then ran
+on the grade's closing build (:doc:`grade-1200`), at 4 threads:
+
+.. code-block:: text
+
+   make rule-check GRADE=1200 NUM_CORES=4 RULE_OUT=build/1200/rule_check
+   rule_check: 140 markers in 109 s
+   rule_check: parsed 140 entries
+   rule_check: 127 entries list one source, looking up the shapes at their boxes
+   rule_check: 2013 shapes of nets with a wider spacing rule, measuring their neighbors
+   FIGURE rule_check_ruled_shapes_short 0
+   rule_check_deck: 3 of 140 router markers have a deck marker of their own layer
+
+======  ====================================================  ==============  =====
+Class   Markers                                               Release 1.2     Grade
+                                                              base
+======  ====================================================  ==============  =====
+A       one net on both sides                                 143             122
+B       corners of two nets on M2 and M3                      29              5
+C       on M4, with ``M4.S.5`` of the deck beside them        4               2
+D       end-of-line keep-out and minimum width                6               7
+E       at the SRAMs' edges                                   8               4
+Total                                                         189             140
+======  ====================================================  ==============  =====
+
+Class D of the grade holds two end-of-line keep-outs between two signal nets
+on M3 and four minimum-width markers on M3 and M4; one of the latter has an
+``M4.S.5`` marker of the deck beside it. The trunk keeps its double spacing
+on M4 to M7: none of its 2,013 shapes has a neighbor closer than the rule.
+
+Class B fell from 29 to 5: two on M2, three on M3, one of them between a
+clock leaf net and a signal net. The repair's first round found 16 corners,
+routed 29 nets again and left 2 that it counted. Those 2
+(``_06009_`` and ``_07448_`` on M3, ``_01619_`` and ``net5480`` on M2) came
+back unchanged in two further rounds of the first run, because the router
+builds the same wires for the same nets again. The other 3 lie on nets whose
+names carry bus indices (``u_window.g_set[1].chosen[46]``,
+``g_hyp[0].u_recon_newest.vertical[24]`` and ``[23]``): the repair looks nets up
+by their names with the report's escapes removed, and the database keeps them
+escaped, so it found neither side of these corners and did not count them.
+This is a fault of the repair script, found by this check after the grade's
+closing build. Mending it changes the grade's build and its committed views,
+so it was not made in release 1.3; it is listed in the README.
