@@ -413,14 +413,20 @@ the reason for none) and the test or run that covers it.
        something other than it says.
      - moderate
      - The same check runs on the whole routed block of both grades, and its
-       misses are classed by type, layer and net.
+       misses are classed by type, layer and net. Of release 1.2's 189,
+       143 have one net on both sides and 29 are corners of two nets 19.7 nm
+       apart, made by the detailed router, which the deck does not judge. The
+       grade routes such nets again in its ECO round and keeps 5 of them
+       (release 1.2's base keeps its 29); a name lookup fault of that repair
+       left 3 of the 5 unrouted.
      - ``make rule-check``, ``runs/rule_check.rst``.
    * - F7
      - CI took 26.5 minutes against its 20-minute aim before the grade added
        its own bench and placement.
      - moderate
      - CI places the grade only, runs each bench once and leaves the base's
-       flow to ``make signoff``.
+       flow to ``make signoff``. A clean clone of cba9772 passed in 13 min
+       43 s, and one of 92c28d8 in 13 min 51 s.
      - The CI time in the README.
    * - F8
      - The README's size row gave commit cda844a's synthesis (35,842 cells)
@@ -482,7 +488,12 @@ the reason for none) and the test or run that covers it.
        the 80 ps margin of setup repair, with its registers 125 um from the
        raw pins.
      - moderate
-     - Pending the routed result of the first full run.
+     - No change to the floorplan. Setup repair after the tree and after
+       global route brought every path of the grade to zero or more, and
+       the routed grade passed the sign-off's setup at SS with +4.3 ps, its
+       worst path a sequencer fan-out, not the north input (closing build,
+       ``runs/grade-1200.rst``). The north input's own routed slack was
+       not read.
      - ``make timing`` at placement and the grade's sign-off.
    * - H4
      - Constraint files that read the environment are not stand-alone for
