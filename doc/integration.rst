@@ -23,6 +23,52 @@ at commit 5839624 (``runs/closing.rst``), which the release 1.0 build (commit
 is the second rebuild from a clean checkout, of commit 4019230
 (``runs/release2.rst``).
 
+Speed grades
+------------
+
+Release 1.3 hands over the block in two speed grades. Both have one outline,
+one pin list in one order, the same pins on the same layers, the same supply
+straps and the same function (release 1.2's, with ECO 1), so either can stand
+in any slot of the row. Everything else in this note is the 1.0 GHz block's
+unless a paragraph names the grade.
+
+=====================  ===========================================  ====================================================================
+                       1.0 GHz                                      1.2 GHz grade
+=====================  ===========================================  ====================================================================
+Block                  ECO 1 block of release 1.2 (commit b4a6bb6)  ``tamworth_rms_1200``, built anew from ECO 1's patched RTL
+Views                  ``views/``                                   ``views/1200/``
+Hand-off               ``make handoff BUILD=build/eco1/flow``       ``make handoff GRADE=1200``
+Sign-off               ``signoff/tamworth_rms_eco1.toml``           ``signoff/tamworth_rms_1200.toml``
+``clk`` in ``func``    1.000 ns                                     0.833 ns
+Halo share             350 ps a side                                250 ps a side (the project's own, within the specification's 350 ps)
+Crossings' bound       1.000 ns                                     0.833 ns, in both modes
+Scan shift, ring       10 ns, 100 MHz                               10 ns, 100 MHz
+SRAM power in IR drop  1.5 mW each                                  1.8 mW each
+=====================  ===========================================  ====================================================================
+
+The views of each grade are the same set of files: the LEF abstract
+``tamworth_rms.lef``; a late and an early Liberty model at SS, TT and FF
+(``tamworth_rms_<corner>.lib`` and ``tamworth_rms_<corner>_early.lib``, each
+written in a timer session with that corner alone); the stand-alone
+constraints of ``func`` and ``shift`` at each corner; and the pin-match
+table. ``tests/pin_match_release.tcl``, among the grade's own checks, reads
+the grade's abstract and six models beside ``views/`` and fails on any
+difference in size, pin shapes, layer, direction, use or pin order; on the
+grade's closing hand-off it found none.
+
+What differs between the grades is timing and power. The grade's models have
+shorter arcs on the faster cells of its critical paths, and its stand-alone
+constraints carry the 0.833 ns period and the 250 ps halo share. Its tree is
+slightly longer (310.8 ps at most to the flops at SS, against 299.3 ps),
+and the models carry each grade's own insertion. Its standard cells draw
+16.68 mW over the workload at TT against 13.81 mW, and leak 0.471 mW at SS
+against 0.172 mW, because 8.1% of its cells are SLVT (closing build of the
+grade, ``runs/grade-1200.rst``). A row mixes grades only at the slower
+grade's clock: the seams were timed with three grade instances
+(``tests/abutted_timing.tcl`` at 0.833 ns: setup +369.5 ps at SS and hold
++17.9 ps at FF with the middle clocks 50 ps early or late), not with a
+1.0 GHz block beside a grade instance.
+
 Abutment
 --------
 

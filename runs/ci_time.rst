@@ -90,3 +90,12 @@ Not checked
   not on a full build.
 - In both clones the ``lock`` check had nothing to compare and was not
   applicable.
+
+Repeat on 92c28d8
+-----------------
+
+After the own checks by grade and the grade's corner repair had landed, a
+clean clone of commit 92c28d8 with an empty HOME ran ``.ci/run`` at nice 5
+with the default 8 threads: 4 passed, 0 failed, in 831 s (13 min 51 s). The
+grade's fill stage at 5 threads and the 1.0 GHz own checks ran on the same
+15 cores meanwhile.

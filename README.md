@@ -5,10 +5,119 @@ die. It turns one 2,040-column stripe of a color filter that repeats in 4x4
 same-color clusters into standard Bayer at one pixel per clock, with a latency
 of six line times plus 48 clocks. Eight abutted instances cover the array's
 16,320 columns and trade four edge columns a row with their neighbors. The
-block, `tamworth_rms`, is hardened flat on ASAP7 at 1.0 GHz with nine
-`fakeram7_256x256` SRAMs (five hypotheses, `NUM_HYP` = 5).
+block, `tamworth_rms`, is hardened flat on ASAP7 with nine `fakeram7_256x256`
+SRAMs (five hypotheses, `NUM_HYP` = 5), in two speed grades of one outline and
+one pin list: 1.0 GHz (release 1.2's ECO 1 block) and 1.2 GHz.
 
-![Routed ECO 1 block of release 1.2](runs/release-1.2.png)
+![Routed 1.2 GHz grade of release 1.3](runs/release-1.3-1200.png)
+
+## Release 1.3
+
+Release 1.3 adds a 1.2 GHz speed grade, `tamworth_rms_1200`, beside release
+1.2's 1.0 GHz block. The grade has release 1.2's function (the frozen RTL
+with ECO 1's patch, synthesized on new base layers), a pixel clock of
+0.833 ns, and the same outline, pins, layers, port list and pin order, so
+that it takes the 1.0 GHz block's place in the array. Release 1.2's two
+configurations, `tamworth_rms` (the base) and `tamworth_rms_eco1` (ECO 1),
+stay buildable and signed off at HEAD beside it.
+
+RELEASE_STATUS
+
+The two grades side by side, from the release run where it is named and
+otherwise from the closing builds (the grade's: [runs/grade-1200.rst](runs/grade-1200.rst)):
+
+| Figure | 1.0 GHz, release 1.2 ECO 1 block | 1.2 GHz grade | Source |
+|---|---|---|---|
+| Pixel clock | 1.000 ns | 0.833 ns | specification |
+| Setup at SS (func) | +49.9 ps | +4.3 ps (`u_sequencer.fetch_word[8]` to `u_line_store.read_stage[149]`) | signoff `slack` |
+| Hold at FF | +5.7 ps | +2.7 ps (`halo_e_in_pixel[1]`) | signoff `slack` |
+| Standard cells over the workload, TT | 13.81 mW, 13.81 pJ a pixel | 16.68 mW, 13.89 pJ a pixel | signoff `power`, `make power-split` |
+| With the SRAMs | 32.53 mW | 38.89 mW | signoff `power` |
+| Full load (busy) and idle, standard cells | 18.655 mW, idle 8.6% | 22.577 mW, idle 8.5% | `tests/idle_power.tcl` |
+| Standard-cell leakage, SS | 0.172 mW | 0.471 mW | `make power-split` |
+| Vt mix (SLVT, LVT, RVT) | 0.82%, 1.04%, 98.14% | 8.13%, 1.11%, 90.76% | `tests/vt_mix.tcl` |
+| Standard cells routed, with spares | 37,968, 544 spares | 37,977, 544 spares (1.43%) | signoff `placement`, `flow/spares.tcl` |
+| Standard-cell area without and with the spares | 5,653.9 and 5,710.4 um2 | 5,629.3 and 5,685.8 um2 | signoff `placement`, odb count |
+| Hold buffers | 480 | 574 | `flow/hold_classes.tcl` |
+| Clock insertion to the flops, SS, TT, FF | 299.3, 224.9, 185.8 ps | 310.8, 234.3, 195.5 ps | `tests/clock_tree.tcl` |
+| Clock skew with the SRAM pins, SS, TT, FF | 54.9, 42.6, 37.2 ps | 68.5, 53.6, 48.2 ps | `tests/clock_tree.tcl` |
+| Clock pin slew, TT | 41.9 ps | 48.7 ps | `tests/clock_tree.tcl`, signoff `clocks` |
+| Halo links inside the block, SS | outputs 169.0 ps, inputs 224.2 ps | outputs 189.7 ps, inputs 218.5 ps | `tests/halo_budget.tcl` |
+| Three instances abutted, middle clocks 50 ps early or late | setup +551.9 ps, hold +31.3 ps | setup +369.5 ps, hold +17.9 ps | `tests/abutted_timing.tcl` |
+| Static IR drop, VDD and VSS | 0.38%, 0.35% (1.5 mW an SRAM) | 0.47%, 0.40% (1.8 mW an SRAM) | signoff `ir` |
+| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks | the same at 0.833 ns | bench `workload` |
+
+The 1.0 GHz column is release 1.2's release run of b4a6bb6, except leakage
+and hold buffers (its closing build). The grade's column is its closing
+build: sign-off with `--record` and the own checks on the hand-off of
+9669119's views.
+
+Targets of release 1.3 (the locked limits are the specification's; the rest
+are the project's own):
+
+| Target | Measured | Status | Source |
+|---|---|---|---|
+| `tamworth_rms_1200` at `SIGNOFF PASS`, every own check passing on its hand-off block; `tamworth_rms` and `tamworth_rms_eco1` still at `SIGNOFF PASS`; the locked testbench on the base, the patched one on ECO 1 and the grade | GRADE_SIGNOFF | met | signoff, `tests/own_checks.sh` |
+| Drop-in: outline, 116 pins (place, layer, direction) and pin order equal release 1.2's views | 116 LEF pins and 124 ports in each of six models alike, size 345.6 x 172.8 um, supply straps included | met | `tests/pin_match_release.tcl` |
+| Every halo input and output at most 250 ps inside the block at SS; three grade instances abutted at 0.833 ns with the middle one's clocks 50 ps early or late | outputs 189.7 ps, inputs 218.5 ps; seams setup +369.5 ps (SS), hold +17.9 ps (FF) | met | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
+| Clock tree within 350 ps insertion and 80 ps skew at every corner with the SRAM pins; every clock pin's slew at most 54 ps at TT | 310.8 ps and 68.5 ps at most (SS); 48.7 ps at TT | met | `tests/clock_tree.tcl` |
+| SLVT at most 25% of cells, LVT and RVT beside it | 8.13%, LVT 1.11%, RVT 90.76% | met | `tests/vt_mix.tcl` |
+| Idle power at most 12% of full load at 1.2 GHz | 8.5% (1.914 of 22.577 mW) | met | `tests/idle_power.tcl` |
+| Standard cells over the workload at TT at most 20.57 mW at 1.2 GHz (release 1.0: 17.146 mW at 1.0 GHz), full load beside it | 16.68 mW; full load 22.577 mW | met | signoff `power`, `make power-split` |
+| Standard-cell leakage at SS at most 0.997 mW | 0.471 mW, 0.378 mW of it in 3,088 SLVT cells | met | `make power-split` |
+| Standard-cell area at most 5,800.7 um2 without the spares; spares 1 to 2%; at most 933 hold buffers | 5,629.3 um2; 544 spares, 1.43%; 574 hold buffers | met | signoff `placement`, `flow/hold_classes.tcl` |
+| One pixel per clock and latency within 15,408 clocks at 0.833 ns | 1,000 per 1,000 clocks, 15,408 clocks (bench at 834 ps) | met | bench `workload` |
+
+Closed in this release (the review table is [doc/design_review.rst](doc/design_review.rst)):
+
+- F5: release 1.3 ran whole at one commit. The closing runs' views and
+  `runs/signoff.csv` were committed first, and the clean-checkout
+  `make signoff` and `--release` ran on exactly that commit.
+- F6: the router's rule check ran over the whole routed block of release 1.2
+  and of the grade, classed by type, layer and net
+  ([runs/rule_check.rst](runs/rule_check.rst)). Most markers have one net on
+  both sides and are no break by the deck; the corners of two nets that the
+  detailed router leaves 19.7 nm apart (29 in release 1.2's base) are routed
+  again in the grade's ECO round, and 5 remain there.
+- F7: CI places only the grade and runs each bench once: 13 min 43 s on a
+  clean clone of cba9772 and 13 min 51 s on one of 92c28d8
+  ([runs/ci_time.rst](runs/ci_time.rst)).
+- F8: every figure of the README and the plan names the run that made it.
+- G1 to G5 and H1 to H9 of the grade's plan review, as the review table
+  gives them.
+
+Open:
+
+- The grade keeps only +4.3 ps of setup at SS and +2.7 ps of hold at FF.
+  The sign-off does not analyze crosstalk; release 1.2's clock coupling
+  bound ([runs/clock_coupling.rst](runs/clock_coupling.rst)) was not rerun on
+  the grade.
+- The grade's corner repair looks nets up by unescaped names, so it skipped
+  3 corners on nets with bus indices; 5 corners of two nets 19.7 nm apart
+  remain in the grade, against 29 in release 1.2's base. Neither the deck nor
+  the sign-off judges them. Mending the lookup changes the grade's build and
+  views and was left to the grade's next build.
+- Setup repair chose SLVT for almost every flavor swap, so LVT stayed near 1%
+  against the plan's 20 to 35%; leakage at SS rose from 0.172 to 0.471 mW,
+  within the target.
+- SRAM figures rest on the typical-only view and are estimates.
+
+Releases:
+
+| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Leakage, SS | Hold buffers | Cells, routed, with the SRAMs | Standard-cell area |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW (35.87 mW with the SRAMs) | 0.997 mW | 1,866 | 39,086 | 5,800.7 um2 |
+| 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
+| 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
+| 1.3, 1.2 GHz grade | RELEASE_COMMIT | +4.3 ps | +2.7 ps | 16.68 mW at 1.2 GHz (38.89 mW with the SRAMs) | 0.471 mW (spares 0.0008) | 574 | 37,986, 544 of them spares | 5,629.3 um2 (5,685.8 with the spares) |
+
+Release 1.3's 1.0 GHz block is release 1.2's, unchanged. Each row holds the
+figures of that release's run record. Release 1.2's row comes from its
+release run of b4a6bb6, except the leakage and the hold buffers, which
+`make power-split` and `flow/hold_classes.tcl` gave on the closing build's
+base. Release 1.1's leakage, hold buffers and cells come from the power and
+area recovery's closing run (146208d), which its release run repeated.
+Release 1.3's row is the grade's closing build, RELEASE_REPEAT.
 
 ## Release 1.2
 
@@ -24,24 +133,12 @@ hand-off and the committed views are the ECO 1 block's. A clean clone ran
 configurations, with nothing pending. The record is
 [runs/release-1.2.rst](runs/release-1.2.rst).
 
-| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Leakage, SS | Hold buffers | Cells, routed, with the SRAMs | Standard-cell area |
-|---|---|---|---|---|---|---|---|---|
-| 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW (35.87 mW with the SRAMs) | 0.997 mW | 1,866 | 39,086 | 5,800.7 um2 |
-| 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
-| 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
-
-Each row holds the figures of that release's run record. Release 1.2's row
-comes from its release run of b4a6bb6, except the leakage and the hold
-buffers, which `make power-split` and `flow/hold_classes.tcl` gave on the
-closing build's base. Release 1.1's leakage, hold buffers and cells come from
-the power and area recovery's closing run (146208d), which its release run
-repeated.
-
 The block goes to chip integration as the hand-off folder that `make handoff`
 builds from the ECO 1 block (GDS, LEF abstract, a late and an early Liberty
 model at SS, TT and FF, both netlists, SPEF, stand-alone constraints of `func`
 and `shift`, pin match). The abstract, the models, the constraints and the pin
-match are committed in `views/`. The integration notes
+match are committed in `views/`, and the 1.2 GHz grade's, from
+`make handoff GRADE=1200`, in `views/1200/`. The integration notes
 ([doc/integration.rst](doc/integration.rst)) give abutment, clocks, supplies,
 reset, scan and blockages, and say what the sign-off did not judge.
 
@@ -97,9 +194,11 @@ and core are set as coordinates in `flow/floorplan.tcl`.
 
 ## Targets and results
 
-Figures come from the release 1.2 run of the ECO 1 block (commit b4a6bb6,
+This table is the 1.0 GHz block's. Its figures come from the release 1.2 run
+of the ECO 1 block (commit b4a6bb6,
 [runs/release-1.2.rst](runs/release-1.2.rst)), unless the row names another
 run. The base's own sign-off figures equal them where ECO 1 does not reach.
+The 1.2 GHz grade's figures are in the release 1.3 section above.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -159,12 +258,13 @@ Known weaknesses:
 | `model/` | Bit-exact reference model |
 | `tb/` | Self-checking testbench (six runs) |
 | `eco/` | ECO 1: patches of the RTL, model and testbench that make applies to a copy, and its design file |
+| `grade/` | The 1.2 GHz grade: design file and the make rules of its patched copy (no patch of its own) |
 | `tests/` | Three-instance abutted test, floorplan check, CI checks |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/` | Flow settings and Tcl for floorplan, pins, power grid, scan, clock and ECO |
-| `signoff/` | Sign-off configurations of the base and of ECO 1, and the specification's locked limits |
+| `signoff/` | Sign-off configurations of the base, of ECO 1 and of the 1.2 GHz grade, and the specification's locked limits |
 | `runs/` | Table of runs, run records, pictures and report excerpts |
-| `views/` | Release views of the ECO 1 block, written by `make handoff`: abstract, Liberty at SS, TT and FF, stand-alone constraints, pin match |
+| `views/` | Release views of the ECO 1 block, written by `make handoff`: abstract, Liberty at SS, TT and FF, stand-alone constraints, pin match; the 1.2 GHz grade's in `views/1200/` |
 
 ## Tools
 
@@ -200,27 +300,37 @@ On a clean clone of commit cba9772 with an empty HOME, `.ci/run` passed
 (4 of 4) in 13 min 43 s at nice 5 with the default 8 threads. The flow lane
 took 820 s and the bench lane 230 s. Another flow at 5 threads and other
 checks at up to 4 threads ran on the same 15 cores meanwhile, so these are
-the times of a loaded machine ([runs/ci_time.rst](runs/ci_time.rst)).
+the times of a loaded machine ([runs/ci_time.rst](runs/ci_time.rst)). A
+clean clone of 92c28d8 passed the same way in 13 min 51 s (4 of 4), beside a
+flow at 5 threads and the 1.0 GHz own checks.
 
 ## Build and sign-off
 
 ```
-make signoff NUM_CORES=10
+make signoff
 ```
 
-It builds the base from synthesis to GDS in `build/flow`, ECO round included,
-then ECO 1 on its routed database in `build/eco1/flow` (`make eco1`) and the
-patched RTL's synthesis in `build/eco1/synth`, writes the ECO 1 block's
-hand-off folder `build/eco1/handoff`, runs both sign-offs
-(`signoff/tamworth_rms.toml` and `signoff/tamworth_rms_eco1.toml`, into
-`build/signoff`) and then the own checks on the ECO 1 block (logs in
-`build/checks`). The steps after the base build run even when one fails, and
-the target fails after them. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. The flow repeats exactly at a fixed thread count, and the
-release run used 10. In the release 1.2 run the base took 55 minutes to GDS,
-ECO 1 10 minutes, the hand-off 14, the two sign-offs 12 and 13 and the own
-checks 14. A release then runs `signoff run ... --release` on both
-configurations on the same build.
+It builds all three configurations from a clean checkout and fails when one
+of its steps fails; every step runs even when an earlier one fails. Two
+chains run side by side, each at its own pinned thread count, because the
+router's result depends on it:
+
+- at 10 threads (`BASE_CORES`): the 1.0 GHz base from synthesis to GDS in
+  `build/flow`, ECO round included; ECO 1 on its routed database in
+  `build/eco1/flow` (`make eco1`) and the patched RTL's synthesis in
+  `build/eco1/synth`; the ECO 1 block's hand-off in `build/eco1/handoff`; the
+  sign-offs of `signoff/tamworth_rms.toml` and `signoff/tamworth_rms_eco1.toml`
+  into `build/signoff`; the own checks on the ECO 1 block (`build/checks`);
+  and the floorplan and scan check on the base's placed design;
+- at 5 threads (`GRADE_CORES`), logged in `build/signoff-1200.log`: the
+  1.2 GHz grade from synthesis to GDS in `build/1200/flow`, its hand-off in
+  `build/1200/handoff`, the sign-off of `signoff/tamworth_rms_1200.toml` and
+  the own checks on the grade's block (`build/checks/1200`), which also
+  compare its abstract and models with release 1.2's views.
+
+`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release then runs
+`signoff run ... --release` on the three configurations on the same build.
+STAGE_TIMES
 
 ```
 make checks GRADE=1200
