@@ -861,3 +861,26 @@ because the grade must drop into the same array slot. The north input is the
 only class that the floorplan limits. Its registers cannot move into the SRAM
 row, so the wire across the row is buffered on faster cells by setup repair,
 and the input registers are kept at the row's south edge.
+
+Outcome
+~~~~~~~
+
+The grade's closing build (``runs/grade-1200.rst``) met every target with
+the floorplan, synthesis and flow above and no RTL patch. Where it differs
+from this plan:
+
+- Setup repair after the tree chose SLVT for almost every flavor swap, since
+  its move list tries the fastest flavor first: 8.13% SLVT and 1.11% LVT,
+  against the expected 5 to 10% and 20 to 35%. Standard-cell leakage at SS
+  came to 0.471 mW, 0.378 mW of it in the SLVT cells, against the estimate
+  of about 0.7 mW.
+- Hold repair put in 574 buffers, against about 480 expected; 564 launching
+  flops moved to SLVT.
+- The standard cells drew 16.68 mW over the workload at TT, against the
+  estimate of 17.5 mW; full load was 22.577 mW with idle at 8.5%, and the
+  static drop 0.47% on VDD.
+- The worst routed path (+4.3 ps at SS) is the sequencer's ``fetch_word``
+  fan-out into the SRAM read-data select, which the path classes above do not
+  name; the homogeneity compare, the worst class at placement, kept +28.1 ps.
+- The clock tree reached 310.8 ps of insertion at SS and 68.5 ps of skew with
+  the SRAM pins, against 299.3 ps and 54.9 ps in release 1.2.

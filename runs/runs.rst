@@ -252,3 +252,25 @@ standard-cell area plus the SRAMs.
      - not rerun
      - not rerun
      - :doc:`own_checks_grades`
+   * - 1.2 GHz grade, closing build
+     - 45f7a17 to the route stage, 92c28d8 from the fill stage; views 9669119
+     - 5
+     - GDS, hand-off, sign-off with ``--record``, own checks, at 5 threads
+     - +4.3 (extracted, sign-off; +9.4 at placement)
+     - 0
+     - +2.7 ps at FF
+     - 0 (global route)
+     - 0 (sign-off); 140 router markers, 3 with a deck marker of their layer
+     - 5,685.8 + 25,137 (routed)
+     - :doc:`grade-1200`
+   * - 1.0 GHz chain at HEAD
+     - e3165ae
+     - 5
+     - clean clone, ``make signoff-1000``: base, ECO 1, hand-off, both sign-offs, own checks, floorplan check
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 (sign-off)
+     - not read
+     - README (release 1.3)
