@@ -274,3 +274,14 @@ standard-cell area plus the SRAMs.
      - 0 (sign-off)
      - not read
      - README (release 1.3)
+   * - release 1.3
+     - 9669119
+     - 5
+     - clean checkout, ``make signoff`` (three configurations, both hand-offs, own checks), then ``--release`` on each
+     - +49.9 (1.0 GHz), +4.3 (1.2 GHz), extracted, sign-off
+     - 0
+     - +5.7 ps and +2.7 ps at FF
+     - 0 (global route)
+     - 0 (sign-off)
+     - 5,710.4 and 5,685.8 + 25,137 (routed)
+     - :doc:`release-1.3`

@@ -21,16 +21,18 @@ that it takes the 1.0 GHz block's place in the array. Release 1.2's two
 configurations, `tamworth_rms` (the base) and `tamworth_rms_eco1` (ECO 1),
 stay buildable and signed off at HEAD beside it.
 
-All three configurations are at `SIGNOFF PASS` on their closing builds:
-`tamworth_rms` (29 passed) and `tamworth_rms_eco1` (31 passed) on a clean
-clone of e3165ae (`make signoff-1000`, 1 h 52 min at 10 threads), and
-`tamworth_rms_1200` (29 passed, with `--record`) on the grade's closing
-build, whose views were committed as 9669119. The release run, a clean
-checkout of 9669119 with `make signoff` and then `--release` on the three
-configurations, is recorded in runs/release-1.3.rst once it has ended.
+Release 1.3 is commit 9669119, and it is signed off: a clean checkout of
+exactly that commit, with an empty build folder, ran `make signoff` to exit 0
+in 2 h 27 min 33 s and then `signoff run ... --release` on the three
+configurations, each to `SIGNOFF PASS` with nothing pending: `tamworth_rms`
+(29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (30
+passed), with the own checks passing on both hand-off blocks (11 of 11 on
+ECO 1, 12 of 12 on the grade). The record is
+[runs/release-1.3.rst](runs/release-1.3.rst).
 
-The two grades side by side, from the release run where it is named and
-otherwise from the closing builds (the grade's: [runs/grade-1200.rst](runs/grade-1200.rst)):
+The two grades side by side. The release run repeated each sign-off's
+figures digit for digit; the rest come from the closing builds (the grade's:
+[runs/grade-1200.rst](runs/grade-1200.rst)):
 
 | Figure | 1.0 GHz, release 1.2 ECO 1 block | 1.2 GHz grade | Source |
 |---|---|---|---|
@@ -55,15 +57,15 @@ otherwise from the closing builds (the grade's: [runs/grade-1200.rst](runs/grade
 
 The 1.0 GHz column is release 1.2's release run of b4a6bb6, except leakage
 and hold buffers (its closing build). The grade's column is its closing
-build: sign-off with `--record` and the own checks on the hand-off of
-9669119's views.
+build (sign-off with `--record` and the own checks on its hand-off), whose
+sign-off figures and own checks the release run of 9669119 repeated.
 
 Targets of release 1.3 (the locked limits are the specification's; the rest
 are the project's own):
 
 | Target | Measured | Status | Source |
 |---|---|---|---|
-| `tamworth_rms_1200` at `SIGNOFF PASS`, every own check passing on its hand-off block; `tamworth_rms` and `tamworth_rms_eco1` still at `SIGNOFF PASS`; the locked testbench on the base, the patched one on ECO 1 and the grade | closing builds: `SIGNOFF PASS` for `tamworth_rms` (29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (29 passed); own checks 11 of 11 on the ECO 1 block and 12 of 12 on the grade; the locked bench passes on the base and the patched one on ECO 1 and on the grade at 0.833 ns | met | signoff, `tests/own_checks.sh` |
+| `tamworth_rms_1200` at `SIGNOFF PASS`, every own check passing on its hand-off block; `tamworth_rms` and `tamworth_rms_eco1` still at `SIGNOFF PASS`; the locked testbench on the base, the patched one on ECO 1 and the grade | release run of 9669119: `SIGNOFF PASS` with `--release` for `tamworth_rms` (29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (30 passed); own checks 11 of 11 on the ECO 1 block and 12 of 12 on the grade; the locked bench passes on the base and the patched one on ECO 1 and on the grade at 0.833 ns | met | signoff, `tests/own_checks.sh` |
 | Drop-in: outline, 116 pins (place, layer, direction) and pin order equal release 1.2's views | 116 LEF pins and 124 ports in each of six models alike, size 345.6 x 172.8 um, supply straps included | met | `tests/pin_match_release.tcl` |
 | Every halo input and output at most 250 ps inside the block at SS; three grade instances abutted at 0.833 ns with the middle one's clocks 50 ps early or late | outputs 189.7 ps, inputs 218.5 ps; seams setup +369.5 ps (SS), hold +17.9 ps (FF) | met | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
 | Clock tree within 350 ps insertion and 80 ps skew at every corner with the SRAM pins; every clock pin's slew at most 54 ps at TT | 310.8 ps and 68.5 ps at most (SS); 48.7 ps at TT | met | `tests/clock_tree.tcl` |
@@ -115,7 +117,7 @@ Releases:
 | 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW (35.87 mW with the SRAMs) | 0.997 mW | 1,866 | 39,086 | 5,800.7 um2 |
 | 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
 | 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
-| 1.3, 1.2 GHz grade | 9669119 (views) | +4.3 ps | +2.7 ps | 16.68 mW at 1.2 GHz (38.89 mW with the SRAMs) | 0.471 mW (spares 0.0008) | 574 | 37,986, 544 of them spares | 5,629.3 um2 (5,685.8 with the spares) |
+| 1.3, 1.2 GHz grade | 9669119 | +4.3 ps | +2.7 ps | 16.68 mW at 1.2 GHz (38.89 mW with the SRAMs) | 0.471 mW (spares 0.0008) | 574 | 37,986, 544 of them spares | 5,629.3 um2 (5,685.8 with the spares) |
 
 Release 1.3's 1.0 GHz block is release 1.2's, unchanged. Each row holds the
 figures of that release's run record. Release 1.2's row comes from its
@@ -123,7 +125,7 @@ release run of b4a6bb6, except the leakage and the hold buffers, which
 `make power-split` and `flow/hold_classes.tcl` gave on the closing build's
 base. Release 1.1's leakage, hold buffers and cells come from the power and
 area recovery's closing run (146208d), which its release run repeated.
-Release 1.3's row is the grade's closing build, whose views and record 9669119 holds.
+Release 1.3's row is the grade's closing build, whose sign-off figures the release run of 9669119 repeated.
 
 ## Release 1.2
 
@@ -336,9 +338,12 @@ router's result depends on it:
 
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release then runs
 `signoff run ... --release` on the three configurations on the same build.
-In the closing builds the 1.0 GHz chain took 1 h 52 min (a clean clone of
-e3165ae: base to GDS 52 min), and the grade took 92 min to GDS at 5 threads
-and 15 min for its hand-off ([runs/grade-1200.rst](runs/grade-1200.rst)).
+In the release 1.3 run (clean checkout of 9669119) the 1.0 GHz chain took
+2 h 0 min 45 s: the base 55 min to GDS, ECO 1 10 min, ECO 1's hand-off 16, the
+two sign-offs 12 each and the own checks with the floorplan check 13.5. The
+grade's chain took 2 h 27 min 33 s and set the time of the whole target: 98
+min to GDS, 15.5 for the hand-off, 20 for the sign-off and 13 for the own
+checks ([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 ```
 make checks GRADE=1200
