@@ -8,7 +8,19 @@ set netlist [expr {[info exists ::env(ABUTTED_NETLIST)] ? $::env(ABUTTED_NETLIST
 set spef [expr {[info exists ::env(ABUTTED_SPEF)] ? $::env(ABUTTED_SPEF) : "[file rootname $netlist].spef"}]
 set out [expr {[info exists ::env(ABUTTED_OUT)] ? $::env(ABUTTED_OUT) : "build/checks/abutted"}]
 set row_file $out/tamworth_rms_row.v
-set seams_file $out/seams.spef
+set limit [expr {[info exists ::env(ABUTTED_LIMIT_PS)] ? $::env(ABUTTED_LIMIT_PS) : 0}]
+set threads [expr {[info exists ::env(ABUTTED_THREADS)] ? $::env(ABUTTED_THREADS) : 4}]
+
+# ABUTTED_SPEF_MAX names a copy of the parasitics with every coupling capacitor doubled. The late paths
+# then read it and the early ones read the parasitics without coupling, which bounds crosstalk.
+set spef_max [expr {[info exists ::env(ABUTTED_SPEF_MAX)] ? $::env(ABUTTED_SPEF_MAX) : ""}]
+if {$spef_max eq ""} {
+  set seams_files [dict create all $out/seams.spef]
+  set coupling_factors [dict create all 1.0]
+} else {
+  set seams_files [dict create min $out/seams_min.spef max $out/seams_max.spef]
+  set coupling_factors [dict create min 0.0 max 2.0]
+}
 set instances {west middle east}
 set stage [expr {[info exists ::env(ABUTTED_CORNER)] ? $::env(ABUTTED_CORNER) : "row"}]
 
@@ -80,7 +92,8 @@ proc resolve {names token} {
 }
 
 # Split one D_NET into its name, ports, pins, capacitors and resistors
-# A coupling capacitor is kept whole on this net's node, since the neighbor net is not stitched.
+# A coupling capacitor is kept whole on this net's node, since the neighbor net is not stitched, and
+# marked so that it can be scaled.
 proc parse_net {names lines} {
   set net [dict create name [resolve $names [lindex [lindex $lines 0] 1]] ports {} pins {} caps {} resistors {}]
   set part ""
@@ -100,7 +113,7 @@ proc parse_net {names lines} {
         }
       }
       *CAP {
-        dict lappend net caps [list [resolve $names [lindex $fields 1]] [lindex $fields end]]
+        dict lappend net caps [list [resolve $names [lindex $fields 1]] [lindex $fields end] [expr {[llength $fields] == 4}]]
       }
       *RES {
         dict lappend net resistors [list [resolve $names [lindex $fields 1]] [resolve $names [lindex $fields 2]] [lindex $fields 3]]
@@ -134,6 +147,9 @@ if {$stage eq "row"} {
     }
   }
   puts "abutted_timing: pixel clock period $::env(PIXEL_PERIOD) ps, crossings bound at $::env(CROSSING_DELAY) ps"
+  if {$spef_max ne "" && ![file readable $spef_max]} {
+    give_up "cannot read the doubled parasitics $spef_max"
+  }
   if {![file readable $netlist]} {
     give_up "cannot read the netlist $netlist"
   }
@@ -249,58 +265,65 @@ if {$stage eq "row"} {
       }
     }
     lassign [port_parasitics $spef [lsort -unique $ports]] units nets
-    set channel [open $seams_file w]
-    puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"tamworth_rms_row\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"abutted_timing\"\n*VERSION \"1.0\""
-    puts $channel "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
-    puts $channel [join $units "\n"]
-    foreach crossing $crossings {
-      lassign $crossing row_net from driver to receiver
-      set numbers {}
-      set pins {}
-      set caps {}
-      set resistors {}
-      set halves [list $to $receiver]
-      if {$from eq ""} {
-        lappend pins "*I $driver O"
-        lappend resistors [list $driver "$row_net:1" 1e-06]
-      } else {
-        lappend halves $from $driver
-      }
-      foreach {instance port} $halves {
-        if {![dict exists $nets $port]} {
-          give_up "$spef has no net on port $port"
+    dict for {side seams_file} $seams_files {
+      set factor [dict get $coupling_factors $side]
+      set channel [open $seams_file w]
+      puts $channel "*SPEF \"ieee 1481-1999\"\n*DESIGN \"tamworth_rms_row\"\n*DATE \"\"\n*VENDOR \"\"\n*PROGRAM \"abutted_timing\"\n*VERSION \"1.0\""
+      puts $channel "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER \[\]"
+      puts $channel [join $units "\n"]
+      foreach crossing $crossings {
+        lassign $crossing row_net from driver to receiver
+        set numbers {}
+        set pins {}
+        set caps {}
+        set resistors {}
+        set halves [list $to $receiver]
+        if {$from eq ""} {
+          lappend pins "*I $driver O"
+          lappend resistors [list $driver "$row_net:1" 1e-06]
+        } else {
+          lappend halves $from $driver
         }
-        set net [dict get $nets $port]
-        foreach pin [dict get $net pins] {
-          lappend pins "*I u_$instance/[lindex $pin 0] [lindex $pin 1]"
+        foreach {instance port} $halves {
+          if {![dict exists $nets $port]} {
+            give_up "$spef has no net on port $port"
+          }
+          set net [dict get $nets $port]
+          foreach pin [dict get $net pins] {
+            lappend pins "*I u_$instance/[lindex $pin 0] [lindex $pin 1]"
+          }
+          foreach cap [dict get $net caps] {
+            lassign $cap node value coupling
+            if {$coupling} {
+              set value [expr {$value * $factor}]
+            }
+            lappend caps [list [row_node $node $net $port $instance $row_net numbers] $value]
+          }
+          foreach resistor [dict get $net resistors] {
+            lassign $resistor first second value
+            lappend resistors [list [row_node $first $net $port $instance $row_net numbers] \
+              [row_node $second $net $port $instance $row_net numbers] $value]
+          }
         }
-        foreach cap [dict get $net caps] {
-          lappend caps [list [row_node [lindex $cap 0] $net $port $instance $row_net numbers] [lindex $cap 1]]
+        set total 0.0
+        foreach cap $caps {
+          set total [expr {$total + [lindex $cap 1]}]
         }
-        foreach resistor [dict get $net resistors] {
-          lassign $resistor first second value
-          lappend resistors [list [row_node $first $net $port $instance $row_net numbers] \
-            [row_node $second $net $port $instance $row_net numbers] $value]
+        puts $channel "\n*D_NET $row_net $total\n*CONN\n[join $pins "\n"]\n*CAP"
+        set index 0
+        foreach cap $caps {
+          puts $channel "[incr index] [join $cap " "]"
         }
+        puts $channel "*RES"
+        set index 0
+        foreach resistor $resistors {
+          puts $channel "[incr index] [join $resistor " "]"
+        }
+        puts $channel "*END"
       }
-      set total 0.0
-      foreach cap $caps {
-        set total [expr {$total + [lindex $cap 1]}]
-      }
-      puts $channel "\n*D_NET $row_net $total\n*CONN\n[join $pins "\n"]\n*CAP"
-      set index 0
-      foreach cap $caps {
-        puts $channel "[incr index] [join $cap " "]"
-      }
-      puts $channel "*RES"
-      set index 0
-      foreach resistor $resistors {
-        puts $channel "[incr index] [join $resistor " "]"
-      }
-      puts $channel "*END"
+      close $channel
+      puts "abutted_timing: stitched [llength $crossings] nets across the seams and into the clock ports in $seams_file"
     }
-    close $channel
-    puts "abutted_timing: stitched [llength $crossings] nets across the seams and into the clock ports in $seams_file"
   }
 
   set failed {}
@@ -308,7 +331,7 @@ if {$stage eq "row"} {
     puts "abutted_timing: starting $corner"
     set ::env(ABUTTED_CORNER) $corner
     set ::env(ABUTTED_CLOCK_LOADS) $clock_loads
-    if {[catch {exec sta -no_init -no_splash -exit -threads 4 $script >@ stdout 2>@ stderr}]} {
+    if {[catch {exec sta -no_init -no_splash -exit -threads $threads $script >@ stdout 2>@ stderr}]} {
       lappend failed $corner
     }
   }
@@ -316,7 +339,7 @@ if {$stage eq "row"} {
     puts "abutted_timing: FAIL at [join $failed {, }]"
     exit 1
   }
-  puts "abutted_timing: PASS, setup at SS and hold at FF at $::env(PIXEL_PERIOD) ps"
+  puts "abutted_timing: PASS, setup at SS and hold at FF at $::env(PIXEL_PERIOD) ps[expr {$limit eq "none" ? ", figures only" : ""}]"
   exit 0
 }
 
@@ -338,10 +361,10 @@ if {![link_design tamworth_rms_row]} {
   give_up "cannot link the row in $row_file"
 }
 
-# Count the drivers whose nets are only partly annotated
-proc partial_drivers {} {
+# Count the drivers whose nets are only partly annotated in one set of parasitics
+proc partial_drivers {name} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -name $name
   set text [sta::redirect_string_end]
   if {![regexp {Found (\d+) partially unannotated drivers} $text -> count]} {
     give_up "report_parasitic_annotation gave no count: $text"
@@ -349,25 +372,41 @@ proc partial_drivers {} {
   return $count
 }
 
-# Read the block's parasitics into each instance
+# Read the block's parasitics into each instance, then the stitched nets
+# Under the bound the early paths take the parasitics without coupling and the late ones the doubled
+# copy. A later read_spef -min or -max would replace the earlier ones of that side, so the two sets are
+# read by name and given to one scene.
 if {$spef eq "none"} {
   puts "abutted_timing: $corner: note: no parasitics, wires have no delay"
-} elseif {[file readable $spef] && [file readable $seams_file]} {
-  foreach instance $instances {
-    read_spef -path u_$instance $spef
+} else {
+  foreach file [list $spef {*}[dict values $seams_files]] {
+    if {![file readable $file]} {
+      give_up "cannot read the parasitics $file"
+    }
   }
-  set before [partial_drivers]
-  read_spef $seams_file
-  set after [partial_drivers]
-  set channel [open $seams_file]
+  if {$spef_max eq ""} {
+    set sets [list all "" $spef {}]
+  } else {
+    set sets [list min early $spef {-coupling_reduction_factor 0} max late $spef_max {}]
+  }
+  set channel [open [lindex [dict values $seams_files] 0]]
   set stitched [regexp -all -line {^\*D_NET } [read $channel]]
   close $channel
-  puts "abutted_timing: $corner: parasitics from $spef in each instance, $stitched nets from $seams_file"
-  if {$before - $after != $stitched} {
-    give_up "the stitched nets left [expr {$stitched - ($before - $after)}] drivers partly annotated"
+  foreach {side name file options} $sets {
+    foreach instance $instances {
+      read_spef -name $name -path u_$instance {*}$options $file
+    }
+    set before [partial_drivers $name]
+    read_spef -name $name [dict get $seams_files $side]
+    set after [partial_drivers $name]
+    if {$before - $after != $stitched} {
+      give_up "the stitched nets left [expr {$stitched - ($before - $after)}] drivers partly annotated[expr {$name eq "" ? "" : " in the $name parasitics"}]"
+    }
   }
-} else {
-  give_up "cannot read the parasitics $spef or $seams_file"
+  if {$spef_max ne ""} {
+    define_scene bound -liberty [lmap library [get_libs *] {get_name $library}] -spef_min early -spef_max late
+  }
+  puts "abutted_timing: $corner: parasitics from $spef[expr {$spef_max eq "" ? "" : " without coupling early and $spef_max late"}] in each instance, $stitched nets from [join [dict values $seams_files] { and }]"
 }
 
 # Constrain the row as the block is constrained in its functional mode, at the grade's period
@@ -447,7 +486,7 @@ foreach offset {0 50 -50} {
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
-    if {$slack < 0} {
+    if {$limit ne "none" && $slack < $limit} {
       incr failures
     }
   }
@@ -457,7 +496,7 @@ foreach offset {0 50 -50} {
 }
 
 if {$failures > 0} {
-  puts "abutted_timing: $corner: $failures links with negative slack or untimed"
+  puts "abutted_timing: $corner: $failures links below $limit ps or untimed"
   puts "abutted_timing: $corner FAIL"
   exit 1
 }
