@@ -218,6 +218,7 @@ signoff-1000:
 	  CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb CHECK_RTL_PATCH=eco/eco1_rtl.patch \
 	  bash tests/own_checks.sh || status=1; \
 	openroad -exit -no_init -threads $(BASE_CORES) tests/floorplan_check.tcl || status=1; \
+	$(MAKE) coupling-bound BOUND_ODB=$(ECO1_FLOW)/results/6_final.odb BOUND_OUT=build/eco1/coupling_bound NUM_CORES=$(BASE_CORES) || status=1; \
 	exit $$status
 
 signoff-1200:
@@ -228,6 +229,7 @@ signoff-1200:
 	CHECK_GRADE=1200 CHECK_FLOW=build/1200/flow CHECK_HANDOFF=build/1200/handoff CHECK_OUT=build/checks/1200 \
 	  CHECK_RTL_PATCH="$(GRADE_PATCHES)" CHECK_RELEASE_VIEWS=views \
 	  bash tests/own_checks.sh || status=1; \
+	$(MAKE) coupling-bound GRADE=1200 BOUND_ODB=build/1200/flow/results/6_final.odb BOUND_OUT=build/1200/coupling_bound BOUND_LIMIT_PS=0 NUM_CORES=$(GRADE_CORES) || status=1; \
 	exit $$status
 
 # Clock wire length by layer, trunk and leaves apart, of the final database or of LAYERS_ODB
@@ -271,3 +273,4 @@ include eco/eco1.mk
 include grade/grade.mk
 include flow/eco1.mk
 include flow/clock_coupling.mk
+include flow/coupling_bound.mk
