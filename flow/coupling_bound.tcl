@@ -614,8 +614,10 @@ foreach key [lsort [array names worst_seam]] {
   lappend figure_lines [format "FIGURE %s_ps %.1f" $key $worst_seam($key)]
 }
 
-# Compare every port endpoint of the reference and nominal sessions
-# Both read the extraction once. The reference session counts a port's outside from the reference
+# Compare every port path end of the reference and nominal sessions
+# An endpoint can end paths of several groups (a register behind a raw input also ends a reset path in
+# the shift mode), so path ends are matched by endpoint and startpoint. Both sessions read the
+# extraction once. The reference session counts a port's outside from the reference
 # register's derated arrival, late in setup and early in hold, on the data's side of the check. An
 # input's slack therefore moves by that register's offset from the mean arrival, and an output's by the
 # same amount the other way. Any other difference with the same startpoint is a fault of the check.
@@ -639,7 +641,7 @@ foreach mode $modes {
       foreach {class label empty} $classes {
         if {[dict exists $found "reference $corner $mode $check $class"]} {
           foreach entry [dict get $found "reference $corner $mode $check $class"] {
-            dict set reference [lindex $entry 1] $entry
+            dict set reference [lrange $entry 1 2] [lindex $entry 0]
           }
         }
       }
@@ -651,14 +653,11 @@ foreach mode $modes {
           if {[string first / $start] >= 0 && [string first / $end] >= 0} {
             continue
           }
-          if {![dict exists $reference $end]} {
-            give_up "$mode $corner $check: $end is timed in the nominal session and not in the reference one"
-          }
-          lassign [dict get $reference $end] reference_slack - reference_start
-          if {$reference_start ne $start} {
+          if {![dict exists $reference [list $end $start]]} {
             incr moved
             continue
           }
+          set reference_slack [dict get $reference [list $end $start]]
           set port [expr {[string first / $start] < 0 ? $start : $end}]
           set clock [expr {[regexp {^(ring_|scan_in\[15\]|scan_out\[15\])} $port] ? "ring_clk" : "clk"}]
           set expected [expr {($port eq $start ? 1 : -1) * [dict get $offsets $clock $check]}]
@@ -670,12 +669,16 @@ foreach mode $modes {
           }
         }
         if {[llength $changes] == 0} {
+          if {$moved > 0} {
+            lappend port_lines [format "%-5s %s %-5s %-14s no port path end with the same startpoint in both, %d left out" \
+              $mode $corner $check $class $moved]
+          }
           continue
         }
         set changes [lsort -real $changes]
-        lappend port_lines [format "%-5s %s %-5s %-14s %4d port endpoints moved %+6.2f to %+6.2f ps%s" \
+        lappend port_lines [format "%-5s %s %-5s %-14s %4d port path ends moved %+6.2f to %+6.2f ps%s" \
           $mode $corner $check $class [llength $changes] [lindex $changes 0] [lindex $changes end] \
-          [expr {$moved > 0 ? ", $moved with another startpoint left out" : ""}]]
+          [expr {$moved > 0 ? ", $moved left out for another startpoint" : ""}]]
       }
     }
   }
