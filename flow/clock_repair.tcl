@@ -1,6 +1,7 @@
 # Clock branches and timing repair after the clock tree
 
 source [file join [file dirname [info script]] clock_branch.tcl]
+source [file join [file dirname [info script]] vt_order.tcl]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
@@ -125,9 +126,20 @@ detailed_placement
 # The trunk is every clock net that reaches no register or SRAM clock pin. It gets twice the kit's
 # spacing on M4 to M7, where its long wires run, and the kit's spacing on M1 to M3, because a router
 # session opened on release 1.0's routed block found 56 spacing misses at the trunk buffers' pins on
-# M1 and M2, where the pin access could not keep a wider rule.
-create_ndr -name clock_trunk -width *1 -spacing {M1 *1 M2 *1 M3 *1 M4 *2 M5 *2 M6 *2 M7 *2}
+# M1 and M2, where the pin access could not keep a wider rule. CLOCK_TRUNK_SPACING widens the trunk's rule on M4 to M7, and CLOCK_LEAF_SPACING gives the leaves a rule
+# of their own on M4 to M7, where a neighbor's coupling would move the clock most.
+set trunk_spacing [expr {[info exists ::env(CLOCK_TRUNK_SPACING)] ? $::env(CLOCK_TRUNK_SPACING) : 2}]
+create_ndr -name clock_trunk -width *1 \
+  -spacing "M1 *1 M2 *1 M3 *1 M4 *$trunk_spacing M5 *$trunk_spacing M6 *$trunk_spacing M7 *$trunk_spacing"
 set trunk_rule [$block findNonDefaultRule clock_trunk]
+set leaf_rule NULL
+if {[info exists ::env(CLOCK_LEAF_SPACING)]} {
+  set leaf_spacing $::env(CLOCK_LEAF_SPACING)
+  create_ndr -name clock_leaf -width *1 \
+    -spacing "M1 *1 M2 *1 M3 *1 M4 *$leaf_spacing M5 *$leaf_spacing M6 *$leaf_spacing M7 *$leaf_spacing"
+  set leaf_rule [$block findNonDefaultRule clock_leaf]
+}
+set leaf_nets 0
 set trunk_nets 0
 set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm ring_clk] getNet]]
 while {[llength $pending]} {
@@ -152,10 +164,13 @@ while {[llength $pending]} {
   if {$sinks == 0} {
     $net setNonDefaultRule $trunk_rule
     incr trunk_nets
+  } elseif {$leaf_rule ne "NULL"} {
+    $net setNonDefaultRule $leaf_rule
+    incr leaf_nets
   }
   lappend pending {*}$outputs
 }
-puts "clock: rule clock_trunk on $trunk_nets trunk nets"
+puts "clock: rule clock_trunk on $trunk_nets trunk nets, clock_leaf on $leaf_nets leaf nets"
 
 # Reorder the scan chains by leaf, now that the leaves are final
 source [file join [file dirname [info script]] scan.tcl]

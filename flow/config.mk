@@ -99,5 +99,19 @@ ifeq ($(GRADE),1200)
 export ROUTE_CORNER_REPAIR = 1
 endif
 
+# 1.2 GHz grade closure under the coupling bound
+# Setup repair takes LVT before SLVT in every stage, and the global route's repair keeps 15 ps of setup
+# for what the bound takes at SS. The ECO round repairs the routed block on wires extracted with every
+# coupling capacitor, read without the coupling for early paths and with the clock nets' coupling
+# doubled for late ones, in up to two rounds.
+ifeq ($(GRADE),1200)
+export VT_ORDER = 1
+export ROUTE_SETUP_MARGIN = 15
+export ECO_COUPLING_BOUND = clock
+export ECO_ROUNDS = 2
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN = 3
+endif
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

@@ -3,6 +3,7 @@
 # The fill stage sources this on the detailed-routed database, before it places the fillers. With
 # ECO_EDITS the round applies those edits, otherwise it repairs what the extracted wires show.
 source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] vt_order.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
@@ -16,6 +17,20 @@ read_guides $::env(RESULTS_DIR)/route.guide
 # The extraction runs in a session of its own on a saved copy, because extract_parasitics reorders the
 # wires of the database that it reads, and a database written after it lost the router's patches: the
 # routing check then found 25,181 M2 minimum-area misses on a block that had routed clean.
+
+# Read the coupling bound
+# With ECO_COUPLING_BOUND every coupling capacitor is kept, and each corner reads the early paths with
+# the coupling removed and the late ones from a copy with the coupling doubled, as a neighbor switching
+# the same way or the other way would act. The copy doubles the clock nets only (clock) or every net
+# (every). OpenSTA's read_spef takes every -coupling_reduction_factor but 0 as 1, so the doubling is
+# written into the copy.
+set ::eco_bound [expr {[info exists ::env(ECO_COUPLING_BOUND)] ? $::env(ECO_COUPLING_BOUND) : ""}]
+if {$::eco_bound ni {"" clock every}} {
+  error "eco: ECO_COUPLING_BOUND is clock, every or empty, not $::eco_bound"
+}
+if {$::eco_bound ne ""} {
+  source [file join [file dirname [info script]] coupled_parasitics.tcl]
+}
 proc eco_extract {spef} {
   set odb [file rootname $spef].odb
   set script [file rootname $spef]_extract.tcl
@@ -23,13 +38,34 @@ proc eco_extract {spef} {
   set file [open $script w]
   puts $file "read_db $odb"
   puts $file "define_process_corner -ext_model_index 0 X"
-  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)[expr {$::eco_bound ne "" ? " -coupling_threshold 0" : ""}]"
   puts $file "write_spef $spef"
   close $file
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
   exec $openroad -exit -no_init -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
+  if {$::eco_bound eq ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    return
+  }
+
+  # Write the late copy and read both sides
+  set nets *
+  if {$::eco_bound eq "clock"} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  set late [file rootname $spef]_late.spef
+  lassign [scale_coupling $spef $late $nets 2.0] scaled count ground coupling
+  puts [format "eco: late parasitics with %d coupling capacitors of %.1f fF doubled on %d nets" $count $coupling $scaled]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner -min -coupling_reduction_factor 0 $spef
+    read_spef -corner $corner -max $late
   }
 }
 
@@ -46,118 +82,132 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 set_propagated_clock [all_clocks]
 puts [format "eco: before the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Note each cell's master, place and nets, to find what the round changes
-set before [dict create]
-foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
+# Repair and route again, up to ECO_ROUNDS times while a slack stays below zero
+# Under the coupling bound a repaired net's estimated wire can read better than its routed one.
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
 
-# Bar the cells that the flow bars
-# The fill stage sets no don't-use list, and without one the round put 41 HB4xp67 and a BUFx2 of RVT
-# on the closing block.
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Apply the edits, or repair slew, capacitance, setup and hold
-global_route -start_incremental
-if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
-  source $::env(ECO_EDITS)
-  puts "eco: edits from $::env(ECO_EDITS)"
-} else {
-  repair_design_helper
-  repair_timing_helper -hold_margin $::env(ECO_HOLD_MARGIN)
-}
-
-# Legalize only the new and resized cells
-# Cells that the round left alone are locked, so that legalization doesn't shift them off their
-# routed pins.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Find the nets of every cell that was added, resized, moved or removed
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    dict unset before $name
-    continue
-  }
-  incr changed
-  foreach net $nets {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach net [lindex [dict get $before $name] 2] {
-      dict set touched $net 1
-    }
-    dict unset before $name
-  }
-}
-dict for {name old} $before {
-  incr changed
-  foreach net [lindex $old 2] {
-    dict set touched $net 1
-  }
-}
-
-# Open the wires of the changed nets and route them again
-# The trunk's rule keeps the kit's spacing at its buffer pins, so a fresh session's router finds the
-# routed block as clean as the route stage left it, and only these nets need routing.
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-if {$changed > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-  set routed "[dict size $touched] nets routed again"
-
-  # Route every net from the guides if the router stops
-  # An earlier block's router stopped with DRT-1231 on a pin beside a changed cell.
-  if {[catch {detailed_route {*}$route_args} message]} {
-    puts "eco: the router stopped on the changed nets ($message), so every net is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  # Note each cell's master, place and nets, to find what the round changes
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
       }
     }
-    detailed_route {*}$route_args
-    set routed "every net routed again"
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
-  global_connect
-  puts "eco: $changed cells added, resized or removed, $routed"
-  eco_extract $spef
-  puts [format "eco: after the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-} else {
-  puts "eco: nothing to fix"
+
+  # Bar the cells that the flow bars
+  # The fill stage sets no don't-use list, and without one the round put 41 HB4xp67 and a BUFx2 of RVT
+  # on the closing block.
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # Apply the edits, or repair slew, capacitance, setup and hold
+  global_route -start_incremental
+  if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+    source $::env(ECO_EDITS)
+    puts "eco: edits from $::env(ECO_EDITS)"
+  } else {
+    repair_design_helper
+    if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+      repair_timing_helper -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+    } else {
+      repair_timing_helper -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
+  }
+
+  # Legalize only the new and resized cells
+  # Cells that the round left alone are locked, so that legalization doesn't shift them off their
+  # routed pins.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Find the nets of every cell that was added, resized, moved or removed
+  set changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      dict unset before $name
+      continue
+    }
+    incr changed
+    foreach net $nets {
+      dict set touched $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach net [lindex [dict get $before $name] 2] {
+        dict set touched $net 1
+      }
+      dict unset before $name
+    }
+  }
+  dict for {name old} $before {
+    incr changed
+    foreach net [lindex $old 2] {
+      dict set touched $net 1
+    }
+  }
+
+  # Open the wires of the changed nets and route them again
+  # The trunk's rule keeps the kit's spacing at its buffer pins, so a fresh session's router finds the
+  # routed block as clean as the route stage left it, and only these nets need routing.
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {$changed > 0} {
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+      -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
+    set routed "[dict size $touched] nets routed again"
+
+    # Route every net from the guides if the router stops
+    # An earlier block's router stopped with DRT-1231 on a pin beside a changed cell.
+    if {[catch {detailed_route {*}$route_args} message]} {
+      puts "eco: the router stopped on the changed nets ($message), so every net is routed again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$route_args
+      set routed "every net routed again"
+    }
+    global_connect
+    puts "eco: $changed cells added, resized or removed, $routed"
+    eco_extract $spef
+    puts [format "eco: after round %d, setup %.1f ps, hold %.1f ps" $round [sta::worst_slack -max] [sta::worst_slack -min]]
+  } else {
+    puts "eco: nothing to fix"
+    break
+  }
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+    break
+  }
 }
 
 # Repair the corners that the router leaves between two nets, where the grade asks for it
