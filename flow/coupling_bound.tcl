@@ -442,21 +442,23 @@ if {[info exists ::env(BOUND_CASE)]} {
   source $::env(BOUND_CASE)
 }
 
-# Time the reference sessions, double the coupling and time the nominal seams
+# Time the nominal seams and the reference sessions, and double the coupling
 set abutted [list env ABUTTED_NETLIST=$netlist ABUTTED_SPEF=$spef ABUTTED_LIMIT_PS=none ABUTTED_THREADS=1]
-set sessions [list [list double [list {*}$environment BOUND_STEP=double openroad -exit -no_init -threads 1 $script]]]
+set sessions [list [list seams_nominal [list {*}$abutted ABUTTED_OUT=$out/seams_nominal \
+  sta -exit -no_init -no_splash tests/abutted_timing.tcl]]]
+lappend sessions [list double [list {*}$environment BOUND_STEP=double openroad -exit -no_init -threads 1 $script]]
 foreach corner $corners {
   foreach mode $modes {
     lappend sessions [list reference_${corner}_$mode [list {*}$environment BOUND_STEP=time BOUND_CORNER=$corner \
       BOUND_MODE=$mode BOUND_VARIANT=reference openroad -exit -no_init -threads 1 $script]]
   }
 }
-lappend sessions [list seams_nominal [list {*}$abutted ABUTTED_OUT=$out/seams_nominal \
-  sta -exit -no_init -no_splash tests/abutted_timing.tcl]]
 run_sessions $sessions
 
-# Time the nominal and bound sessions and the seams under the bound
-set sessions {}
+# Time the seams under the bound, and the nominal and bound sessions
+# The seams run two sessions one after the other, so they start first.
+set sessions [list [list seams_bound [list {*}$abutted ABUTTED_SPEF_MAX=$doubled ABUTTED_OUT=$out/seams_bound \
+  sta -exit -no_init -no_splash tests/abutted_timing.tcl]]]
 foreach variant {nominal bound} {
   foreach corner $corners {
     foreach mode $modes {
@@ -465,8 +467,6 @@ foreach variant {nominal bound} {
     }
   }
 }
-lappend sessions [list seams_bound [list {*}$abutted ABUTTED_SPEF_MAX=$doubled ABUTTED_OUT=$out/seams_bound \
-  sta -exit -no_init -no_splash tests/abutted_timing.tcl]]
 run_sessions $sessions
 
 # Read every session's endpoints
@@ -719,7 +719,8 @@ set report [concat [list "coupling_bound: $odb, pixel clock $::env(PIXEL_PERIOD)
   $lines [list "" "Seams, three abutted instances, middle clocks early or late (ps)"] $seam_lines \
   [list "" "Ports, reference register against the mean arrival"] $port_lines \
   [list "" "Clock wires and the clk reference register's arrival"] $probe_lines [list ""] $figure_lines \
-  [list [format "FIGURE coupling_bound_minutes %.1f" $minutes_taken]]]
+  [list [format "FIGURE coupling_bound_minutes %.1f" $minutes_taken]] \
+  [expr {[llength $misses] > 0 ? [list "" "Below the limit of $limit ps" {*}$misses] : {}}]]
 set channel [open $out/coupling_bound.txt w]
 puts $channel [join $report \n]
 close $channel
@@ -732,9 +733,6 @@ if {[llength $empty_classes] > 0} {
   give_up "no endpoint in [llength $empty_classes] classes: [join [lrange $empty_classes 0 5] {; }]"
 }
 if {[llength $misses] > 0} {
-  foreach miss [lrange $misses 0 19] {
-    puts "coupling_bound: below $limit ps: $miss"
-  }
   give_up "[llength $misses] class figures below the limit of $limit ps"
 }
 puts [format "coupling_bound: every corner, mode, session and class present, table in %s, %.1f minutes" \
