@@ -188,8 +188,9 @@ checks:
 # copy. Each grade runs at its own pinned thread count, because the router's result depends on it, and
 # the two counts fill the machine's 15 cores. The hand-offs come before the sign-offs, because each
 # compares its committed views with its hand-off, and the own checks run on both hand-off blocks. CI
-# places only the grade, so the base's placed design gets the floorplan and scan check here. Every
-# step runs even when an earlier one fails, and the target fails after them.
+# places only the grade, so the base's placed design gets the floorplan and scan check here. The
+# crosstalk bound reports on ECO 1's block and holds the grade to 0 ps. Every step runs even when an
+# earlier one fails, and the target fails after them.
 SIGNOFF_ARGS ?=
 BASE_CORES := 10
 GRADE_CORES := 5

@@ -179,7 +179,9 @@ The clock trunk, every clock net above the leaf buffers, carries the rule
 on M1 to M3, where it reaches its buffer pins. Most of the trunk runs on M4 and
 M5. Leaf nets keep the kit's spacing. The sign-off does not analyze
 crosstalk; ``flow/clock_coupling.tcl`` bounds it by counting the clock nets'
-coupling capacitance twice and not at all (``runs/clock_coupling.rst``). If
+coupling capacitance twice and not at all (``runs/clock_coupling.rst``), and
+``make coupling-bound`` times every path with its coupling removed early and
+doubled late (``runs/coupling_bound.rst``). If
 your own routing passes over the block, keep its wires out of the block's
 area on M1 to M7, as the abstract's obstructions require. The ``clk`` skew counts the flops and the
 SRAMs together. The SRAM clock pins

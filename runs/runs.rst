@@ -285,3 +285,25 @@ standard-cell area plus the SRAMs.
      - 0 (sign-off)
      - 5,710.4 and 5,685.8 + 25,137 (routed)
      - :doc:`release-1.3`
+   * - crosstalk bound, ECO 1's block
+     - 39aa01b (block 6ef8c9e)
+     - 5
+     - ``make coupling-bound`` at 4 threads, no limit: PASS in 6.7 min
+     - +49.2 nominal, -137.7 bound (coupling removed early, doubled late)
+     - 0 nominal, -2,490.7 bound
+     - -0.6 ps nominal and -24.7 ps bound at FF; seams +11.0 ps bound
+     - not rerun
+     - not rerun
+     - not rerun
+     - :doc:`coupling_bound`
+   * - crosstalk bound, 1.2 GHz grade
+     - 39aa01b (block 6ef8c9e)
+     - 5
+     - ``make coupling-bound GRADE=1200`` at 4 threads, limit 0: FAIL, 29 figures below it, in 7.2 min
+     - -4.9 nominal (+4.3 with the sign-off's extraction), -234.3 bound
+     - -4.9 nominal, -25,763.2 bound
+     - -0.6 ps nominal and -36.4 ps bound at FF; seams -7.3 ps bound
+     - not rerun
+     - not rerun
+     - not rerun
+     - :doc:`coupling_bound`
