@@ -99,6 +99,7 @@ if {$step eq "time"} {
   }
   read_db $odb
   set ::clock_tree_built 1
+
   # Read the bound's two sets of parasitics by name and give them to one scene
   # Each read_spef -min or -max replaces what the earlier one gave that side, and the annotation report
   # sees only the late side, so the two reads are named and each is checked by its name.
