@@ -9,7 +9,9 @@ release 1.2 added F1 to F4 (findings on release 1.1) and E1 to E20 (a
 reading of the plan for spare cells, the trunk rule and ECO 1). Release 1.3
 added F5 to F8 (findings on release 1.2), G1 to G5 (a reading of the 1.2 GHz
 grade's plan before its limits were fixed) and H1 to H9 (a reading of the
-grade's plan in this specification).
+grade's plan in this specification). The work on the coupling bound added K1
+to K6 (findings on release 1.3) and M1 to M12 (a reading of the plan's section
+on closing under the bound).
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 
@@ -537,3 +539,158 @@ the reason for none) and the test or run that covers it.
      - The comparison of the grade's abstract with release 1.2's covers the
        supply pins too.
      - The grade's own pin checks.
+
+   * - K1
+     - The sign-off grounds every coupling capacitor once and analyzes no
+       crosstalk. A neighbor that switches with a port register's launching
+       path and against its capturing clock breaks hold at FF.
+     - serious
+     - ``make coupling-bound`` times a routed block under the bound (early
+       paths without coupling, late paths with it doubled) in both modes at
+       SS and FF. On release 1.3's grade it reads hold at FF -36.4 ps and
+       setup at SS -234.3 ps. The finding's own table (-12.3 ps setup) read
+       the late side with ``-coupling_reduction_factor 2``, which OpenSTA takes
+       as 1, so it understated the bound on setup; the check doubles the
+       coupling in a copy of the extraction instead. The grade's closure under
+       the bound is open (M1, M2, M6, M11).
+     - ``make coupling-bound`` (runs/coupling_bound.rst), and the factor test
+       in runs/grade-1200-bound.rst.
+   * - K2
+     - The corner repair looked nets up by unescaped names and skipped every
+       net with an index, and it ran after the detailed route's end.
+     - moderate
+     - The route stage checks the die for corners between two nets after its
+       own detailed route and after the ECO round's, by the database's names,
+       gives a surviving pair a wider rule before the next round, and fails on
+       a corner that remains (``flow/corner_repair.tcl``).
+     - runs/corner_repair.rst and ``make rule-check``.
+   * - K3
+     - Setup repair tried the fastest flavor first, so a path that LVT closes
+       took SLVT (8.13% SLVT, 1.11% LVT against the plan's 5 to 10% and 20 to
+       35%).
+     - moderate
+     - Every setup repair of the grade runs first with SLVT barred
+       (``flow/vt_order.tcl``). In the grade's first rebuild the repair after
+       the tree made 2,899 flavor swaps without SLVT before it used any.
+     - runs/grade-1200-bound.rst. The Vt mix of a closing build is not yet
+       measured.
+   * - K4
+     - The README gave ``make signoff`` 2 h 27 min with no machine, and the
+       same commit took 4 h 50 min elsewhere.
+     - minor
+     - Each run time in the README names the cores and what else ran.
+     - Reading of the README.
+   * - K5
+     - The north input's routed slack was never read.
+     - moderate
+     - ``make coupling-bound`` lists the north input as a class, nominally and
+       under the bound, at SS and FF in both modes. Release 1.3's grade keeps
+       +153.3 ps of setup at SS and +24.8 ps of hold at FF nominally, and
+       +57.7 and -26.0 ps under the bound.
+     - ``make coupling-bound``.
+   * - K6
+     - The worst routed path of release 1.3, the ``fetch_word`` fan-out into
+       the read-data select, was in no budget.
+     - moderate
+     - The plan budgets the read-data select as a class, and the check lists it.
+     - ``make coupling-bound``.
+   * - M1
+     - The ECO round repairs with the flow's constraints, whose port delays
+       refer to a register's arrival. Under the bound that arrival is read on
+       the data side without CRPR, so the inputs are over-repaired and the
+       outputs under-repaired. In the grade's second rebuild hold repair
+       stopped at -21.9 ps on ``u_halo.east_pin_pixel[1]``, which the check
+       reads at -0.2 ps on release 1.3.
+     - serious
+     - Open. The repair must hold the outside at the nominal mean arrival, as
+       the check does.
+     - ``make coupling-bound`` after the ECO round against the repair's own
+       figures.
+   * - M2
+     - Hold repair reads the data nominally on the late side, so a hold
+       buffer on the north input can spend its setup under the bound
+       (+57.7 ps) while its nominal setup (+153.3 ps) still allows it.
+     - serious
+     - Open. Hold repair must guard setup under the bound, at least on the
+       port and SRAM-input classes.
+     - ``make coupling-bound`` after the ECO round.
+   * - M3
+     - The north input's window is thinner than the plan gave: with 3 ps of
+       repair margin and whole hold buffers the usable band at FF is about
+       1.4 ps wide.
+     - moderate
+     - Open. A two-track spacing rule on the 13 raw input nets across the SRAM
+       row would widen it before any buffer.
+     - ``make coupling-bound``.
+   * - M4
+     - Closing the halo outputs' hold at FF (14.6 ps) costs about 27.7 ps at
+       SS against +12.3 ps of setup under the bound.
+     - moderate
+     - Open. The seam as a whole keeps room, so the hold budget between the
+       outputs' ``-min -50`` and the inputs' ``-min 0`` can move.
+     - Per-port figures and the flat seam timing under the bound.
+   * - M5
+     - The budget had no rows for the halo inputs, the ring ports, hold at SS,
+       ``shift`` and the reset input in ``shift`` (-66.4 ps at SS).
+     - moderate
+     - Open in the budget. The check reports every class in both modes at
+       both corners.
+     - ``make coupling-bound``.
+   * - M6
+     - About 458 endpoints fail hold at FF under the bound. One new buffer each
+       would take the grade from 574 to about 1,032 hold buffers against the
+       limit of 933, and the SRAM inputs need 29 ps each.
+     - serious
+     - Open. The grade's second rebuild put in 422 in its first ECO round.
+       The loss on the SRAM inputs must be cut at its source (SRAM clock
+       schedule, spacing on their nets), and the ECO must stop at the limit.
+       The SRAM figures rest on the typical-only view and are estimates.
+     - The sign-off's limit on hold buffers.
+   * - M7
+     - On M4 to M7 a wire stays on its track, so the trunk rule's three times
+       the spacing puts the neighbor on the same track as twice does.
+     - moderate
+     - Open. A wider trunk rule must reach the third track (four times the
+       spacing) or shield the trunk. The leaf rule is the only spacing change
+       that the grade's third rebuild tests.
+     - The trunk's coupling total in the extraction.
+   * - M8
+     - CRPR credits a setup check with the common net's spread between the
+       bound's two readings, although launch and capture edges are a period
+       apart and a neighbor can act against one and with the other.
+     - moderate
+     - Open. The check's setup figures are optimistic by that credit.
+     - A small tree as a case of the check.
+   * - M9
+     - Doubling the coupling is not a bound for a slow victim beside a fast
+       aggressor. A SPICE case put an opposing aggressor at 66.7 ps against
+       39.1 ps with the coupling doubled.
+     - moderate
+     - The plan no longer says that the bound covers any crosstalk analysis.
+       Screening of slow victims is open.
+     - None yet.
+   * - M10
+     - The die is a whole number of M5 and M7 pitches wide, so the edge tracks
+       of two abutted instances are one pitch apart, and neither extraction
+       holds that coupling.
+     - moderate
+     - Open. A routing blockage at the west and east edges on M5 and M7, or a
+       flat extraction of the three instances.
+     - A floorplan check of shapes near those edges.
+   * - M11
+     - Setup at SS under the bound was declared unreachable without an
+       attempt, while SLVT and leakage keep room.
+     - serious
+     - Open. The plan lists the attempts (setup repair under the whole bound,
+       spacing on the failing paths' nets, cloning ``fetch_word``, a grade
+       patch that moves a padding stage into the adder trees), each to be
+       recorded with WNS and TNS under the bound.
+     - runs/grade-1200-bound.rst.
+   * - M12
+     - The check's nominal figures keep every coupling capacitor and read the
+       read-data select at -4.9 ps against the sign-off's +4.3 ps.
+     - minor
+     - The plan gives the difference as the extraction's. The integration
+       notes must say that the top level's own coupling is outside the
+       block.
+     - ``make coupling-bound`` beside the sign-off's figures.

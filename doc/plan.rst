@@ -884,3 +884,180 @@ from this plan:
   name; the homogeneity compare, the worst class at placement, kept +28.1 ps.
 - The clock tree reached 310.8 ps of insertion at SS and 68.5 ps of skew with
   the SRAM pins, against 299.3 ps and 54.9 ps in release 1.2.
+
+Closing under the coupling bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off grounds every coupling capacitor once, which is exact only while
+every neighbor is quiet, and the toolset has no crosstalk delay analysis. A
+neighbor that switches the same way as the victim during its transition takes
+the coupling away, and one that switches the other way counts it about twice.
+The grade is therefore also judged under a bound that holds for any timing of
+the neighbors: every check reads its early paths with the coupling removed and
+its late paths with the coupling doubled. A hold check then sees its launching
+clock and data early and its capturing clock late, and a setup check the
+reverse. CRPR still removes the common part of the two clock paths. For hold
+that is exact, because both edges are the same edge and the same wire cannot
+switch both ways at once. For setup the edges are a period apart, so the
+credit is optimistic by the common wires' spread under the bound. The bound
+assumes that the neighbors of every wire of a path all switch against it at
+once and needs no timing windows. It is not an upper bound for a slow victim
+beside a much faster aggressor, where the coupled charge acts more strongly
+than twice, and it leaves glitches out.
+
+``make coupling-bound`` (:doc:`../runs/coupling_bound`) is the project's check
+of the bound. It extracts the routed block with every coupling capacitor kept,
+times setup and hold at SS and FF in ``func`` and ``shift``, and times the
+halo seams flat with three instances under the same bound. Note that OpenSTA's
+``read_spef -coupling_reduction_factor`` takes every factor but 0 as 1, so the
+late side is read from a copy of the extraction with each coupling capacitor
+doubled. A session that reads the factor 2 instead times the late side
+nominally: it read release 1.3's grade at -12.3 ps of setup at SS, against
+-234.3 ps with the coupling doubled.
+
+The outside of each port stays at the nominal mean clock arrival of the
+block's registers, a number per corner, because the neighbor's or the chip's
+register that drives or samples the port is not on this block's wires. The
+sign-off's constraints refer each port delay to a register's arrival instead
+(:doc:`interface`), and under the bound that register's own clock would move
+with this block's coupling, on the data side and without CRPR, so the input
+checks would be too hard and the output checks too kind. The seams are
+judged in the flat timing of three instances, where the neighbor's own tree
+and wires are under the bound too.
+
+Release 1.3 under the bound
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table gives release 1.3's grade by class, in ``func``, nominally and
+under the bound, with the ports at the nominal mean arrival (``make
+coupling-bound`` at commit 46d77b5 on a rebuild of release 1.3's grade, whose
+ECO round reproduced the recorded build's figures). The nominal figures keep
+every coupling capacitor, where the sign-off drops those under 0.1 fF, and
+differ from the sign-off's by up to 9.2 ps for that reason (the read-data
+select at -4.9 ps against +4.3 ps).
+
+=====================  ================  ================  ================  ================
+Class                  Setup at SS       Setup at SS       Hold at FF        Hold at FF
+                       nominal (ps)      bound (ps)        nominal (ps)      bound (ps)
+=====================  ================  ================  ================  ================
+North input            +153.3            +57.7             +24.8             -26.0
+South output           +74.9             +9.1              +87.1             +57.1
+Halo inputs            +52.6             +27.7             +15.1             -0.2
+Halo outputs           +39.5             +12.3             -0.6              -14.6
+Scan links             +305.6            +261.1            +6.4              -33.8
+SRAM inputs            +138.9            -24.4             +19.8             -25.9
+Read-data select       -4.9              -234.3            +35.3             +10.5
+Clock-gate enables     +107.3            -48.9             +117.6            +88.2
+Arithmetic             +1.3              -146.2            +5.1              -36.4
+=====================  ================  ================  ================  ================
+
+Setup at FF keeps +128.5 ps under the bound and hold at SS falls to -23.3 ps
+(scan links, the north input at -15.7 ps and the select's output registers).
+In ``shift`` the reset input's paths, bounded at one pixel period, lose 125 ps
+at SS under the bound and end at -66.4 ps. Three abutted instances with the
+middle one's clocks 50 ps early and late keep +330.6 ps of setup at SS and
+-7.3 ps of hold at FF under the bound (+369.8 and +18.1 ps nominally).
+
+Budget by class
+^^^^^^^^^^^^^^^
+
+Hold is the grade's first target under the bound, because a slower clock does
+not recover it. Each class below has its budget at FF and the means that the
+flow spends on it. A hold buffer that adds d at FF adds about 1.9 d at SS
+(``HB1xp67`` on RVT at its smallest load: 11.6 ps at FF, 22.5 ps at SS).
+
+=====================  ===========================  =========================================
+Class                  Bound hold at FF to close    Means
+=====================  ===========================  =========================================
+North input            26.0 ps on 6 bits            Hold buffers at the input registers. The
+                                                    least setup at SS under the bound is
+                                                    +57.7 ps and 1.9 x 26.0 = 49.4 ps, so every
+                                                    bit keeps a window of about 8 ps before
+                                                    the repair's margin and the steps of whole
+                                                    buffers, which leave about 1.4 ps (M3).
+Halo outputs           14.6 ps on 22 ports          Hold buffers before the output pins, where
+                                                    setup at SS keeps +12.3 ps under the bound
+                                                    and +39.5 ps nominally.
+Scan links             33.8 ps on 56 links          Hold buffers. The links keep over 260 ps of
+                                                    setup.
+SRAM inputs            25.9 ps on 337 pins          Clock spacing first, then hold buffers.
+Arithmetic             36.4 ps on 36 endpoints      Hold buffers, mostly into the select's
+                                                    output registers.
+=====================  ===========================  =========================================
+
+About a third of the hold lost under the bound is the clock's own: in the
+grade's first rebuild with the flavor order below, the worst hold at FF was
+-29.8 ps with the clock read nominally on the late side and -55.2 ps with the
+clock nets' coupling doubled there. The trunk keeps twice the kit's spacing on
+M4 to M7 from release 1.2, which already puts its neighbors two tracks away,
+because those layers keep every wire on its track. A wider trunk rule must
+reach the third track, four times the spacing. The leaf nets get twice the
+spacing on M4 to M7, so that a leaf that leaves M3 keeps its neighbors a track
+farther away. M1 to M3 keep the kit's spacing at the pins.
+
+Setup at SS under the bound is the hardest target.
+The extraction puts more than half of the wire capacitance on the neighbors
+(40.6 pF of coupling against 29.1 pF to ground over the grade), so doubling it
+slows every wire-dominated stage, and the grade's
+arithmetic loses 147 ps and the read-data select 229 ps against an 833 ps
+period. The 1.0 GHz block loses as much (-137.7 ps, its worst arithmetic path,
+against +49.2 ps nominally). Closing that would need about a fifth more speed
+on the failing paths, 535 endpoints with -25.8 ns of TNS in four classes
+(arithmetic, read-data select, SRAM inputs and clock-gate enables). Flavors
+alone can't give it, because the loss is in the wires, but SLVT (8.13% against
+25%) and leakage (0.471 against 0.997 mW) keep room. The attempts, each to be
+recorded with its WNS and TNS under the bound, are setup repair that reads the
+whole bound after the route, a two-track spacing rule on the nets of the
+failing paths (the ``fetch_word`` fan-out first), a copy of ``fetch_word`` for
+each SRAM with a later capture clock for ``read_stage``, and a grade patch that
+moves one of the datapath's padding stages into the adder trees with the
+latency unchanged. Until they are made, setup at SS under the bound is an open
+target.
+
+The read-data select (``fetch_word`` into ``u_line_store.read_stage``) is
+budgeted as a class of its own. Its worst launching register,
+``fetch_word[8]``, drives 58 and then 64 loads through two buffers, its capture clock came 29.8 ps before
+its launch clock in release 1.3, and it has the longest wires of any register
+path. It gets
+setup repair's buffering and cloning like any other path, and is listed by
+``make coupling-bound`` with the other classes.
+
+How the flow closes
+^^^^^^^^^^^^^^^^^^^
+
+The grade's settings in ``flow/config.mk`` add these steps to the 1.0 GHz
+flow. The first rebuilds with them are recorded in
+``runs/grade-1200-bound.rst``, and the faults that the reading of this section
+found in the repair (M1, M2 and M6 in :doc:`design_review`) are still open.
+
+- Flavor order. Every setup repair runs first with SLVT barred and then with
+  every flavor (``flow/vt_order.tcl``), so a path that LVT, sizing or
+  buffering can close takes no SLVT.
+- Setup margin before the route. The global route's repair keeps 15 ps of
+  setup (``ROUTE_SETUP_MARGIN``).
+- Clock spacing. ``CLOCK_TRUNK_SPACING`` and ``CLOCK_LEAF_SPACING`` set the
+  trunk's and the leaves' spacing on M4 to M7 (twice the kit's and none by
+  default).
+- Repair under the bound. The ECO round extracts the routed block with every
+  coupling capacitor, reads the early side without coupling and the late side
+  from a copy with the clock nets' coupling doubled, and repairs setup and
+  hold with 3 ps of margin, in up to two rounds. For a hold check between
+  registers this is the whole bound, since a hold check reads only the
+  capturing clock late. Setup repair reads the launching clock late and the
+  capturing clock early with their coupling, and the data nominally, so that
+  it keeps the sign-off's setup while hold buffers go in, but not the setup
+  under the bound (M2). New cells are legalized with a site of padding, so
+  that they leave the neighbors' pins reachable.
+- Corner repair in the route stage. The route stage checks the die for
+  corners between two nets, routes both nets again with a wider rule where a
+  corner survives a round, and fails on a corner that remains.
+
+The hold buffers are the main cost. Release 1.3's grade has 574, and the
+limit is 933. About 458 endpoints fail hold at FF under the bound, 337 of them
+SRAM inputs that need about 29 ps each, so one buffer each would exceed the
+limit. The clock spacing must take part of the loss before the buffers do,
+and the SRAM inputs' loss must be cut at its source. An ``HB1xp67`` takes
+0.058 um2, and the area (5,629.3 um2 against 5,800.7 um2) and leakage
+(0.471 mW against 0.997 mW) keep room for several hundred. The flavor order
+moves swaps from SLVT to LVT, which lowers the leakage at SS and costs setup,
+and the 15 ps margin before the route pays for that.

@@ -307,3 +307,25 @@ standard-cell area plus the SRAMs.
      - not rerun
      - not rerun
      - :doc:`coupling_bound`
+   * - grade under the bound, run A
+     - uncommitted, before cbe7257 (placement of 6ef8c9e)
+     - 5
+     - ECO round; first round done, second round killed by the kernel's memory limit
+     - -19.3 after the first round, in the repair's reading (late side nominal, ports at the reference register)
+     - not read
+     - -8.9 ps at FF in the same reading
+     - not read
+     - not read
+     - not read
+     - :doc:`grade-1200-bound`
+   * - grade under the bound, run B
+     - uncommitted, before cbe7257 (placement of 6ef8c9e)
+     - 5
+     - ECO round; first round done, stopped in the second
+     - -25.5 after the first round, in the repair's reading (clock nets doubled late, ports at the reference register)
+     - not read
+     - -21.9 ps at FF in the same reading; 943 hold buffers
+     - not read
+     - not read
+     - not read
+     - :doc:`grade-1200-bound`

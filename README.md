@@ -11,6 +11,66 @@ one pin list: 1.0 GHz (release 1.2's ECO 1 block) and 1.2 GHz.
 
 ![Routed 1.2 GHz grade of release 1.3](runs/release-1.3-1200.png)
 
+## Toward release 1.4: the grade under the coupling bound
+
+Release 1.3 is still the signed-off release. The sign-off grounds every
+coupling capacitor once and analyzes no crosstalk, so the grade's thin margins
+(+4.3 ps of setup at SS, +2.7 ps of hold at FF) say nothing about a neighbor
+that switches against a path. `make coupling-bound` now times a routed block
+under a worst-case coupling bound: early paths read the extraction with every
+coupling capacitor removed, late paths with it doubled, the outside of every
+port stays at the nominal mean clock arrival, and the halo seams are timed flat
+with three instances ([runs/coupling_bound.rst](runs/coupling_bound.rst)). It
+fails the grade below 0 ps and only reports ECO 1's block.
+
+| Block (check at 39aa01b, blocks rebuilt at 6ef8c9e) | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
+|---|---|---|---|
+| 1.0 GHz ECO 1 block | +49.2 / -137.7 ps (66 endpoints, TNS -2,490.7 ps) | -0.6 / -24.7 ps (408 endpoints) | +11.0 ps |
+| 1.2 GHz grade of release 1.3 | -4.9 / -234.3 ps (535 endpoints, TNS -25,763.2 ps) | -0.6 / -36.4 ps (459 endpoints) | -7.3 ps |
+
+The nominal column keeps every coupling capacitor, where the sign-off drops
+those under 0.1 fF, and reads the ports against the mean arrival rather than
+a reference register, so it differs from the sign-off's figures. OpenSTA's
+`read_spef -coupling_reduction_factor` takes every factor but 0 as 1, so the
+bound is read from a copy of the extraction with the coupling doubled; a
+reading with the factor of 2 gave the grade -12.3 ps of setup, the early side
+only.
+
+Done so far, each at its cause (the review table is
+[doc/design_review.rst](doc/design_review.rst), K1 to K6 and M1 to M12):
+
+- K1: the check above, and the plan's section "Closing under the coupling
+  bound" in [doc/plan.rst](doc/plan.rst), with the budget by class.
+- K3: every setup repair of the grade runs without SLVT before it runs with
+  every flavor (`flow/vt_order.tcl`); the repair after the tree now makes
+  2,899 swaps to LVT first.
+- K4: every run time below names the machine and what ran beside it.
+- K5 and K6: the check lists the north input and the read-data select as
+  classes of their own, nominally and under the bound.
+- The grade's ECO round repairs on the bound's parasitics (clock nets doubled
+  on the late side), in up to two rounds.
+
+Open:
+
+- The grade is not rebuilt under the bound. Four first rebuilds
+  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst)) found the ECO
+  round's faults: its ports are timed against the reference register, about
+  25 ps too hard at FF for an input (M1), its hold repair does not guard setup
+  under the bound (M2), it needs 943 to 1,069 hold buffers against the limit
+  of 933 (M6), and its incremental route stops on one flop's scan-enable pin
+  (DRT-1231) and routes the whole block again. Leaf spacing on M4 to M7 did
+  not cut the clock's coupling.
+- Setup at SS under the bound misses by 234.3 ps on the grade and by 137.7 ps
+  on ECO 1's block. The attempts that the plan lists are not yet made.
+- At HEAD the grade's flow has changed and its views and record are still
+  release 1.3's, so `make signoff` at HEAD rebuilds a grade that the
+  committed views do not match. `signoff/pending` lists the views, the
+  record and the bound for the grade.
+- ECO 1's block fails the bound (the table above). Its base layers are fixed,
+  so a fix is a later metal-only job.
+- K2, the corner repair in the route stage by the database's names, is
+  described in [runs/rule_check.rst](runs/rule_check.rst).
+
 ## Release 1.3
 
 Release 1.3 adds a 1.2 GHz speed grade, `tamworth_rms_1200`, beside release
@@ -23,7 +83,8 @@ stay buildable and signed off at HEAD beside it.
 
 Release 1.3 is commit 9669119, and it is signed off: a clean checkout of
 exactly that commit, with an empty build folder, ran `make signoff` to exit 0
-in 2 h 27 min 33 s and then `signoff run ... --release` on the three
+in 2 h 27 min 33 s (15 cores and 48 GB, its two chains side by side at 10 and
+5 threads; what else ran on the machine then was not recorded) and then `signoff run ... --release` on the three
 configurations, each to `SIGNOFF PASS` with nothing pending: `tamworth_rms`
 (29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (30
 passed), with the own checks passing on both hand-off blocks (11 of 11 on
@@ -338,12 +399,19 @@ router's result depends on it:
 
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release then runs
 `signoff run ... --release` on the three configurations on the same build.
-In the release 1.3 run (clean checkout of 9669119) the 1.0 GHz chain took
-2 h 0 min 45 s: the base 55 min to GDS, ECO 1 10 min, ECO 1's hand-off 16, the
+In the release 1.3 run (clean checkout of 9669119, on a machine of 15 cores
+and 48 GB, with the two chains side by side at 10 and 5 threads and no record
+of what else ran) the 1.0 GHz chain took 2 h 0 min 45 s: the base 55 min to GDS, ECO 1 10 min, ECO 1's hand-off 16, the
 two sign-offs 12 each and the own checks with the floorplan check 13.5. The
 grade's chain took 2 h 27 min 33 s and set the time of the whole target: 98
 min to GDS, 15.5 for the hand-off, 20 for the sign-off and 13 for the own
-checks ([runs/release-1.3.rst](runs/release-1.3.rst)).
+checks ([runs/release-1.3.rst](runs/release-1.3.rst)). A second clean-checkout
+run of the same commit with `NUM_CORES=10` took 4 h 50 min (17,407 s), on a
+machine whose other load was not recorded, so these times hold only for an
+otherwise idle machine of that size. The base's chain at 6ef8c9e took
+1 h 33 min to ECO 1's hand-off at 10 threads, beside the grade's build to GDS
+at 5 threads (1 h 48 min) and, for most of that time, another grade run at 5
+threads and checks at 4 threads.
 
 ```
 make checks GRADE=1200
