@@ -603,7 +603,9 @@ the reason for none) and the test or run that covers it.
        reads at -0.2 ps on release 1.3.
      - serious
      - Open. The repair must hold the outside at the nominal mean arrival, as
-       the check does.
+       the check does. An input delay can't be a number per corner in a
+       session that holds both corners, so the repair needs a session per
+       corner, as the check has.
      - ``make coupling-bound`` after the ECO round against the repair's own
        figures.
    * - M2
