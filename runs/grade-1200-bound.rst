@@ -48,10 +48,12 @@ A         Flavor order; 15 ps of setup margin in the  ECO round, first round don
 B         A, with the late side read from a copy      ECO round, first round done, stopped in    422 hold buffers in round 1; routed every
           with the clock nets' coupling doubled       the second round                           net again (DRT-1231); after it setup
                                                                                                  -25.5 ps, hold -21.9 ps
-C         B, with the trunk rule at three times the   ECO round, first round                     Clock coupling 664.4 fF against 701.2 fF;
-          spacing and a leaf rule at twice, on M4 to                                             before the round +0.9 ps went to -4.2 ps
-          M7                                                                                     of setup and -55.2 to -61.4 ps of hold;
-                                                                                                 551 hold buffers in round 1
+C         B, with the trunk rule at three times the   ECO round, first round done, second        Clock coupling 664.4 fF against 701.2 fF;
+          spacing and a leaf rule at twice, on M4 to  round running at the time of writing       before the round -4.2 ps of setup and
+          M7                                                                                     -61.4 ps of hold; 551 hold buffers and
+                                                                                                 1,115 cells changed in round 1, 4,544 nets
+                                                                                                 routed again; after it -40.4 ps and
+                                                                                                 -41.8 ps
 D         B, with a site of padding beside each new   ECO round, routing every net again         The same pin as in A and B stopped the
           cell of the ECO round                       (DRT-1231)                                 incremental route
 ========  ==========================================  =========================================  ==========================================
@@ -99,7 +101,10 @@ kit's spacing, and the trunk's three times the spacing leaves its neighbors on
 the same tracks as twice does (M7 in :doc:`../doc/design_review`). Its own
 route then read worse than run B's before the round (-4.2 ps of setup and
 -61.4 ps of hold), and its hold repair put in 551 buffers, so the spacing as
-tried is no fix.
+tried is no fix. Its first round's incremental route went through without
+DRT-1231, and still took setup in the repair's reading from -4.2 to -40.4 ps
+while hold only rose from -61.4 to -41.8 ps, so the round does not converge
+as it stands.
 
 In runs A, B and D the first round's incremental route stopped on the same pin:
 
