@@ -99,3 +99,14 @@ clean clone of commit 92c28d8 with an empty HOME ran ``.ci/run`` at nice 5
 with the default 8 threads: 4 passed, 0 failed, in 831 s (13 min 51 s). The
 grade's fill stage at 5 threads and the 1.0 GHz own checks ran on the same
 15 cores meanwhile.
+
+Repeat on 2069564
+-----------------
+
+With the coupling-bound check and the grade's steps for the bound merged, a
+clean clone of commit 2069564 with an empty HOME ran ``.ci/run`` at nice 5
+with the default 8 threads: 4 passed, 0 failed, in 19 min 15 s. The flow lane
+took 1,151 s and the function lane 271 s. A 1.0 GHz base build at 10 threads,
+a grade ECO round at 5 threads and a router session at 4 threads ran on the
+same 15 cores meanwhile, about 27 threads in all, so the flow lane ran 40%
+slower than on 92c28d8. The change touches no step that CI runs.
