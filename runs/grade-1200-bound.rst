@@ -118,6 +118,15 @@ to -19.3 ps of setup and run B from +0.9 to -25.5 ps, and takes 35 minutes.
 A site of padding beside the new cells (run D) did not change it, so the
 cause is not a new cell's neighbor. It is open.
 
+The 1.0 GHz base
+----------------
+
+The new steps are set for the grade alone. A clean clone of b77c422 ran
+``make finish NUM_CORES=10`` in 1 h 9 min 32 s, beside run C and two checks,
+and its ``6_final.def``, ``6_final.v`` and ``6_final.spef`` equal those of
+the build of 6ef8c9e line for line, dates aside. ECO 1 is made from that
+database with scripts that did not change, and was not run again.
+
 What was not run
 ----------------
 
