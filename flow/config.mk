@@ -87,17 +87,20 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_after.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/legalize.tcl
+# The detailed router leaves line ends of two nets on adjacent M2 and M3 tracks with their corners
+# 19.7 nm apart, against the kit's 20 nm, and does not count them. The grade checks the die after the
+# detailed route and after the ECO round's own route, and repairs them. The 1.0 GHz base keeps the
+# route that it was signed off with, so it sets neither variable.
+ifeq ($(GRADE),1200)
+export ROUTE_CORNER_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_after.tcl
+endif
 
 # ECO round and fill
 # The round repairs hold with 5 ps of margin, on extracted wires that read the same worst hold as the
 # sign-off's.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 5
-# The grade's round also routes again the nets whose line ends the router left 19.7 nm apart at
-# their corners. The 1.0 GHz base keeps the route that it was signed off with.
-ifeq ($(GRADE),1200)
-export ROUTE_CORNER_REPAIR = 1
-endif
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl

@@ -163,4 +163,5 @@ if {$changed > 0} {
 # Repair the corners that the router leaves between two nets, where the grade asks for it
 if {[info exists ::env(ROUTE_CORNER_REPAIR)] && $::env(ROUTE_CORNER_REPAIR)} {
   source [file join [file dirname [info script]] corner_repair.tcl]
+  corner_repair 5_3_eco
 }
