@@ -559,11 +559,15 @@ the reason for none) and the test or run that covers it.
      - The corner repair looked nets up by unescaped names and skipped every
        net with an index, and it ran after the detailed route's end.
      - moderate
-     - The route stage checks the die for corners between two nets after its
-       own detailed route and after the ECO round's, by the database's names,
-       gives a surviving pair a wider rule before the next round, and fails on
-       a corner that remains (``flow/corner_repair.tcl``).
-     - runs/corner_repair.rst and ``make rule-check``.
+     - The grade's route stage checks the die for corners between two nets
+       after its own detailed route and after the ECO round's, by the
+       database's escaped names, routes both nets again with a blocking wire
+       at a corner that survives a round, and fails on a corner that remains
+       after three rounds (``flow/corner_repair.tcl``). On the routed
+       database of the rebuild of release 1.3's grade it went from 18 corners
+       to 0 in 2 rounds. With no round it stops with 18 left
+       (``tests/cases/corner_repair_no_rounds.tcl``).
+     - The route stage's hook. No whole grade build has run with it yet.
    * - K3
      - Setup repair tried the fastest flavor first, so a path that LVT closes
        took SLVT (8.13% SLVT, 1.11% LVT against the plan's 5 to 10% and 20 to

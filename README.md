@@ -41,6 +41,11 @@ Done so far, each at its cause (the review table is
 
 - K1: the check above, and the plan's section "Closing under the coupling
   bound" in [doc/plan.rst](doc/plan.rst), with the budget by class.
+- K2: the grade's route stage checks the die for corners between two nets
+  after its own detailed route and after the ECO round's, by the database's
+  escaped names, blocks a corner that survives a round and fails on one that
+  remains. On the routed database of release 1.3's rebuilt grade it took 18
+  corners to 0 in 2 rounds; no whole grade build has run with it yet.
 - K3: every setup repair of the grade runs without SLVT before it runs with
   every flavor (`flow/vt_order.tcl`); the repair after the tree now makes
   2,899 swaps to LVT first.
@@ -68,8 +73,6 @@ Open:
   record and the bound for the grade.
 - ECO 1's block fails the bound (the table above). Its base layers are fixed,
   so a fix is a later metal-only job.
-- K2, the corner repair in the route stage by the database's names, is
-  described in [runs/rule_check.rst](runs/rule_check.rst).
 
 ## Release 1.3
 
