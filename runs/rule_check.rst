@@ -268,3 +268,14 @@ escaped, so it found neither side of these corners and did not count them.
 This is a fault of the repair script, found by this check after the grade's
 closing build. Mending it changes the grade's build and its committed views,
 so it was not made in release 1.3; it is listed in the README.
+
+Since then the grade checks and repairs the corners in the route stage's own
+hook, after its detailed route, and again after the ECO round's route
+(``flow/detail_route_after.tcl``, ``flow/corner_repair.tcl``). It finds the
+nets by the database's escaped names, routes both nets of every corner again,
+puts a blocking wire at a corner that survives a round before the next, and
+stops the stage on a corner that remains after three rounds. On the detailed
+route of the rebuild of release 1.3's grade (6ef8c9e) it found 18 corners
+between two nets and left none after two rounds. A run with no round stops
+with the 18 listed (``tests/cases/corner_repair_no_rounds.tcl``). No whole
+grade build and no whole-block ``make rule-check`` has run with it yet.
