@@ -5,6 +5,7 @@ cd [file dirname [file dirname $script]]
 source tests/corner_liberty.tcl
 source tests/case_text.tcl
 source flow/coupled_parasitics.tcl
+source flow/fixed_arrival.tcl
 
 set odb [file normalize [expr {[info exists ::env(BOUND_ODB)] ? $::env(BOUND_ODB) : "build/flow/results/6_final.odb"}]]
 set out [file normalize [expr {[info exists ::env(BOUND_OUT)] ? $::env(BOUND_OUT) : "build/coupling_bound"}]]
@@ -115,77 +116,25 @@ if {$step eq "time"} {
     puts "coupling_bound: $name: parasitics from $spef"
   }
 
-  # Count the port delays of each clock that are held at the fixed arrival
-  set shifted [dict create]
-
-  # Put a port delay at the fixed arrival of its clock
-  # The words from at_mean_arrival carry -mean_arrival in place of -reference_pin. The arrival is added
-  # to an input delay and taken from an output delay, and any other delay passes unchanged.
-  proc shift_port_delay {command sign words} {
-    set index [lsearch -exact $words -mean_arrival]
-    if {$index < 0} {
-      return [::bound_$command {*}$words]
-    }
-    set arrival [lindex $words $index+1]
-    set words [lreplace $words $index $index+1]
-    set positions {}
-    for {set position 0} {$position < [llength $words]} {incr position} {
-      set word [lindex $words $position]
-      if {$word in {-clock -reference_pin}} {
-        incr position
-      } elseif {![string match -* $word] || [string is double -strict $word]} {
-        lappend positions $position
-      }
-    }
-    if {[llength $positions] != 2} {
-      error "$command $words: cannot find the delay and the ports"
-    }
-    set position [lindex $positions 0]
-    lset words $position [expr {[lindex $words $position] + $sign * $arrival}]
-    dict incr ::shifted "[lindex $words [expr {[lsearch -exact $words -clock] + 1}]] $command"
-    return [::bound_$command {*}$words]
-  }
-
-  # Replace at_mean_arrival each time the sign-off's file defines it
-  proc fixed_arrival {command code result operation} {
-    if {[file normalize [lindex $command end]] ne "/opt/signoff/sdc.tcl"} {
-      return
-    }
-    proc ::at_mean_arrival {clock} {
-      if {![dict exists $::fixed_means $clock]} {
-        error "no fixed arrival for the clock $clock"
-      }
-      return [list -clock $clock -mean_arrival [dict get $::fixed_means $clock]]
-    }
-  }
-
   if {$variant ne "reference"} {
     set means [read_pairs $means_file]
-    set ::fixed_means [dict create]
+    set fixed [dict create]
     foreach clock {clk ring_clk} {
-      dict set ::fixed_means $clock [dict get $means ${clock}_mean]
+      dict set fixed $clock [dict get $means ${clock}_mean]
       puts [format "coupling_bound: %s: ports of %s at its nominal mean arrival, %.2f ps" $name $clock \
         [dict get $means ${clock}_mean]]
     }
-    rename set_input_delay ::bound_set_input_delay
-    rename set_output_delay ::bound_set_output_delay
-    proc set_input_delay {args} {
-      shift_port_delay set_input_delay 1 $args
-    }
-    proc set_output_delay {args} {
-      shift_port_delay set_output_delay -1 $args
-    }
-    trace add execution source leave fixed_arrival
+    hold_ports_at $fixed
   }
   if {[catch {read_sdc constraints/$mode.sdc} message]} {
     give_up "constraints/$mode.sdc: $message"
   }
   set_propagated_clock [all_clocks]
   if {$variant ne "reference"} {
-    if {[dict size $shifted] == 0} {
+    if {[dict size $::fixed_shifted] == 0} {
       give_up "no port delay was put at a fixed arrival"
     }
-    dict for {key count} $shifted {
+    dict for {key count} $::fixed_shifted {
       puts "coupling_bound: $name: $count $key commands at the fixed arrival"
     }
   }
