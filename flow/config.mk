@@ -105,12 +105,14 @@ export ECO_HOLD_MARGIN = 5
 # 1.2 GHz grade closure under the coupling bound
 # Setup repair takes LVT before SLVT in every stage, and the global route's repair keeps 15 ps of setup
 # for what the bound takes at SS. The ECO round repairs the routed block on wires extracted with every
-# coupling capacitor, read without the coupling for early paths and with the clock nets' coupling
-# doubled for late ones, in up to two rounds.
+# coupling capacitor: hold under the bound in a session for each corner, FF then SS, with the ports
+# at the nominal mean clock arrival and at most 933 hold buffers in the block, then setup and hold as
+# the sign-off reads the wires, in up to two rounds.
 ifeq ($(GRADE),1200)
 export VT_ORDER = 1
 export ROUTE_SETUP_MARGIN = 15
-export ECO_COUPLING_BOUND = clock
+export ECO_COUPLING_BOUND = corners
+export ECO_HOLD_BUFFER_LIMIT = 933
 export ECO_ROUNDS = 2
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 3

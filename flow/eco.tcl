@@ -4,6 +4,7 @@
 # ECO_EDITS the round applies those edits, otherwise it repairs what the extracted wires show.
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] vt_order.tcl]
+source [file join [file dirname [info script]] eco_edits.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
@@ -24,9 +25,16 @@ read_guides $::env(RESULTS_DIR)/route.guide
 # the same way or the other way would act. The copy doubles the clock nets only (clock) or every net
 # (every). OpenSTA's read_spef takes every -coupling_reduction_factor but 0 as 1, so the doubling is
 # written into the copy.
+#
+# With corners, this session reads the extraction once, as the sign-off does, and repairs to it; hold
+# under the bound (every net doubled) is repaired first in a session for each corner
+# (flow/eco_corner.tcl), FF then SS, with every port's outside at this session's nominal mean clock
+# arrival of that corner, and their edits are applied here. In a session that holds both corners the
+# port delays refer to a register whose arrival the bound moves on the data side, which made the
+# inputs' hold about 25 ps too hard at FF.
 set ::eco_bound [expr {[info exists ::env(ECO_COUPLING_BOUND)] ? $::env(ECO_COUPLING_BOUND) : ""}]
-if {$::eco_bound ni {"" clock every}} {
-  error "eco: ECO_COUPLING_BOUND is clock, every or empty, not $::eco_bound"
+if {$::eco_bound ni {"" clock every corners}} {
+  error "eco: ECO_COUPLING_BOUND is clock, every, corners or empty, not $::eco_bound"
 }
 if {$::eco_bound ne ""} {
   source [file join [file dirname [info script]] coupled_parasitics.tcl]
@@ -47,6 +55,18 @@ proc eco_extract {spef} {
     foreach corner $::env(CORNERS) {
       read_spef -corner $corner $spef
     }
+    return
+  }
+
+  # Read the extraction once and write the late copy for the sessions of each corner
+  if {$::eco_bound eq "corners"} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    set_propagated_clock [all_clocks]
+    set late [file rootname $spef]_late.spef
+    lassign [scale_coupling $spef $late * 2.0] scaled count ground coupling
+    puts [format "eco: late parasitics with %d coupling capacitors of %.1f fF doubled on %d nets" $count $coupling $scaled]
     return
   }
 
@@ -82,6 +102,52 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 set_propagated_clock [all_clocks]
 puts [format "eco: before the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Run the hold repair of each corner under the bound, FF then SS, and apply their edits
+# Each session starts from the database that the one before it wrote, and names the hold buffers
+# that it adds as the flow does, so the block counts them against ECO_HOLD_BUFFER_LIMIT.
+proc eco_corner_session {name corner input output edits {report_only 0}} {
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  set flow_corner [dict get [dict create SS $slow FF $fast] $corner]
+  # The routed constraints name a reference register; the sign-off's helper gives the mean itself
+  if {[info commands ::mean_clock_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set means {}
+  foreach clock {clk ring_clk} {
+    lappend means $clock [format %.3f [mean_clock_arrival $clock $flow_corner]]
+  }
+  puts "eco: $name at $corner, ports at the nominal mean arrivals $means"
+  set ::env(ECO_CORNER) $corner
+  set ::env(ECO_IN) $input
+  set ::env(ECO_MEANS) $means
+  set ::env(ECO_SPEF) $::eco_spef
+  set ::env(ECO_SPEF_LATE) [file rootname $::eco_spef]_late.spef
+  set ::env(ECO_OUT) $output
+  set ::env(ECO_OUT_EDITS) $edits
+  set ::env(ECO_REPORT_ONLY) $report_only
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -exit -no_init -threads $::env(NUM_CORES) [file join [file dirname $::eco_script] eco_corner.tcl] \
+    >@ stdout 2>@ stderr
+}
+proc eco_corner_repair {round} {
+  set folder $::env(RESULTS_DIR)/eco_corners
+  file mkdir $folder
+  set input $folder/round_${round}_in.odb
+  write_db $input
+  foreach corner {FF SS} {
+    eco_corner_session "round $round hold repair" $corner $input $folder/round_${round}_$corner.odb \
+      $folder/round_${round}_$corner.tcl
+    set input $folder/round_${round}_$corner.odb
+  }
+  foreach corner {FF SS} {
+    source $folder/round_${round}_$corner.tcl
+    puts "eco: round $round, applied the edits of $corner"
+  }
+}
+set ::eco_script [info script]
+set ::eco_spef $spef
+
 # Repair and route again, up to ECO_ROUNDS times while a slack stays below zero
 # Under the coupling bound a repaired net's estimated wire can read better than its routed one.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
@@ -110,6 +176,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     source $::env(ECO_EDITS)
     puts "eco: edits from $::env(ECO_EDITS)"
   } else {
+    if {$::eco_bound eq "corners"} {
+      eco_corner_repair $round
+    }
     repair_design_helper
     if {[info exists ::env(ECO_SETUP_MARGIN)]} {
       repair_timing_helper -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -205,8 +274,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: nothing to fix"
     break
   }
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  # With corners the next round's sessions judge the bound, and stop when they change nothing
+  if {$::eco_bound ne "corners" && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     break
+  }
+}
+
+# Report the bound at each corner on the routed result
+if {$::eco_bound eq "corners"} {
+  set folder $::env(RESULTS_DIR)/eco_corners
+  write_db $folder/final.odb
+  foreach corner {FF SS} {
+    eco_corner_session "routed result" $corner $folder/final.odb "" "" 1
   }
 }
 
