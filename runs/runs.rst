@@ -329,3 +329,14 @@ standard-cell area plus the SRAMs.
      - not read
      - not read
      - :doc:`grade-1200-bound`
+   * - corner repair, 1.2 GHz grade
+     - 6ef8c9e's route stage database, repaired at 6fde342
+     - 5
+     - route stage's hook in a session on a copy, at 4 threads; whole-block rule check
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 150 router markers with 18 corners of two nets, then 132 with none
+     - n/a
+     - :doc:`corner_repair`
