@@ -963,8 +963,9 @@ Budget by class
 
 Hold is the grade's first target under the bound, because a slower clock does
 not recover it. Each class below has its budget at FF and the means that the
-flow spends on it. A hold buffer that adds d at FF adds about 1.9 d at SS
-(``HB1xp67`` on RVT at its smallest load: 11.6 ps at FF, 22.5 ps at SS).
+flow spends on it. A hold buffer that adds d at FF adds about 2 d at SS
+(``HB4xp67`` on RVT, which hold repair takes for its delay per area, at its
+smallest load: 33.8 ps at FF, 67.1 ps at SS).
 
 =====================  ===========================  =========================================
 Class                  Bound hold at FF to close    Means
@@ -1026,9 +1027,7 @@ How the flow closes
 ^^^^^^^^^^^^^^^^^^^
 
 The grade's settings in ``flow/config.mk`` add these steps to the 1.0 GHz
-flow. The first rebuilds with them are recorded in
-``runs/grade-1200-bound.rst``, and the faults that the reading of this section
-found in the repair (M1, M2 and M6 in :doc:`design_review`) are still open.
+flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
 
 - Flavor order. Every setup repair runs first with SLVT barred and then with
   every flavor (``flow/vt_order.tcl``), so a path that LVT, sizing or
@@ -1038,26 +1037,36 @@ found in the repair (M1, M2 and M6 in :doc:`design_review`) are still open.
 - Clock spacing. ``CLOCK_TRUNK_SPACING`` and ``CLOCK_LEAF_SPACING`` set the
   trunk's and the leaves' spacing on M4 to M7 (twice the kit's and none by
   default).
-- Repair under the bound. The ECO round extracts the routed block with every
-  coupling capacitor, reads the early side without coupling and the late side
-  from a copy with the clock nets' coupling doubled, and repairs setup and
-  hold with 3 ps of margin, in up to two rounds. For a hold check between
-  registers this is the whole bound, since a hold check reads only the
-  capturing clock late. Setup repair reads the launching clock late and the
-  capturing clock early with their coupling, and the data nominally, so that
-  it keeps the sign-off's setup while hold buffers go in, but not the setup
-  under the bound (M2). New cells are legalized with a site of padding, so
-  that they leave the neighbors' pins reachable.
+- Hold repair under the bound, a corner at a time. The ECO round extracts the
+  routed block with every coupling capacitor and writes a copy with every
+  coupling capacitor doubled. A session of its own for each corner, FF then
+  SS (``flow/eco_corner.tcl``), loads that corner alone, reads the early side
+  without coupling and the late side from the copy, holds every port's outside
+  at the nominal mean clock arrival of that corner, as ``make coupling-bound``
+  does, and repairs hold with 3 ps of margin, adding hold buffers only up to
+  933 in the block. A port delay can't be a number per corner in a session that
+  holds both corners, and with the constraints' reference register the bound
+  moved the outside with the clock on the data side, which made the inputs'
+  hold about 25 ps too hard at FF and the outputs' too kind (M1). Each session
+  writes its netlist edits (``flow/eco_edits.tcl``), and the round applies them
+  to its own database.
+- Repair as the sign-off reads the wires. The round then reads the extraction
+  once at both corners and repairs setup and hold with 3 ps of margin, so the
+  hold buffers keep the sign-off's setup. Setup under the bound at SS is not
+  guarded (M2): it misses by far more than a hold buffer costs (below).
+- Up to two rounds, each legalizing only new and resized cells and routing
+  their nets again, and a last reading of the bound at each corner.
 - Corner repair in the route stage. The route stage checks the die for
-  corners between two nets, routes both nets again with a wider rule where a
-  corner survives a round, and fails on a corner that remains.
+  corners between two nets, routes both nets again, puts a blocking wire over
+  a corner that survives a round, and fails on a corner that remains
+  (``runs/corner_repair.rst``).
 
 The hold buffers are the main cost. Release 1.3's grade has 574, and the
 limit is 933. About 458 endpoints fail hold at FF under the bound, 337 of them
 SRAM inputs that need about 29 ps each, so one buffer each would exceed the
 limit. The clock spacing must take part of the loss before the buffers do,
-and the SRAM inputs' loss must be cut at its source. An ``HB1xp67`` takes
-0.058 um2, and the area (5,629.3 um2 against 5,800.7 um2) and leakage
+and the SRAM inputs' loss must be cut at its source. An ``HB4xp67`` takes
+0.102 um2, and the area (5,629.3 um2 against 5,800.7 um2) and leakage
 (0.471 mW against 0.997 mW) keep room for several hundred. The flavor order
 moves swaps from SLVT to LVT, which lowers the leakage at SS and costs setup,
 and the 15 ps margin before the route pays for that.

@@ -6,7 +6,8 @@
 # arrival that ECO_MEANS gives for this corner ({clock ps ...}), and the bound's parasitics: the early
 # paths from ECO_SPEF with the coupling removed and the late ones from ECO_SPEF_LATE. It repairs hold
 # with ECO_HOLD_MARGIN ps of margin, adds at most enough hold buffers to reach ECO_HOLD_BUFFER_LIMIT in
-# the block, and writes the database to ECO_OUT and its edits to ECO_OUT_EDITS.
+# the block, repairs setup under the bound where ECO_SETUP_UNDER_BOUND names the corner, and writes the
+# database to ECO_OUT and its edits to ECO_OUT_EDITS. With ECO_REPORT_ONLY it only reports.
 
 set here [file dirname [file normalize [info script]]]
 source [file join [file dirname $here] tests corner_liberty.tcl]
@@ -76,6 +77,14 @@ if {$allowed > 0 && [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   puts "$label: no repair, $allowed hold buffers left under the limit"
 }
 report_bound $label "after the repair"
+
+# Repair setup under the bound too, where ECO_SETUP_UNDER_BOUND names this corner
+# The flavor order of the flow holds: SLVT comes last.
+if {[info exists ::env(ECO_SETUP_UNDER_BOUND)] && $corner in $::env(ECO_SETUP_UNDER_BOUND)} {
+  source [file join $here vt_order.tcl]
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  report_bound $label "after the setup repair"
+}
 
 # Write the edits and the database
 set counts [eco_write_edits $snapshot $::env(ECO_OUT_EDITS)]
