@@ -103,8 +103,9 @@ set_propagated_clock [all_clocks]
 puts [format "eco: before the round, setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Run the hold repair of each corner under the bound, FF then SS, and apply their edits
-# Each session starts from the database that the one before it wrote, and names the hold buffers
-# that it adds as the flow does, so the block counts them against ECO_HOLD_BUFFER_LIMIT.
+# Each session reads the round's database and its extraction, then applies the edits of the sessions
+# before it, so that the nets that they leave alone keep their extracted wires. The hold buffers are
+# named as the flow names them, so the block counts them against ECO_HOLD_BUFFER_LIMIT.
 proc eco_corner_session {name corner input output edits {report_only 0}} {
   set slow [lindex $::env(CORNERS) 0]
   set fast [lindex $::env(CORNERS) end]
@@ -135,11 +136,13 @@ proc eco_corner_repair {round} {
   file mkdir $folder
   set input $folder/round_${round}_in.odb
   write_db $input
+  set ::env(ECO_EDITS_BEFORE) {}
   foreach corner {FF SS} {
     eco_corner_session "round $round hold repair" $corner $input $folder/round_${round}_$corner.odb \
       $folder/round_${round}_$corner.tcl
-    set input $folder/round_${round}_$corner.odb
+    lappend ::env(ECO_EDITS_BEFORE) $folder/round_${round}_$corner.tcl
   }
+  set ::env(ECO_EDITS_BEFORE) {}
   foreach corner {FF SS} {
     source $folder/round_${round}_$corner.tcl
     puts "eco: round $round, applied the edits of $corner"

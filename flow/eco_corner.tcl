@@ -45,6 +45,16 @@ set_propagated_clock [all_clocks]
 read_spef -min -coupling_reduction_factor 0 $::env(ECO_SPEF)
 read_spef -max $::env(ECO_SPEF_LATE)
 
+# Apply the edits of the corners repaired before this one
+# They come after the parasitics, so that every net that they leave alone keeps its extracted wires
+# and the SPEF is read against the netlist that it was written from.
+if {[info exists ::env(ECO_EDITS_BEFORE)]} {
+  foreach edits $::env(ECO_EDITS_BEFORE) {
+    source $edits
+    puts "$label: applied $edits"
+  }
+}
+
 # Count what fails and the hold buffers that the block has
 proc hold_buffers {} {
   set count 0
@@ -77,6 +87,39 @@ if {$allowed > 0 && [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   puts "$label: no repair, $allowed hold buffers left under the limit"
 }
 report_bound $label "after the repair"
+
+# Take out the new hold buffers beyond the limit, those with the most hold slack through them first
+# The repair's -max_buffer_percent counts its insertions, not the cells, and let 429 cells in where
+# 422 were allowed.
+proc trim_hold_buffers {label limit cells_before} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[hold_buffers] > $limit} {
+    set best ""
+    set best_slack ""
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![regexp {^hold[0-9]+$} $name] || [dict exists $cells_before $name]} {
+        continue
+      }
+      set slack [get_property [get_pins $name/Y] slack_min]
+      if {$best eq "" || $slack > $best_slack} {
+        set best $name
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      error "$label: [hold_buffers] hold buffers and none of them new, against the limit of $limit"
+    }
+    remove_buffers [get_cells $best]
+    incr removed
+  }
+  if {$removed > 0} {
+    puts "$label: took out $removed new hold buffers to keep $limit"
+  }
+}
+trim_hold_buffers $label $::env(ECO_HOLD_BUFFER_LIMIT) [lindex $snapshot 0]
+report_bound $label "within the limit"
 
 # Repair setup under the bound too, where ECO_SETUP_UNDER_BOUND names this corner
 # The flavor order of the flow holds: SLVT comes last.
