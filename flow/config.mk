@@ -106,13 +106,15 @@ export ECO_HOLD_MARGIN = 5
 # Setup repair takes LVT before SLVT in every stage, and the global route's repair keeps 15 ps of setup
 # for what the bound takes at SS. The ECO round repairs the routed block on wires extracted with every
 # coupling capacitor: hold under the bound in a session for each corner, FF then SS, with the ports
-# at the nominal mean clock arrival and at most 933 hold buffers in the block, then setup and hold as
-# the sign-off reads the wires, in up to two rounds.
+# at the nominal mean clock arrival and at most 933 hold buffers in the block, the SS session also
+# repairs setup under the bound, then the round repairs setup and hold as the sign-off reads the wires,
+# in up to two rounds.
 ifeq ($(GRADE),1200)
 export VT_ORDER = 1
 export ROUTE_SETUP_MARGIN = 15
 export ECO_COUPLING_BOUND = corners
 export ECO_HOLD_BUFFER_LIMIT = 933
+export ECO_SETUP_UNDER_BOUND = SS
 export ECO_ROUNDS = 2
 export ECO_SETUP_MARGIN = 3
 export ECO_HOLD_MARGIN = 3

@@ -154,6 +154,7 @@ set ::eco_spef $spef
 # Repair and route again, up to ECO_ROUNDS times while a slack stays below zero
 # Under the coupling bound a repaired net's estimated wire can read better than its routed one.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set rerouted_all 0
 for {set round 1} {$round <= $rounds} {incr round} {
 
   # Note each cell's master, place and nets, to find what the round changes
@@ -268,6 +269,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
       detailed_route {*}$route_args
       set routed "every net routed again"
+      set rerouted_all 1
     }
     global_connect
     puts "eco: $changed cells added, resized or removed, $routed"
@@ -277,6 +279,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: nothing to fix"
     break
   }
+  # Stop after a route of every net
+  # The global router's incremental state no longer matches the wires then, and the next round's
+  # repair stopped on it (RSZ-0074, a net whose global route reached 1 of its 2 pins).
+  if {$rerouted_all} {
+    puts "eco: every net was routed again, so no further round"
+    break
+  }
+
   # With corners the next round's sessions judge the bound, and stop when they change nothing
   if {$::eco_bound ne "corners" && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     break
