@@ -271,6 +271,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set routed "every net routed again"
       set rerouted_all 1
     }
+    # Stop on a route that leaves violations
+    # In the grade's runs E and F the route of every net settled at 892 and 1,423 violations (shorts,
+    # end-of-line keep-outs and spacing), which the corner repair's router then reported again.
+    set report [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    if {$violations > 0} {
+      error "eco: the route left $violations violations ($routed), see $::env(REPORTS_DIR)/5_2_eco_drc.rpt"
+    }
     global_connect
     puts "eco: $changed cells added, resized or removed, $routed"
     eco_extract $spef
