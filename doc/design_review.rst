@@ -606,20 +606,25 @@ the reason for none) and the test or run that covers it.
        stopped at -21.9 ps on ``u_halo.east_pin_pixel[1]``, which the check
        reads at -0.2 ps on release 1.3.
      - serious
-     - Open. The repair must hold the outside at the nominal mean arrival, as
-       the check does. An input delay can't be a number per corner in a
-       session that holds both corners, so the repair needs a session per
-       corner, as the check has.
-     - ``make coupling-bound`` after the ECO round against the repair's own
-       figures.
+     - Fixed in the flow. The ECO round repairs hold under the bound in a
+       session for each corner (``flow/eco_corner.tcl``), which holds every
+       port's outside at the nominal mean arrival of that corner with the
+       check's own procedure (``flow/fixed_arrival.tcl``), and applies the
+       sessions' netlist edits (``flow/eco_edits.tcl``).
+     - On the grade's routed database before the round, the FF session read
+       -28.7 ps and 324 endpoints, as ``make coupling-bound`` read on the same
+       database (``runs/grade-1200-bound.rst``, run E).
    * - M2
      - Hold repair reads the data nominally on the late side, so a hold
        buffer on the north input can spend its setup under the bound
        (+57.7 ps) while its nominal setup (+153.3 ps) still allows it.
      - serious
-     - Open. Hold repair must guard setup under the bound, at least on the
-       port and SRAM-input classes.
-     - ``make coupling-bound`` after the ECO round.
+     - Partly fixed. The SS session repairs setup under the bound after the
+       FF session's hold buffers, so what they spend is bought back there
+       (run F: -139.2 to -39.9 ps in that session's reading, by resizing
+       alone). The hold repair itself still does not see setup at SS.
+     - ``make coupling-bound`` after the ECO round; no run has reached it
+       (``runs/grade-1200-bound.rst``, runs E and F).
    * - M3
      - The north input's window is thinner than the plan gave: with 3 ps of
        repair margin and whole hold buffers the usable band at FF is about
@@ -647,10 +652,14 @@ the reason for none) and the test or run that covers it.
        would take the grade from 574 to about 1,032 hold buffers against the
        limit of 933, and the SRAM inputs need 29 ps each.
      - serious
-     - Open. The grade's second rebuild put in 422 in its first ECO round.
-       The loss on the SRAM inputs must be cut at its source (SRAM clock
-       schedule, spacing on their nets), and the ECO must stop at the limit.
-       The SRAM figures rest on the typical-only view and are estimates.
+     - Partly fixed. The ECO round's hold repair stops at the limit: the
+       repair's own buffer limit counts insertions, not cells, so the round
+       takes out the new hold buffers beyond 933 with the most hold slack
+       through them. In run E the FF session put in 429, 7 came out, and
+       every endpoint kept +3.0 ps. The loss on the SRAM inputs is still not
+       cut at its source, and once the limit is reached a later round has no
+       buffers left. The SRAM figures rest on the typical-only view and are
+       estimates.
      - The sign-off's limit on hold buffers.
    * - M7
      - On M4 to M7 a wire stays on its track, so the trunk rule's three times
@@ -690,7 +699,10 @@ the reason for none) and the test or run that covers it.
      - Open. The plan lists the attempts (setup repair under the whole bound,
        spacing on the failing paths' nets, cloning ``fetch_word``, a grade
        patch that moves a padding stage into the adder trees), each to be
-       recorded with WNS and TNS under the bound.
+       recorded with WNS and TNS under the bound. The first ran in run F and
+       read -39.9 ps (TNS -103.5 ps) in its own session, and lost most of it
+       in the route of every net (-91.2 ps); the second (run G) has not
+       finished its route; the last two are not made.
      - runs/grade-1200-bound.rst.
    * - M12
      - The check's nominal figures keep every coupling capacitor and read the

@@ -1049,13 +1049,19 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
   moved the outside with the clock on the data side, which made the inputs'
   hold about 25 ps too hard at FF and the outputs' too kind (M1). Each session
   writes its netlist edits (``flow/eco_edits.tcl``), and the round applies them
-  to its own database.
+  to its own database. The SS session then repairs setup under the bound,
+  without SLVT first (``ECO_SETUP_UNDER_BOUND``), which buys back at SS what
+  the hold buffers spent there.
 - Repair as the sign-off reads the wires. The round then reads the extraction
   once at both corners and repairs setup and hold with 3 ps of margin, so the
-  hold buffers keep the sign-off's setup. Setup under the bound at SS is not
-  guarded (M2): it misses by far more than a hold buffer costs (below).
+  hold buffers keep the sign-off's setup.
 - Up to two rounds, each legalizing only new and resized cells and routing
-  their nets again, and a last reading of the bound at each corner.
+  their nets again, and a last reading of the bound at each corner. A round
+  whose route leaves a violation stops the stage, and a route of every net
+  (the fallback when the router stops on a pin) ends the rounds. The
+  incremental route has stopped on one scan-enable pin (DRT-1231) in every
+  rebuild so far, and the route of every net then left violations, so the
+  grade does not yet reach a final database.
 - Corner repair in the route stage. The route stage checks the die for
   corners between two nets, routes both nets again, puts a blocking wire over
   a corner that survives a round, and fails on a corner that remains

@@ -6,8 +6,8 @@ Release 1.3's grade meets the sign-off with +4.3 ps of setup at SS and
 setup at SS and -36.4 ps of hold at FF under the bound (:doc:`coupling_bound`,
 plan section "Closing under the coupling bound"). These runs are the first
 rebuilds of the grade with the flow's new steps for the bound. None of them
-reached a closing database, so none has a sign-off or a bound check of its
-own yet.
+reached a final database, so none has a sign-off or a bound check of its own
+yet. Runs A to D are from 2026-12-23, runs E to G from 2026-12-24.
 
 Each run used 5 threads on a machine of 15 cores and 48 GB, beside the other
 runs listed here, a rebuild of release 1.2's 1.0 GHz chain at 10 threads and
@@ -127,6 +127,16 @@ and its ``6_final.def``, ``6_final.v`` and ``6_final.spef`` equal those of
 the build of 6ef8c9e line for line, dates aside. ECO 1 is made from that
 database with scripts that did not change, and was not run again.
 
+On 2026-12-24 a clean clone of 1cf926a ran ``make signoff-1000`` (the 1.0
+GHz base, ECO 1, both hand-offs, both sign-offs, the own checks and the
+bound on ECO 1's block) at 10 threads from 00:33 to 02:50, beside the grade's
+runs: ``SIGNOFF PASS`` for ``tamworth_rms`` (29 passed) and
+``tamworth_rms_eco1`` (31 passed), own checks 11 of 11, every one of the 20
+figures of each in runs/signoff.csv equal to its rounding, and no committed
+file changed. ``make coupling-bound``, with its port delays now in
+``flow/fixed_arrival.tcl``, read ECO 1's block at -137.7 ps of setup at SS
+and -24.7 ps of hold at FF under the bound, as at 39aa01b.
+
 What was not run
 ----------------
 
@@ -134,3 +144,154 @@ No run reached a final database, so there is no sign-off, bound check, Vt
 mix, power or hold buffer count of a routed block with these steps. Run A's
 second round was killed when four routers and two checks used the 48 GB at
 once.
+
+Hold repair a corner at a time (runs E to G)
+--------------------------------------------
+
+These runs share one route stage. ``make finish GRADE=1200 NUM_CORES=5`` at
+d469970 (whose stages up to the route are those of every later commit here)
+built the grade from an empty folder to ``5_2_route.odb`` from 00:22 to
+01:38 on 2026-12-24, beside a rebuild of the 1.0 GHz chain at 10 threads. Its
+route stage's corner repair found 20 corners between two nets and left none
+after one round (1,216 s). The build's own ECO round, still the one of
+d469970, was stopped before it ran, and each run below made the fill stage
+again on a copy of that route stage's database, at 5 threads, on the machine
+of 15 cores and 48 GB beside each other, the 1.0 GHz chain's rebuild at 10
+threads until 02:50 and checks at 2 to 4 threads, so up to about 20 threads
+ran at once. Run E's round took 48 min 20 s to its stop, run F's 1 h 18 min
+30 s.
+
+``make coupling-bound GRADE=1200`` at 4 threads read the route stage's
+database before any ECO round (``BOUND_NETLIST`` written from it):
+
+=============================  ==================  ==================  ==================
+Figure, ``func``               Nominal             Bound               Endpoints below 0
+=============================  ==================  ==================  ==================
+Setup at SS, all               +41.7 ps            -140.7 ps           348 (TNS -13.4 ns)
+Read-data select, setup SS     +45.2 ps            -140.7 ps           152
+Clock-gate enables, setup SS   +91.1 ps            -137.0 ps           6
+Arithmetic, setup SS           +41.7 ps            -89.6 ps            182
+SRAM inputs, setup SS          +92.6 ps            -57.7 ps            7
+Hold at FF, all                -7.5 ps             -28.7 ps            324
+Scan links, hold FF            +2.3 ps             -28.7 ps            55
+Arithmetic, hold FF            +6.8 ps             -25.3 ps            41
+SRAM inputs, hold FF           +20.0 ps            -24.6 ps            199
+North input, hold FF           +23.0 ps            -20.9 ps            5
+Halo outputs, hold FF          -7.5 ps             -20.0 ps            22
+Hold at SS, all                +28.3 ps            -22.3 ps            9
+=============================  ==================  ==================  ==================
+
+The worst setup paths under the bound start at ``u_sequencer.fetch_word[8]``
+(the read-data select) and at the pixel reset synchronizer's second stage,
+whose fan-out feeds the clock-gate enables and the arithmetic's synchronous
+resets. Before any ECO round this route reads -140.7 ps at SS under the
+bound, against -234.3 ps on the final database of release 1.3's rebuilt
+grade; the two differ in the flavor order, the 15 ps margin before the route
+and the ECO round, so the gain is not pinned on one of them.
+
+============  ==========  ===============================================================
+Run           Commit      Change
+============  ==========  ===============================================================
+E             26b64df     Hold repair under the bound a corner at a time, FF then SS, ports
+                          at the nominal mean arrival, at most 933 hold buffers; then setup
+                          and hold repair as the sign-off reads the wires; two rounds
+F             537f1e4     E, with setup repair under the bound in the SS session, and no
+                          round after a route of every net
+G             d34d2dd     The route stage again from the tree, with twice the spacing on
+                          M4 to M7 for the long nets of paths below 250 ps of setup
+============  ==========  ===============================================================
+
+Run E
+^^^^^
+
+The FF session read the same figures as the check on the same database, and
+closed them within the limit:
+
+.. code-block:: text
+
+   eco corner FF: before the repair, setup 140.4 ps, hold -28.7 ps, 324 hold endpoints below 0, 511 hold buffers
+   eco corner FF: at most 422 hold buffers, 0.961% of 43896 cells
+   eco corner FF: after the repair, setup 88.5 ps, hold 3.0 ps, 0 hold endpoints below 0, 940 hold buffers
+   eco corner FF: took out 7 new hold buffers to keep 933
+   eco corner FF: within the limit, setup 88.5 ps, hold 3.0 ps, 0 hold endpoints below 0, 933 hold buffers
+   eco corner SS: before the repair, setup -139.2 ps, hold 6.4 ps, 0 hold endpoints below 0, 933 hold buffers
+
+The hold buffers on the halo ports took the nominal setup at SS to -47.3 ps
+(the buffers of the FF session spend setup at SS that it does not see, M2),
+and the round's repair as the sign-off reads the wires took it back with 65
+resized cells. The incremental route then stopped on DRT-1231 at the same
+scan-enable pin as in runs A, B and D, and the round routed every net again:
+setup -5.0 ps and hold +0.7 ps in the round's own reading, and in the second
+round the FF session read -8.7 ps on 10 endpoints with no buffer left under
+the limit. The second round's repair then stopped with RSZ-0074 (a global
+route that reached 1 of a net's 2 pins), because the route of every net had
+left the global router's state behind, so run E has no final database.
+
+Run F
+^^^^^
+
+Run F repaired setup under the bound in the SS session, after the FF
+session's hold buffers. In that session's reading it took setup at SS from
+-139.2 to -39.9 ps, with 265 resizes in the pass without SLVT (196 cells end
+in LVT, 4 in RVT) and none in SLVT, and no new cell. The 4 endpoints left lie
+on the pixel reset synchronizer's fan-out, where the repair's buffering failed
+(RSZ-0075):
+
+.. code-block:: text
+
+   vt order: setup repair without SLVT, setup -139.2 ps
+   vt order: setup repair with every flavor, setup -41.3 ps
+   eco corner SS: after the setup repair, setup -39.9 ps, hold 6.4 ps, 0 hold endpoints below 0, 933 hold buffers
+   eco corner SS: edits nets 0 cells 0 swaps 200 pins 36 ports 0 removed_cells 0 removed_nets 0
+
+The round's repair as the sign-off reads the wires then found setup at
++26.9 ps and nothing to do. The incremental route stopped on DRT-1231 again,
+and the route of every net cost the bound's figures:
+
+.. code-block:: text
+
+   eco: 1103 cells added, resized or removed, every net routed again
+   eco: after round 1, setup 13.6 ps, hold -0.3 ps
+   eco: every net was routed again, so no further round
+   eco corner FF: before the repair, setup 135.4 ps, hold -15.5 ps, 28 hold endpoints below 0, 933 hold buffers
+   eco corner SS: before the repair, setup -91.2 ps, hold 7.5 ps, 0 hold endpoints below 0, 933 hold buffers
+
+Run F's route of every net settled at 1,423 violations (687 shorts, 553
+end-of-line keep-outs, 101 metal spacing, 57 end-of-line spacing, 16 cut
+spacing, 9 cut shorts; 48 of them with a supply net) from the first
+iteration on, and run E's at 892. The corner repair at the end of the round
+then took the die's corners between two nets from 20 to 0 in two rounds, but
+stopped the stage because its router reported the same 1,423 violations, so
+run F has no final database either. The round now stops at once on a route
+that leaves violations (fe50d4d), which reads 1,423 on run F's report and 0
+on the 1.0 GHz base's ECO round.
+
+Run G
+^^^^^
+
+Run G made the global route again from the tree with the rule on 930 nets of
+2,923 paths below 250 ps of setup (both corners loaded). The global route
+had no overflow (12.0% of the resources used, against 11.6% without the
+rule) and 501,085 um of wire against 493,324 um, and its repair met the 15 ps
+margin and put in 362 hold buffers, against 349. Its detailed route at 5
+threads, beside runs E and F, had not ended when this record was written.
+
+What the runs show
+^^^^^^^^^^^^^^^^^^
+
+- Hold at FF under the bound closes on the routed database within the limit
+  of 933 hold buffers when the ports are held at the nominal mean arrival:
+  324 endpoints at -28.7 ps to none below +3.0 ps with 422 buffers.
+- Setup at SS under the bound is not out of reach: resizing alone, without
+  SLVT, took the repair's reading from -139.2 to -39.9 ps. What is left lies
+  on the pixel reset synchronizer's fan-out.
+- Neither gain survives the round's route. The incremental route stops on
+  DRT-1231 at ``g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE``
+  in every run so far, with new cells beside it or not, and the route of
+  every net then leaves violations. The scan-enable net of that pin,
+  ``net7390``, reaches 33 flops. A session that applied run F's FF edits
+  to the round's database and legalized them as the round does put none of
+  the new cells within 0.5 um of the flop; the round's own repair of slew
+  then put 8 buffers on 5 nets, which that session did not place. The
+  cause is open, and the grade does not reach a final database at this
+  commit.

@@ -340,3 +340,58 @@ standard-cell area plus the SRAMs.
      - 150 router markers with 18 corners of two nets, then 132 with none
      - n/a
      - :doc:`corner_repair`
+   * - grade route stage for runs E to G
+     - d469970
+     - 5
+     - ``make finish GRADE=1200 NUM_CORES=5`` to the route stage; ``make coupling-bound`` on it at 4 threads
+     - +41.7 nominal, -140.7 bound
+     - -13,410.3 bound
+     - -7.5 ps nominal and -28.7 ps bound at FF (324 endpoints)
+     - 0
+     - 20 corners of two nets, 0 after the route stage's repair
+     - not read
+     - :doc:`grade-1200-bound`
+   * - grade under the bound, run E
+     - 26b64df
+     - 5
+     - ECO round; round 1 routed every net (DRT-1231), round 2 stopped with RSZ-0074
+     - -139.2 bound in the SS session before the round; -5.0 in the round's own reading after round 1
+     - not read
+     - -28.7 to +3.0 ps at FF bound in the FF session, 933 hold buffers; -8.7 ps after the route
+     - n/a
+     - 892 router violations after the route of every net
+     - not read
+     - :doc:`grade-1200-bound`
+   * - grade under the bound, run F
+     - 537f1e4
+     - 5
+     - ECO round; routed every net (DRT-1231); stopped in the corner repair
+     - -139.2 to -39.9 bound in the SS session; -91.2 bound and +13.6 in the round's own reading after the route
+     - -103.5 bound in the SS session
+     - -15.5 ps at FF bound after the route (28 endpoints); 933 hold buffers
+     - n/a
+     - 1,423 router violations after the route of every net
+     - not read
+     - :doc:`grade-1200-bound`
+   * - grade under the bound, run G
+     - d34d2dd
+     - 5
+     - global route with spacing on 930 nets; detailed route not ended at the time of writing
+     - +21.9 after the global route's repair (estimate)
+     - not read
+     - 362 hold buffers put in by the global route's repair
+     - 0
+     - not reached
+     - not read
+     - :doc:`grade-1200-bound`
+   * - 1.0 GHz chain at 1cf926a
+     - 1cf926a
+     - 5
+     - ``make signoff-1000`` in a clean clone at 10 threads, 00:33 to 02:50; own checks 11 of 11
+     - +49.893 for both; the 20 figures of each in runs/signoff.csv equal to their rounding
+     - n/a
+     - +5.725 ps (base) and +5.68 ps (ECO 1) at FF
+     - n/a
+     - ``SIGNOFF PASS`` for both configurations
+     - n/a
+     - :doc:`grade-1200-bound`

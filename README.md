@@ -44,35 +44,50 @@ Done so far, each at its cause (the review table is
 - K2: the grade's route stage checks the die for corners between two nets
   after its own detailed route and after the ECO round's, by the database's
   escaped names, blocks a corner that survives a round and fails on one that
-  remains. On the routed database of release 1.3's rebuilt grade it took 18
-  corners to 0 in 2 rounds; no whole grade build has run with it yet.
+  remains. In the grade's rebuild of 2026-12-24 the route stage took 20
+  corners to 0 in one round ([runs/corner_repair.rst](runs/corner_repair.rst)
+  has the first run, on release 1.3's rebuilt grade).
 - K3: every setup repair of the grade runs without SLVT before it runs with
   every flavor (`flow/vt_order.tcl`); the repair after the tree now makes
   2,899 swaps to LVT first.
 - K4: every run time below names the machine and what ran beside it.
 - K5 and K6: the check lists the north input and the read-data select as
   classes of their own, nominally and under the bound.
-- The grade's ECO round repairs on the bound's parasitics (clock nets doubled
-  on the late side), in up to two rounds.
+- M1: the ECO round repairs hold under the bound in a session for each
+  corner, FF then SS, with every port's outside at the nominal mean arrival
+  as the check holds it (`flow/eco_corner.tcl`, `flow/fixed_arrival.tcl`),
+  and applies the sessions' netlist edits. On the grade's routed database its
+  FF session read the check's figures (-28.7 ps, 324 endpoints) and closed
+  them to +3.0 ps.
+- M6, in part: the round stops at 933 hold buffers (422 new ones in that
+  run), taking out the new ones with the most hold slack through them.
+- M2 and the first attempt at setup under the bound: the SS session repairs
+  setup under the bound after the hold buffers, which took its reading from
+  -139.2 to -39.9 ps by resizing alone, none of it to SLVT.
 
 Open:
 
-- The grade is not rebuilt under the bound. Four first rebuilds
-  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst)) found the ECO
-  round's faults: its ports are timed against the reference register, about
-  25 ps too hard at FF for an input (M1), its hold repair does not guard setup
-  under the bound (M2), it needs 943 to 1,069 hold buffers against the limit
-  of 933 (M6), and its incremental route stops on one flop's scan-enable pin
-  (DRT-1231) and routes the whole block again. Leaf spacing on M4 to M7 did
-  not cut the clock's coupling.
-- Setup at SS under the bound misses by 234.3 ps on the grade and by 137.7 ps
-  on ECO 1's block. The attempts that the plan lists are not yet made.
-- At HEAD the grade's flow has changed and its views and record are still
-  release 1.3's, so `make signoff` at HEAD rebuilds a grade that the
-  committed views do not match. `signoff/pending` lists the views, the
-  record and the bound for the grade.
-- ECO 1's block fails the bound (the table above). Its base layers are fixed,
-  so a fix is a later metal-only job.
+- The grade does not reach a final database at HEAD, so `make signoff` at
+  HEAD does not sign it off. In every rebuild so far the ECO round's
+  incremental route stopped on one scan-enable pin (DRT-1231 at
+  `g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE`), and the
+  route of every net that followed left 892 and 1,423 violations; the round
+  now stops the stage there. The cause is open
+  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to G).
+- Under the bound, after that route, the grade read -15.5 ps of hold at FF
+  (28 endpoints) and -91.2 ps of setup at SS in the ECO round's own sessions
+  (run F). Before the round, on the route stage's database,
+  `make coupling-bound` read -140.7 ps of setup at SS (348 endpoints) and
+  -28.7 ps of hold at FF. Spacing on the long nets of near-critical paths
+  (run G) has not finished its route, and cloning `fetch_word` and the grade
+  patch are not made.
+- The views and record of the grade are still release 1.3's, so
+  `signoff/pending` lists them and the bound for the grade.
+- ECO 1's block fails the bound (the table above; a rebuild of 2026-12-24
+  read the same figures). Its base layers are fixed, so a fix is a later
+  metal-only job. The 1.0 GHz chain, rebuilt from a clean clone at 1cf926a,
+  is still `SIGNOFF PASS` for both configurations with its record and views
+  unchanged.
 
 ## Release 1.3
 
