@@ -258,9 +258,51 @@ for {set round 1} {$round <= $rounds} {incr round} {
       -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
     set routed "[dict size $touched] nets routed again"
 
-    # Route every net from the guides if the router stops
-    # An earlier block's router stopped with DRT-1231 on a pin beside a changed cell.
-    if {[catch {detailed_route {*}$route_args} message]} {
+    # Route the nets of a cell again whose pin the router finds without access, then every net
+    # The grade's router stopped with DRT-1231 on one scan-enable pin in every rebuild, on a net that the
+    # round had changed, and the route of every net then left 892 to 1,423 violations. The router names
+    # the pin only in its log, so the pins are read from the stage's log after the point where the route
+    # began, and every signal net of their cells and of the cells within 1 um is opened before one more
+    # try.
+    set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
+    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
+    set failed [catch {detailed_route {*}$route_args} message]
+    if {$failed && [file exists $log]} {
+      set handle [open $log]
+      seek $handle $log_start
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+      close $handle
+      set opened {}
+      foreach {- pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        # The cell and every cell within 1 um of it
+        set box [$inst getBBox]
+        set reach [ord::microns_to_dbu 1.0]
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+              || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              lappend opened [$net getName]
+            }
+          }
+        }
+      }
+      if {[llength $opened]} {
+        puts "eco: the router found [expr {[llength $pins] / 2}] pins without access ($message), so [llength $opened] nets of their cells and neighbors are routed again too"
+        set failed [catch {detailed_route {*}$route_args} message]
+        set routed "$routed, and [llength $opened] nets at pins without access"
+      }
+    }
+    if {$failed} {
       puts "eco: the router stopped on the changed nets ($message), so every net is routed again"
       foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
