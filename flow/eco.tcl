@@ -147,6 +147,11 @@ proc eco_corner_repair {round} {
     source $folder/round_${round}_$corner.tcl
     puts "eco: round $round, applied the edits of $corner"
   }
+
+  # Connect the new cells' supply pins before the route
+  # The edits leave them open, and the router read the open supply pins of 422 new hold buffers as
+  # 1,423 violations (687 of them shorts) that no iteration removed.
+  global_connect
 }
 set ::eco_script [info script]
 set ::eco_spef $spef
