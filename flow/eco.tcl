@@ -318,12 +318,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set routed "every net routed again"
       set rerouted_all 1
     }
-    # Stop on a route that leaves violations
-    # In the grade's runs E and F the route of every net settled at 892 and 1,423 violations (shorts,
-    # end-of-line keep-outs and spacing), which the corner repair's router then reported again.
+    # Open the nets of what the route leaves and route once more, then stop on what is left
+    # The router keeps the wires that the round left alone, and in the grade's runs E and F it settled
+    # at 892 and 1,423 violations (shorts, end-of-line keep-outs and spacing) between kept wires and the
+    # pins of new cells, in the route of the changed nets as in the route of every net. The nets named
+    # in its report, supply nets aside, are opened and routed again once.
     set report [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $report]]
+    set text [read $report]
     close $report
+    set violations [regexp -all -line {^\s*violation type:} $text]
+    if {$violations > 0 && !$rerouted_all} {
+      set opened [dict create]
+      foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict set opened $name 1
+        }
+      }
+      puts "eco: the route left $violations violations, so their [dict size $opened] nets are routed again"
+      detailed_route {*}$route_args
+      set routed "$routed, and [dict size $opened] nets at violations"
+      set report [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+      set violations [regexp -all -line {^\s*violation type:} [read $report]]
+      close $report
+    }
     if {$violations > 0} {
       error "eco: the route left $violations violations ($routed), see $::env(REPORTS_DIR)/5_2_eco_drc.rpt"
     }
