@@ -1058,10 +1058,13 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
 - Up to two rounds, each legalizing only new and resized cells and routing
   their nets again, and a last reading of the bound at each corner. A round
   whose route leaves a violation stops the stage, and a route of every net
-  (the fallback when the router stops on a pin) ends the rounds. The
-  incremental route has stopped on one scan-enable pin (DRT-1231) in every
-  rebuild so far, and the route of every net then left violations, so the
-  grade does not yet reach a final database.
+  (the last fallback when the router stops on a pin) ends the rounds. On
+  DRT-1231 the round first opens the nets of the cell with the pin and of
+  its neighbors, and after a route that leaves violations it opens their
+  nets and routes once more. The incremental route has stopped on one
+  scan-enable pin in every rebuild so far, and the kept wires then collided
+  with the new hold buffers' pins, so the grade does not yet reach a final
+  database.
 - Corner repair in the route stage. The route stage checks the die for
   corners between two nets, routes both nets again, puts a blocking wire over
   a corner that survives a round, and fails on a corner that remains

@@ -110,3 +110,14 @@ took 1,151 s and the function lane 271 s. A 1.0 GHz base build at 10 threads,
 a grade ECO round at 5 threads and a router session at 4 threads ran on the
 same 15 cores meanwhile, about 27 threads in all, so the flow lane ran 40%
 slower than on 92c28d8. The change touches no step that CI runs.
+
+Repeat on 537f1e4
+-----------------
+
+With the ECO round's corner sessions and the check's port delays moved into
+``flow/fixed_arrival.tcl``, a clean clone of commit 537f1e4 with an empty HOME
+ran ``.ci/run`` with the default 8 threads from 04:24 to 04:40 on
+2026-12-24: 4 passed, 0 failed, in about 16 minutes. Two grade ECO rounds at 5
+threads and a detailed route at 5 threads ran on the same 15 cores meanwhile.
+The later commits of that day change only the ECO round's route, which CI
+does not run.

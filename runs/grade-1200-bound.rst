@@ -199,6 +199,9 @@ F             537f1e4     E, with setup repair under the bound in the SS session
                           round after a route of every net
 G             d34d2dd     The route stage again from the tree, with twice the spacing on
                           M4 to M7 for the long nets of paths below 250 ps of setup
+H             b06ccdf     F, with the nets around a pin without access opened, the new
+                          cells' supply pins connected before the route, and the nets of
+                          the violations that a route leaves opened and routed once more
 ============  ==========  ===============================================================
 
 Run E
@@ -258,13 +261,28 @@ and the route of every net cost the bound's figures:
 
 Run F's route of every net settled at 1,423 violations (687 shorts, 553
 end-of-line keep-outs, 101 metal spacing, 57 end-of-line spacing, 16 cut
-spacing, 9 cut shorts; 48 of them with a supply net) from the first
-iteration on, and run E's at 892. The corner repair at the end of the round
-then took the die's corners between two nets from 20 to 0 in two rounds, but
-stopped the stage because its router reported the same 1,423 violations, so
-run F has no final database either. The round now stops at once on a route
-that leaves violations (fe50d4d), which reads 1,423 on run F's report and 0
-on the 1.0 GHz base's ECO round.
+spacing, 9 cut shorts, on 1,004 nets) from the fourth iteration on, and run
+E's at 892. The corner repair at the end of the round then took the die's
+corners between two nets from 20 to 0 in two rounds, but stopped the stage
+because its router reported the same 1,423 violations, so run F has no final
+database either.
+
+Three more runs on the same route stage database narrowed that down:
+
+- 9aae4e9 read the pin of DRT-1231 from the stage's log, opened the 65 nets
+  of its cell and the cells within 1 um, and routed again. The route went
+  past the pin and settled at the same 1,423 violations, so they do not come
+  from the route of every net.
+- A session that applied run F's edits to the round's database and
+  legalized them as the round does found a new ``HB4xp67`` beside each of
+  the first two shorts of the report (``hold8533``, ``hold8702``), between
+  nets that the round had not opened. The router keeps the wires of the nets
+  that the round leaves alone, and cannot move them off a new cell's pins.
+- b495a03 connected the new cells' supply pins before the route, and b06ccdf
+  opens the nets of the violations that a route leaves and routes them once
+  more before the round stops (since fe50d4d a route that leaves a violation
+  stops the stage). A run with both (run H) was routing at the time of
+  writing.
 
 Run G
 ^^^^^
@@ -285,13 +303,9 @@ What the runs show
 - Setup at SS under the bound is not out of reach: resizing alone, without
   SLVT, took the repair's reading from -139.2 to -39.9 ps. What is left lies
   on the pixel reset synchronizer's fan-out.
-- Neither gain survives the round's route. The incremental route stops on
+- Neither gain has reached a final database. The incremental route stops on
   DRT-1231 at ``g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE``
-  in every run so far, with new cells beside it or not, and the route of
-  every net then leaves violations. The scan-enable net of that pin,
-  ``net7390``, reaches 33 flops. A session that applied run F's FF edits
-  to the round's database and legalized them as the round does put none of
-  the new cells within 0.5 um of the flop; the round's own repair of slew
-  then put 8 buffers on 5 nets, which that session did not place. The
-  cause is open, and the grade does not reach a final database at this
-  commit.
+  in every run so far, with new cells beside it or not, and routes past it
+  once the nets around that cell are opened; the wires that the round keeps
+  then collide with the new hold buffers' pins. The cause of DRT-1231 itself
+  is open, and the grade does not reach a final database at this commit.

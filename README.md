@@ -70,10 +70,13 @@ Open:
 - The grade does not reach a final database at HEAD, so `make signoff` at
   HEAD does not sign it off. In every rebuild so far the ECO round's
   incremental route stopped on one scan-enable pin (DRT-1231 at
-  `g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE`), and the
-  route of every net that followed left 892 and 1,423 violations; the round
-  now stops the stage there. The cause is open
-  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to G).
+  `g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE`), and every
+  route after it settled at 892 or 1,423 violations between the wires that
+  the round keeps and the new hold buffers' pins; a route that leaves a
+  violation now stops the stage. The round now routes again past the pin and
+  opens the nets of what a route leaves; a run with that had not ended at the
+  time of writing. The cause of DRT-1231 is open
+  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H).
 - Under the bound, after that route, the grade read -15.5 ps of hold at FF
   (28 endpoints) and -91.2 ps of setup at SS in the ECO round's own sessions
   (run F). Before the round, on the route stage's database,
