@@ -1062,9 +1062,9 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
   DRT-1231 the round first opens the nets of the cell with the pin and of
   its neighbors, and after a route that leaves violations it opens their
   nets and routes once more. The incremental route has stopped on one
-  scan-enable pin in every rebuild so far, and the kept wires then collided
-  with the new hold buffers' pins, so the grade does not yet reach a final
-  database.
+  scan-enable pin in every rebuild so far, and every route then settled at
+  the same violations beside the new hold buffers, so the grade does not yet
+  reach a final database.
 - Corner repair in the route stage. The route stage checks the die for
   corners between two nets, routes both nets again, puts a blocking wire over
   a corner that survives a round, and fails on a corner that remains

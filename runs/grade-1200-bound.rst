@@ -281,8 +281,11 @@ Three more runs on the same route stage database narrowed that down:
 - b495a03 connected the new cells' supply pins before the route, and b06ccdf
   opens the nets of the violations that a route leaves and routes them once
   more before the round stops (since fe50d4d a route that leaves a violation
-  stops the stage). A run with both (run H) was routing at the time of
-  writing.
+  stops the stage). Run H, with both, routed past the pin, settled at 1,423
+  again, opened the 1,002 nets of the report and routed them: 6,474, then
+  1,690, then 1,423 violations in every later iteration. So the violations
+  stay with the new cells whatever wires are opened, and their cause lies in
+  where the cells stand, not in the route. It is open.
 
 Run G
 ^^^^^
@@ -292,7 +295,9 @@ Run G made the global route again from the tree with the rule on 930 nets of
 had no overflow (12.0% of the resources used, against 11.6% without the
 rule) and 501,085 um of wire against 493,324 um, and its repair met the 15 ps
 margin and put in 362 hold buffers, against 349. Its detailed route at 5
-threads, beside runs E and F, had not ended when this record was written.
+threads, beside runs E, F and H, ended with 0 violations, and its corner
+repair was in its second round when this record was written, so it has no
+bound figures.
 
 What the runs show
 ^^^^^^^^^^^^^^^^^^
@@ -306,6 +311,7 @@ What the runs show
 - Neither gain has reached a final database. The incremental route stops on
   DRT-1231 at ``g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE``
   in every run so far, with new cells beside it or not, and routes past it
-  once the nets around that cell are opened; the wires that the round keeps
-  then collide with the new hold buffers' pins. The cause of DRT-1231 itself
-  is open, and the grade does not reach a final database at this commit.
+  once the nets around that cell are opened; every route then settles at the
+  same violations beside the new hold buffers, even with their nets opened.
+  Both causes are open, and the grade does not reach a final database at
+  this commit.

@@ -376,12 +376,23 @@ standard-cell area plus the SRAMs.
    * - grade under the bound, run G
      - d34d2dd
      - 5
-     - global route with spacing on 930 nets; detailed route not ended at the time of writing
+     - global route with spacing on 930 nets; detailed route with 0 violations; corner repair not ended at the time of writing
      - +21.9 after the global route's repair (estimate)
      - not read
      - 362 hold buffers put in by the global route's repair
      - 0
-     - not reached
+     - 0 after the detailed route
+     - not read
+     - :doc:`grade-1200-bound`
+   * - grade under the bound, run H
+     - b06ccdf
+     - 5
+     - ECO round; routed past the pin of DRT-1231 and again on the 1,002 nets of the violations; stopped
+     - -39.9 bound in the SS session
+     - -103.5 bound in the SS session
+     - +3.0 ps at FF bound in the FF session, 933 hold buffers
+     - n/a
+     - 1,423 router violations after each route
      - not read
      - :doc:`grade-1200-bound`
    * - 1.0 GHz chain at 1cf926a

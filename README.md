@@ -73,9 +73,9 @@ Open:
   `g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE`), and every
   route after it settled at 892 or 1,423 violations between the wires that
   the round keeps and the new hold buffers' pins; a route that leaves a
-  violation now stops the stage. The round now routes again past the pin and
-  opens the nets of what a route leaves; a run with that had not ended at the
-  time of writing. The cause of DRT-1231 is open
+  violation now stops the stage. Routing past the pin and opening the 1,002
+  nets of the violations left the same 1,423, so their cause lies in where
+  the new cells stand. Both causes are open
   ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H).
 - Under the bound, after that route, the grade read -15.5 ps of hold at FF
   (28 endpoints) and -91.2 ps of setup at SS in the ECO round's own sessions
