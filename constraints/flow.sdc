@@ -23,7 +23,8 @@ set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 
 # Scan enable and test mode are static in the functional mode and switch only at the 10 ns shift clock,
-# so their paths get the shift period here; the shift mode of sign-off times them at exactly that period.
+# so their paths get the shift period here. Sign-off holds both by case analysis in each mode and times
+# none of their paths.
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 
 source $constraints/crossings.sdc

@@ -102,22 +102,17 @@ endif
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 export ECO_HOLD_MARGIN = 5
 
-# 1.2 GHz grade closure under the coupling bound
+# 1.2 GHz grade closure
 # Setup repair takes LVT before SLVT in every stage, and the global route's repair keeps 15 ps of setup
-# for what the bound takes at SS. The ECO round repairs the routed block on wires extracted with every
-# coupling capacitor: hold under the bound in a session for each corner, FF then SS, with the ports
-# at the nominal mean clock arrival and at most 933 hold buffers in the block, the SS session also
-# repairs setup under the bound, then the round repairs setup and hold as the sign-off reads the wires,
-# in up to two rounds.
+# for what the coupling bound takes at SS. The ECO round repairs setup and hold as the sign-off reads
+# the wires, in up to two rounds. ECO_COUPLING_BOUND=corners on make's command line adds the round's
+# repair under the coupling bound, whose route does not yet end clean (the bound's run record), with
+# ECO_HOLD_BUFFER_LIMIT=933 and ECO_SETUP_UNDER_BOUND=SS as they were run there.
 ifeq ($(GRADE),1200)
 export VT_ORDER = 1
 export ROUTE_SETUP_MARGIN = 15
-export ECO_COUPLING_BOUND = corners
-export ECO_HOLD_BUFFER_LIMIT = 933
-export ECO_SETUP_UNDER_BOUND = SS
 export ECO_ROUNDS = 2
 export ECO_SETUP_MARGIN = 3
-export ECO_HOLD_MARGIN = 3
 endif
 
 # Final report

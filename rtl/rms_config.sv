@@ -23,6 +23,7 @@ module rms_config (
   localparam logic [6:0] RELEASE_COUNT = 7'd124;
 
   logic        request_synced;
+  logic        request_dropped;
   logic [17:0] next_setting;
   logic [17:0] active_setting;
   logic [6:0]  release_count;
@@ -34,13 +35,24 @@ module rms_config (
     .data_out (request_synced)
   );
 
+  // Copy the holding register only on a request that rises after this
+  // reset. A request still high from before it can be followed by a clear,
+  // because the ring domain sees the reset later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_dropped <= 1'b0;
+    end else if (!request_synced) begin
+      request_dropped <= 1'b1;
+    end
+  end
+
   // copy the holding register on request
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
       reload_request <= 1'b1;
       next_setting <= '0;
-    end else if (request_synced && !acknowledge) begin
+    end else if (request_synced && !acknowledge && request_dropped) begin
       acknowledge <= 1'b1;
       reload_request <= 1'b0;
       next_setting <= holding;

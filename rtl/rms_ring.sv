@@ -25,6 +25,8 @@ module rms_ring (
   logic        acknowledge_synced;
   logic        reload_synced;
   logic        both_reset;
+  logic        both_reset_last;
+  logic        clear;
   logic        idle;
   logic        load;
 
@@ -69,14 +71,22 @@ module rms_ring (
   end
 
   // Staging and holding survive a reset of one domain alone, so that a
-  // later pixel reset can still reload the last configuration.
+  // later pixel reset can still reload the last configuration. Both resets
+  // must be seen at two edges in a row before they clear, so that every
+  // bit of the holding register takes one decision when a reset is
+  // asserted near an edge.
   assign both_reset = ring_reset & pixel_reset;
+  assign clear = both_reset && both_reset_last;
   assign idle = !request && !acknowledge_synced;
   assign load = idle && pending;
 
+  always_ff @(posedge ring_clk) begin
+    both_reset_last <= both_reset;
+  end
+
   // stage the update
   always_ff @(posedge ring_clk) begin
-    if (both_reset) begin
+    if (clear) begin
       staging <= '0;
     end else if (entry_update) begin
       staging <= ring_shift;
@@ -95,16 +105,19 @@ module rms_ring (
 
   // load the holding register between transfers
   always_ff @(posedge ring_clk) begin
-    if (both_reset) begin
+    if (clear) begin
       holding <= '0;
     end else if (load) begin
       holding <= staging;
     end
   end
 
-  // four-phase request
+  // Hold the request low while the pixel domain is in reset. The pixel
+  // domain then copies only a request raised after every clear, and a ring
+  // reset alone lets a transfer in flight finish, so that the holding
+  // register never changes while the pixel domain may copy it.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
+    if (pixel_reset) begin
       request <= 1'b0;
     end else if (idle && (pending || reload_synced)) begin
       request <= 1'b1;

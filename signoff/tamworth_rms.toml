@@ -39,7 +39,7 @@ reason = "Request of the four-phase handshake, synchronized by u_config.u_reques
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.holding*"]
-reason = "The holding register stays frozen while the request is high, and the pixel domain loads it only on its synchronized request"
+reason = "The ring domain loads the holding register only while the request and its synchronized acknowledge are low, and clears it only while the pixel domain is in reset. The pixel domain copies it only on its synchronized request, and only on a request that rose after its own last reset, which the ring domain raises only after the clear"
 
 # Pixel to ring domain
 [[crossing]]
