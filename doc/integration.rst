@@ -153,7 +153,8 @@ The block has two clocks, asynchronous to each other. ``clk`` runs at 1.0 GHz
 in the functional mode and at 100 MHz in scan shift, and ``ring_clk`` runs at
 100 MHz in both. Both enter on the south edge, near the middle. Your clock
 tree drives the pin of each instance, and the block's own tree takes each
-clock from there to its registers and SRAMs.
+clock from there to its registers and SRAMs. You may stop ``ring_clk`` from one
+line time after an update. An update or a pixel reset needs it running.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -316,27 +317,37 @@ After                                  The block
 ``ring_rst_n`` rises                   Takes the ring inputs from the 3rd ``ring_clk`` edge on
 ``rst_n`` rises                        Takes the raw and halo inputs from the 128th ``clk`` edge on.
                                        A frame start at that edge is the first that is accepted
-Both resets, as at power-up            Holds the default configuration (all fields zero) until the
-                                       host shifts and updates the ring
+Both resets low at the same time,      Holds the default configuration (all fields zero) until the
+as at power-up                         host shifts and updates the ring
 ``rst_n`` alone                        Drops the frame in progress, and reloads the last
                                        configuration before the 128th edge
-``ring_rst_n`` alone                   Keeps the configuration of the pixel domain
+``ring_rst_n`` alone                   Keeps the configuration of the pixel domain, and finishes a
+                                       transfer in flight
+One reset rising more than 12 ns       Keeps the configuration, as for each reset alone
+before the other falls
+One reset rising 0 to 12 ns before     Keeps or clears the configuration
+the other falls
 =====================================  ============================================================
 
-The reload after a pixel reset needs ``ring_clk`` running and ``ring_rst_n``
-high. The pixel domain raises its reload request at the first ``clk`` edge of
-the reset. The ring domain takes it through two flops and answers on its third
-``ring_clk`` edge, at most 30 ns later. The pixel domain takes the answer
-through two flops and copies the configuration on its third ``clk`` edge, or
-on the third edge after ``rst_n`` rises if the reset lasts longer. The longest
-reload therefore ends about 33 ns after the first ``clk`` edge of the reset,
-well before the 128th edge after its end. If ``ring_rst_n`` is low, the pixel
-domain stays in reset until the ring domain is out of reset and the reload is
-done, so the raw and halo inputs are taken from about 35 ns after
-``ring_rst_n`` rises or from the 128th edge, whichever is later.
+Whatever the order and spacing of the two resets, the configuration that the
+pixel domain applies after them is the one that a later pixel reset alone
+reloads.
+
+The reload after a pixel reset needs ``ring_clk`` running at 100 MHz, and
+``clk`` at least as fast. The pixel domain leaves reset on the second ``clk``
+edge after ``rst_n`` rises. The ring domain holds its request low until the
+second ``ring_clk`` edge after that, and answers the reload on the third. The
+pixel domain takes the answer through two flops and copies the configuration
+on its third ``clk`` edge, so the reload ends at most 35 ns after ``rst_n``
+rises, well before the 128th edge. ``ring_rst_n`` does not delay it, because
+the ring domain answers the reload during its own reset. Keep ``ring_clk``
+running while either reset is low and for three periods after both have
+risen, because both of its reset synchronizers release only on its edges.
+These outcomes hold with ``test_mode`` low.
 
 An update takes 140 ns to pass the eight instances, and each instance applies
-it at its next frame start. The host must issue no update in the line time
+it at its next frame start. An update that meets a pixel reset waits for the
+reload and applies from the first frame start after the reset. The host must issue no update in the line time
 (2,560 ``clk`` cycles) before any ``raw_frame_start``, whichever frame the
 update is meant for. Otherwise one frame can be split between two
 configurations across the row.
@@ -345,7 +356,8 @@ Threshold 511 selects the non-directional hypothesis alone, from release 1.2
 on. In a frame that is not in bypass and whose threshold is 511, every output
 pixel is that hypothesis' value, whatever the counts, with the latency and
 flags of any other threshold. Release 1.1 and earlier counted 511 like 510 and
-so gave the horizontal hypothesis at every pixel. Program 511 only when you
+so gave the horizontal hypothesis at every pixel. With ``NUM_HYP`` 3 or 4,
+511 counts like 510. Program 511 only when you
 want the comparison image, in every instance of the row alike. In scan capture
 the ten ``u_select.winner_value`` flops now take the non-directional value
 when the nine ``u_sequencer.threshold`` flops hold ones, so test patterns
@@ -634,3 +646,10 @@ cover them where they matter:
 - Equivalence and the RTL comparison hold ``scan_en`` and ``test_mode`` at 0.
   Scan shift is covered by the project's own simulation through every chain
   (``tests/scan_shift.sh``).
+- No path from ``scan_en`` or ``test_mode`` is timed. The sign-off holds both
+  by case analysis, at 0 in the functional mode and at 1 in shift, so neither
+  the scan-enable pins of the scan flops, nor the clock gates' test pins, nor
+  the resets' test-mode selects are timed from them. The flow bounds these
+  paths at 10 ns and repairs their hold against the mean clock arrival, but
+  no sign-off figure covers them. Change both ports with at least one shift
+  period to spare before the next capture or shift edge.

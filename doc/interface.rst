@@ -78,7 +78,8 @@ In a bypass frame each of the four outputs carries, in cycle t, the matching
 raw input of cycle t - 4, with ``bayer_pixel`` zero where ``raw_valid`` was
 low. Bypass starts with the frame start that applies it and ends with the frame
 start that clears it. In between, every raw input is passed, also in the frame
-blanking.
+blanking. The frame start that clears bypass belongs to the new frame and is
+not passed.
 
 The sustained throughput is one pixel per cycle while a row leaves: 2,040
 pixels in 2,040 consecutive cycles, or 1,000 pixels per 1,000 cycles.
@@ -126,7 +127,8 @@ counts are. Latency, valid, line start and frame start are those of any other
 threshold. Codes 0 to 510 count neighbors as described in the plan, and since a
 summed difference never exceeds 510, code 510 counts every neighbor inside the
 frame. This holds from release 1.2 (ECO 1). Earlier releases counted 511 like
-510, and so gave the horizontal hypothesis at every pixel.
+510, and so gave the horizontal hypothesis at every pixel. With ``NUM_HYP`` 3 or
+4, 511 counts like 510.
 
 Control ring
 ------------
@@ -143,6 +145,7 @@ registers, so each instance delays the ring by two ``ring_clk`` cycles:
 - When ``ring_in_update`` is high in cycle t, the staging register takes
   ``ring_shift`` as it stood in cycle t + 1, before any shift sampled in that
   same cycle.
+- An update sampled in the cycle before a ring reset acts is dropped.
 
 The host shifts 144 bits, 18 for each instance, starting with bit 17 of the
 east-most instance, and then sends one update strobe. Each instance then
@@ -162,9 +165,9 @@ until the release described below.
   1, 2, 3 and so on. The raw and halo inputs are accepted from edge 128 on, so
   a frame start sampled at edge 128 is the first that can be taken. By then the
   pixel domain has reloaded the last configuration through the handshake,
-  provided that ``ring_clk`` runs at 100 MHz and ``ring_rst_n`` has been high
-  since ``rst_n`` rose. If the ring domain is in reset, the pixel domain stays
-  in reset until the reload completes.
+  provided that ``ring_clk`` runs at 100 MHz. A ring reset does not delay the
+  pixel domain, because the ring domain answers the reload during its own
+  reset.
 - **Ring domain.** Count the rising edges of ``ring_clk`` after ``ring_rst_n``
   rises in the same way. The ring inputs are accepted from edge 3 on.
 
@@ -188,10 +191,16 @@ Second update before the first reached  The second one wins. The first may or ma
 the pixel domain                        pixel domain before it, and no frame sees a mix of the two.
 Update copied in the cycle of a frame   The frame start applies the configuration held before the
 start                                   copy. The new one waits for the next frame start.
-Update against a pixel-domain reset     The update is delayed until the reset ends, never lost.
-Ring reset during a transfer            The transfer stops. The pixel domain keeps what it has, and
-                                        a transfer that had not been taken is repeated only by a
-                                        later pixel reset or update.
+Update against a pixel-domain reset     The update waits for the reload and applies from the first
+                                        frame start after the reset, subject to the rule on updates
+                                        before a frame start. It is never lost.
+Ring reset during a transfer            The transfer finishes, and the pixel domain takes the
+                                        configuration that it carries.
+Pixel reset against a ring reset        The configuration is cleared if ``rst_n`` and ``ring_rst_n``
+                                        are low at the same time, and kept if one rises more than
+                                        12 ns before the other falls. In between either can happen.
+                                        The pixel domain always applies the configuration that a
+                                        later pixel reset reloads.
 Pixel reset during a frame              The frame is dropped. Output stops at once and restarts
                                         with the next accepted frame.
 Frame start during the flush lines      Ignored, as is every frame start while the block is busy.

@@ -104,7 +104,7 @@ Units
 -----
 
 The RTL is parameterized by ``NUM_HYP``, the hypothesis count (3 to 5, default
-4). Hypotheses are ordered horizontal, vertical, diagonal 45, diagonal 135, and
+5). Hypotheses are ordered horizontal, vertical, diagonal 45, diagonal 135, and
 a fifth non-directional one when ``NUM_HYP`` is 5. With 3, diagonal 135 is left
 out. This order is also the tie order.
 
@@ -316,13 +316,19 @@ register. The three ring signals are registered on entry and again on exit, so
 a hop takes two ``ring_clk`` cycles and the stream keeps its alignment. The
 field layout and the shift order are in the interface specification.
 
-An update copies the shift register into a staging register, so the last
-update always wins. Whenever no transfer is in flight, the staging register is
-loaded into a holding register, which stays frozen while a four-phase request
-and acknowledge pass through two-flop synchronizers. The pixel domain copies
-the holding register on the request into its *next* configuration, and applies
-it as the *active* configuration at the next accepted frame start. An update
-that meets a busy or reset pixel domain is delayed, never lost.
+An update copies the shift register into a staging register and sets a
+pending flag, so the last update always wins. Whenever the pending flag is set
+and no transfer is in flight (the request and its synchronized acknowledge are
+both low), the staging register is loaded into a holding register, the flag is
+cleared and a four-phase request is raised. The request and the acknowledge
+pass through two-flop synchronizers, and the holding register changes only
+between transfers. The pixel domain copies the holding register on the
+request into its *next* configuration, and applies it as the *active*
+configuration at the next accepted frame start. A pixel reset raises a reload
+request, which the ring domain takes through a third synchronizer and answers
+with a request for the holding register as it stands. An update that meets a
+busy or reset pixel domain is delayed, never lost: during a pixel reset the
+holding register is still loaded, and only the request waits.
 
 The update travels 140 ns from the first instance to the last. The host must
 therefore issue no update in the line time before any ``raw_frame_start``,
@@ -341,20 +347,62 @@ synchronized reset is asserted, so that those registers see clock edges.
 - Both resets together, as at power-up, clear everything. The configuration is
   then the default, all fields zero.
 - A reset of the pixel domain alone drops the frame in progress and clears the
-  pixel domain's copies to the defaults. The pixel domain then requests the
-  holding register again, so the last configuration returns. The reset ends
-  only when that reload is complete, and the input ports accept their first
-  transfer exactly 128 cycles after ``rst_n`` rises. The first frame after the
-  reset therefore runs on the last configuration.
+  pixel domain's copies to the defaults, its acknowledge to low and its reload
+  request to high. The pixel domain then copies the holding register again,
+  so the last configuration returns. The input ports accept their first
+  transfer 128 cycles after ``rst_n`` rises, or later if the reload's copy has
+  not been taken by then. The first frame after the reset therefore runs on
+  the last configuration.
 - A reset of the ring domain alone clears the shift register, the entry and
-  exit registers, the pending update and the handshake, and sends nothing. The
-  staging and holding registers are cleared only while both domains are in
-  reset, so the pixel domain keeps its configuration, and a later pixel reset
-  still reloads it.
+  exit registers and the pending flag, and starts nothing. The staging
+  register keeps its value, but without the flag it is never loaded. A
+  transfer in flight finishes, and a reload is answered during the reset. The
+  pixel domain keeps its configuration, and a later pixel reset still reloads
+  it.
 
-Each handshake level returns to zero only through its own domain's reset. No
-port accepts a transfer while the logic behind it is in reset, and outputs
-stay at zero.
+The ring domain judges "together" on its own clock. It sees the pixel reset
+through a reset synchronizer whose input is the pixel domain's own
+synchronized reset, not ``rst_n``. That view is asserted with ``rst_n`` and
+released on the second ``ring_clk`` edge after the pixel domain has left reset
+on ``clk``, so the ring domain never answers a pixel domain that has not yet
+been clocked out of reset, also when ``clk`` starts late. The ring domain
+clears the staging and holding registers only at an edge where both
+synchronized resets were also asserted at the edge before. Two edges in a row
+make every bit of the holding register take the same decision when a reset is
+asserted close to an edge. In terms of the inputs, with ``clk`` at 1.0 or
+1.2 GHz:
+
+- If ``rst_n`` and ``ring_rst_n`` are low at the same time, the configuration
+  is cleared.
+- If one rises more than 12 ns before the other falls, the configuration is
+  kept. The band is one ``ring_clk`` period, plus two ``clk`` periods when
+  ``rst_n`` rises first.
+- In between, either can happen.
+
+In every case the configuration that the pixel domain applies after the
+resets is the one that a later pixel reset reloads. Two rules give this.
+While the ring domain sees the pixel domain in reset, it holds its request
+low, so every clear comes before the request that answers the reload. The
+pixel domain, in turn, copies only a request that it has seen low since its
+own reset, so a request still high from before the reset, which a clear may
+follow, is never taken. The request stays low for at least two ``ring_clk``
+periods after a pixel reset, so ``clk`` must run at least as fast as
+``ring_clk`` to see it, as it does in both modes. A ring reset does not drop
+the request, so the holding register never changes under a request that the
+pixel domain may still take.
+
+These rules need ``ring_clk`` running during a reset of either domain and for
+three periods after it, since both of its reset synchronizers release only on
+its edges. They hold with ``test_mode`` low. In test mode the resets act
+directly from the ports, and these rules do not apply. The
+edge counts assume a reset input that rises clear of its clock's edge, since
+the synchronizer can otherwise release one edge later.
+
+The request returns to zero through the handshake, and is also held low
+while the pixel domain is in reset. The acknowledge returns to zero through
+the handshake or the pixel reset. The synchronizers have no reset. No port
+accepts a transfer while the logic behind it is in reset, and outputs stay at
+zero.
 
 Test and clock gating
 ---------------------

@@ -116,9 +116,12 @@ module tamworth_rms #(
     .reset     (ring_reset)
   );
 
+  // Take the pixel reset into the ring domain after its own synchronizer, so
+  // that the ring domain holds its request low until the pixel domain has
+  // left reset on clk, also when clk starts late.
   rms_reset_sync u_reset_sync_pixel_in_ring (
     .clk       (ring_clk),
-    .reset_n   (rst_n),
+    .reset_n   (~pixel_reset_sync),
     .test_mode (test_mode),
     .reset     (pixel_reset_in_ring)
   );

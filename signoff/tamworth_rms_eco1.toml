@@ -81,6 +81,12 @@ modes = ["func"]
 reason = "Both resets are asserted asynchronously and released through reset synchronizers in each domain that they reach"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_pixel.u_second"]
+modes = ["func"]
+reason = "The pixel domain's synchronized reset enters the ring domain only through the reset synchronizer u_reset_sync_pixel_in_ring, which it asserts asynchronously and which releases on ring_clk"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]

@@ -24,7 +24,7 @@ check() {
   local start=$SECONDS
   echo "ci: $name started: $*"
   "$@" 2>&1 | tee "$logs/$name.log" \
-    | grep --line-buffered -E '^(flow|abutted): |^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' | sed -u "s/^/ci: $name: /"
+    | grep --line-buffered -E '^(flow|abutted|reset_pair): |^(PASS|FAIL|ERROR|N/A) |^SIGNOFF' | sed -u "s/^/ci: $name: /"
   local status=${PIPESTATUS[0]}
   echo "$status" > "$logs/$name.status"
   echo "ci: $name ended with status $status after $((SECONDS - start)) s"
@@ -46,6 +46,7 @@ benches() {
   check grade signoff_partial "$logs/grade.verdict" signoff/tamworth_rms_1200.toml \
     --only lock,design,bench -j "$bench_jobs" --out build/signoff-ci-1200
   check abutted bash tests/run_abutted.sh
+  check reset_pair bash tests/reset_pair.sh
 }
 
 # Patch the grade's copy once, since the flow and its bench both read it
@@ -65,7 +66,7 @@ wait "$bench_lane" "$flow_lane"
 # Count a check that left no status as failed, and print the log of each failure
 passed=0
 failed=0
-for name in function grade abutted flow; do
+for name in function grade abutted reset_pair flow; do
   status=$(cat "$logs/$name.status" 2>/dev/null)
   if [ "$status" = 0 ]; then
     echo "ci: $name passed, log in $logs/$name.log"
