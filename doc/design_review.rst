@@ -11,7 +11,9 @@ added F5 to F8 (findings on release 1.2), G1 to G5 (a reading of the 1.2 GHz
 grade's plan before its limits were fixed) and H1 to H9 (a reading of the
 grade's plan in this specification). The work on the coupling bound added K1
 to K6 (findings on release 1.3) and M1 to M12 (a reading of the plan's section
-on closing under the bound).
+on closing under the bound). The reset-pair mend added P1 to P3 (findings on
+release 1.3) and P4 to P11 (a reading of the mended plan's configuration
+handshake and resets).
 Each row gives the failing case, its severity, the fix now in the design (or
 the reason for none) and the test or run that covers it.
 
@@ -712,3 +714,93 @@ the reason for none) and the test or run that covers it.
        notes must say that the top level's own coupling is outside the
        block.
      - ``make coupling-bound`` beside the sign-off's figures.
+   * - P1
+     - ``rst_n`` low for 20 ns, then ``ring_rst_n`` low for 20 ns from 10.6 ns
+       after ``rst_n`` rises. The ring domain still saw the pixel reset and
+       cleared the holding register after the pixel domain had copied it, so
+       the first frame ran on the kept configuration and a later pixel reset
+       reloaded the default.
+     - serious
+     - The ring domain holds its request low while it sees the pixel domain in
+       reset and clears only at two edges in a row with both resets, and the
+       pixel domain copies only a request that it has seen low since its
+       reset.
+     - ``tests/reset_pair.sh`` case 1, in CI.
+   * - P2
+     - A pixel reset 0.9 ns after the edge that loads B, then a ring reset
+       7.2 ns after ``rst_n`` rises. The ring reset dropped the request and
+       cleared the holding register at one edge while the pixel domain, just
+       out of reset, copied it, so the crossing's reason was false.
+     - serious
+     - A ring reset no longer drops the request. The holding register is
+       loaded only between transfers and cleared only while the pixel domain
+       is in reset, and the crossing's reason says so.
+     - ``tests/reset_pair.sh`` case 2, in CI; sign-off ``crossings``.
+   * - P3
+     - ``scan_en`` and ``test_mode`` are held by case analysis in both signed
+       modes, so none of their paths is timed, while the flow's constraints
+       said that the shift mode timed them.
+     - moderate
+     - Not timed. The flow's comment is corrected, and the integration notes
+       list them among what the sign-off did not judge.
+     - None. The flow bounds them at 10 ns.
+   * - P4
+     - ``rst_n`` released while ``clk`` is stopped. The ring domain answered
+       the reload before the pixel domain had been clocked out of reset, and
+       the pixel domain never saw the request low, so the handshake locked.
+     - serious
+     - The ring domain takes the pixel reset from the pixel domain's own
+       synchronized reset, so it holds the request low until the pixel domain
+       has left reset on ``clk``. The band of P1 grows to 12 ns.
+     - ``tests/reset_pair.sh`` case 3.
+   * - P5
+     - An update staged during a long pixel reset, then a ring reset just
+       after ``rst_n`` rises. The plan did not say whether the holding
+       register is loaded during a pixel reset, and read one way the ring
+       reset dropped the update.
+     - moderate
+     - The plan names the pending flag, and the holding register is loaded
+       during a pixel reset while only the request waits.
+     - ``tests/reset_pair.sh`` case 4.
+   * - P6
+     - A reset asserted near an edge can resolve the staging flops of an
+       update one by one.
+     - moderate
+     - The holding register is loaded only on registered conditions (the
+       pending flag, the request and the synchronized acknowledge), and a
+       staging register that a ring reset interrupts is never loaded without a
+       new update, which overwrites it.
+     - None. Argued in the plan, not simulated.
+   * - P7
+     - With ``ring_clk`` stopped, neither reset synchronizer on it releases,
+       so resets microseconds apart clear the configuration.
+     - moderate
+     - The plan and integration notes require ``ring_clk`` running during a
+       reset and for three periods after it.
+     - None.
+   * - P8
+     - "Reset ends when the reload is complete" and "exactly 128 cycles"
+       disagree when the reload is late.
+     - moderate
+     - The ports open at edge 128, or later if the reload's copy has not been
+       taken by then.
+     - None.
+   * - P9
+     - In test mode the resets act from the ports, so a short pulse is not
+       seen by the ring domain.
+     - minor
+     - The reset rules hold with ``test_mode`` low, as the plan now says.
+     - None.
+   * - P10
+     - A reset input that rises within a synchronizer's setup window releases
+       one edge later, so "edge 128" can be edge 129.
+     - minor
+     - The plan states it.
+     - None.
+   * - P11
+     - Whether the synchronizers and the acknowledge are reset was not
+       stated.
+     - minor
+     - The plan states that the synchronizers have no reset and that a pixel
+       reset clears the acknowledge.
+     - None.

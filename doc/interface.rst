@@ -10,40 +10,40 @@ the receiver samples it at edge t. All outputs are driven from flops.
 Ports
 -----
 
-=====================  ===  =====  =====  ==========  ===================================
-Port                   Dir  Width  Edge   Clock       Meaning
-=====================  ===  =====  =====  ==========  ===================================
-``raw_pixel``          in   10     north  ``clk``     Raw pixel of the own columns
-``raw_valid``          in   1      north  ``clk``     ``raw_pixel`` is a pixel
-``raw_line_start``     in   1      north  ``clk``     First pixel of a row
-``raw_frame_start``    in   1      north  ``clk``     First pixel of a frame, with line start
-``bayer_pixel``        out  10     south  ``clk``     Bayer pixel, zero while not valid
-``bayer_valid``        out  1      south  ``clk``     ``bayer_pixel`` is a pixel
-``bayer_line_start``   out  1      south  ``clk``     First pixel of an output row
-``bayer_frame_start``  out  1      south  ``clk``     First pixel of an output frame
-``halo_w_out_pixel``   out  10     west   ``clk``     Own columns 0 to 3, zero while not valid
-``halo_w_out_valid``   out  1      west   ``clk``     A west halo beat
-``halo_w_in_pixel``    in   10     west   ``clk``     West neighbor's columns 2036 to 2039
-``halo_w_in_valid``    in   1      west   ``clk``     A west halo beat
-``halo_e_out_pixel``   out  10     east   ``clk``     Own columns 2036 to 2039, zero while not valid
-``halo_e_out_valid``   out  1      east   ``clk``     An east halo beat
-``halo_e_in_pixel``    in   10     east   ``clk``     East neighbor's columns 0 to 3
-``halo_e_in_valid``    in   1      east   ``clk``     An east halo beat
+=====================  ===  =====  =====  ============  ===================================
+Port                   Dir  Width  Edge   Clock         Meaning
+=====================  ===  =====  =====  ============  ===================================
+``raw_pixel``          in   10     north  ``clk``       Raw pixel of the own columns
+``raw_valid``          in   1      north  ``clk``       ``raw_pixel`` is a pixel
+``raw_line_start``     in   1      north  ``clk``       First pixel of a row
+``raw_frame_start``    in   1      north  ``clk``       First pixel of a frame, with line start
+``bayer_pixel``        out  10     south  ``clk``       Bayer pixel, zero while not valid
+``bayer_valid``        out  1      south  ``clk``       ``bayer_pixel`` is a pixel
+``bayer_line_start``   out  1      south  ``clk``       First pixel of an output row
+``bayer_frame_start``  out  1      south  ``clk``       First pixel of an output frame
+``halo_w_out_pixel``   out  10     west   ``clk``       Own columns 0 to 3, zero while not valid
+``halo_w_out_valid``   out  1      west   ``clk``       A west halo beat
+``halo_w_in_pixel``    in   10     west   ``clk``       West neighbor's columns 2036 to 2039
+``halo_w_in_valid``    in   1      west   ``clk``       A west halo beat
+``halo_e_out_pixel``   out  10     east   ``clk``       Own columns 2036 to 2039, zero while not valid
+``halo_e_out_valid``   out  1      east   ``clk``       An east halo beat
+``halo_e_in_pixel``    in   10     east   ``clk``       East neighbor's columns 0 to 3
+``halo_e_in_valid``    in   1      east   ``clk``       An east halo beat
 ``ring_in_data``       in   1      west   ``ring_clk``  Ring data from the west
 ``ring_in_shift``      in   1      west   ``ring_clk``  Shift strobe from the west
 ``ring_in_update``     in   1      west   ``ring_clk``  Update strobe from the west
 ``ring_out_data``      out  1      east   ``ring_clk``  Ring data to the east
 ``ring_out_shift``     out  1      east   ``ring_clk``  Shift strobe to the east
 ``ring_out_update``    out  1      east   ``ring_clk``  Update strobe to the east
-``clk``                in   1      south              Pixel clock, 1.0 GHz
-``rst_n``              in   1      south              Pixel-domain reset, active low, asynchronous
-``ring_clk``           in   1      south              Ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``         in   1      south              Ring-domain reset, active low, asynchronous
-``scan_en``            in   1      south              Scan shift enable
-``test_mode``          in   1      south              Forces clock gates open, resets from the ports
-``scan_in``            in   16     south              Scan chain inputs, bit 15 on ``ring_clk``
-``scan_out``           out  16     south              Scan chain outputs, bit 15 on ``ring_clk``
-=====================  ===  =====  =====  ==========  ===================================
+``clk``                in   1      south                Pixel clock, 1.0 GHz
+``rst_n``              in   1      south                Pixel-domain reset, active low, asynchronous
+``ring_clk``           in   1      south                Ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``         in   1      south                Ring-domain reset, active low, asynchronous
+``scan_en``            in   1      south                Scan shift enable
+``test_mode``          in   1      south                Forces clock gates open, resets from the ports
+``scan_in``            in   16     south                Scan chain inputs, bit 15 on ``ring_clk``
+``scan_out``           out  16     south                Scan chain outputs, bit 15 on ``ring_clk``
+=====================  ===  =====  =====  ============  ===================================
 
 In functional operation ``scan_en`` and ``test_mode`` are held low.
 

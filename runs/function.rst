@@ -60,6 +60,22 @@ Number  Mutant                                        Outcome     Reason
         ``halo_line``                                             again before its west halo merge
 ======  ============================================  ==========  ================================================
 
+After the reset-pair mend
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mend of commits 67899bd and 55bbad8 added one expression to the draw,
+``both_reset && both_reset_last`` in ``u_ring``, and the same check on 55bbad8
+left it as survivor 6 (``both_reset`` inverted, so that the clear comes one
+edge after both resets end). The draw also numbers survivor 18 of the table
+above as 19; it is the same mutant. The check reads 28 of 30 caught (1 proved
+equivalent, 1 set aside) and 16 of 20 in control logic, against bars of 26 and
+14. No run of the locked testbench resets the two domains close together, so
+none can catch survivor 6. ``tests/reset_pair.sh`` catches it: with the mutant
+applied by hand to a copy of the RTL, case 1 clears the configuration at
+ring-reset offsets of 13.3, 15.0 and 16.7 ns after ``rst_n`` rises, where it
+must be kept, and the script fails. That bench is not among sign-off's
+benches, so the check's own count is unchanged.
+
 Formal checks
 ~~~~~~~~~~~~~
 

@@ -9,6 +9,8 @@ source_root=.
 threads=3
 seed=11
 trials=16
+late_seeds=$(seq 1 16)
+late_trials=2
 widths=(5 3)
 
 # Fail with a reason
@@ -35,6 +37,28 @@ while [ $# -gt 0 ]; do
       ;;
   esac
 done
+
+# Run the bench once and judge its own verdict
+run_bench() {
+  local label=$1
+  local log=$2
+  shift 2
+  local start=$(date +%s)
+  timeout 300 "$work/obj/reset_pair_tb" +verilator+rand+reset+2 "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  echo "reset_pair: $label simulation ended with status $status after $(( $(date +%s) - start )) s"
+  if [ "$status" -ne 0 ]; then
+    echo "reset_pair: $label exit status $status"
+    verdict=FAIL
+  elif grep -q "%Error" "$log"; then
+    echo "reset_pair: $label simulator reported errors"
+    verdict=FAIL
+  elif ! grep -q "^reset_pair: PASS$" "$log"; then
+    grep -q "^reset_pair: FAIL" "$log" || echo "reset_pair: $label gave no verdict"
+    echo "reset_pair: $label failed, see $log"
+    verdict=FAIL
+  fi
+}
 
 for tool in verilator python3 timeout; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
@@ -71,24 +95,13 @@ for num_hyp in "${widths[@]}"; do
   echo "reset_pair: NUM_HYP $num_hyp built in $(( $(date +%s) - start )) s"
 
   # Run with random power-up values in every flop and SRAM word
-  start=$(date +%s)
-  timeout 300 "$work/obj/reset_pair_tb" +verilator+rand+reset+2 +verilator+seed+"$seed" +trials="$trials" 2>&1 \
-    | tee "$work/run.log"
-  status=${PIPESTATUS[0]}
-  echo "reset_pair: NUM_HYP $num_hyp simulation ended with status $status after $(( $(date +%s) - start )) s"
+  run_bench "NUM_HYP $num_hyp" "$work/run.log" +verilator+seed+"$seed" +trials="$trials"
 
-  # Judge the bench's own verdict
-  if [ "$status" -ne 0 ]; then
-    echo "reset_pair: NUM_HYP $num_hyp exit status $status"
-    verdict=FAIL
-  elif grep -q "%Error" "$work/run.log"; then
-    echo "reset_pair: NUM_HYP $num_hyp simulator reported errors"
-    verdict=FAIL
-  elif ! grep -q "^reset_pair: PASS$" "$work/run.log"; then
-    grep -q "^reset_pair: FAIL" "$work/run.log" || echo "reset_pair: NUM_HYP $num_hyp gave no verdict"
-    echo "reset_pair: NUM_HYP $num_hyp failed, see $work/run.log"
-    verdict=FAIL
-  fi
+  # Power up with clk stopped, once for each seed, since the outcome can depend on the power-up values
+  for late_seed in $late_seeds; do
+    run_bench "NUM_HYP $num_hyp late clk seed $late_seed" "$work/late_$late_seed.log" \
+      +verilator+seed+"$late_seed" +trials="$late_trials" +late_clock
+  done
 done
 
 echo "reset_pair: $verdict"
