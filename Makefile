@@ -183,9 +183,9 @@ checks:
 	  bash tests/own_checks.sh
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures
-# The 1.0 GHz base is built and signed off as it stands, and ECO 1 is then made on its routed database
-# and signed off with its own configuration. The 1.2 GHz grade builds beside them from its own patched
-# copy. Each grade runs at its own pinned thread count, because the router's result depends on it, and
+# The 1.0 GHz base is built and signed off from the RTL as it stands, and the 1.0 GHz block is built
+# anew from ECO 1's patched copy and signed off with ECO 1's configuration. ECO 1's metal-only stage
+# (make eco1) no longer runs here. The 1.2 GHz grade builds beside them from its own patched copy. Each grade runs at its own pinned thread count, because the router's result depends on it, and
 # the two counts fill the machine's 15 cores. The hand-offs come before the sign-offs, because each
 # compares its committed views with its hand-off, and the own checks run on both hand-off blocks. CI
 # places only the grade, so the base's placed design gets the floorplan and scan check here. The
@@ -210,13 +210,12 @@ signoff:
 signoff-1000:
 	status=0; \
 	$(MAKE) finish NUM_CORES=$(BASE_CORES) || status=1; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) eco1-synth NUM_CORES=$(BASE_CORES) || status=1; \
+	$(MAKE) eco1-block NUM_CORES=$(BASE_CORES) || status=1; \
 	$(MAKE) handoff BUILD=$(ECO1_FLOW) NUM_CORES=$(BASE_CORES) || status=1; \
 	signoff run signoff/tamworth_rms.toml -j $(BASE_CORES) --out build/signoff/tamworth_rms $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/tamworth_rms_eco1.toml -j $(BASE_CORES) --out build/signoff/tamworth_rms_eco1 $(SIGNOFF_ARGS) || status=1; \
 	CHECK_GRADE=1000 CHECK_FLOW=build/eco1/flow CHECK_HANDOFF=build/eco1/handoff CHECK_OUT=build/checks \
-	  CHECK_FLOORPLAN=build/flow/results/2_floorplan.odb CHECK_RTL_PATCH=eco/eco1_rtl.patch \
+	  CHECK_RTL_PATCH=eco/eco1_rtl.patch \
 	  bash tests/own_checks.sh || status=1; \
 	openroad -exit -no_init -threads $(BASE_CORES) tests/floorplan_check.tcl || status=1; \
 	$(MAKE) coupling-bound BOUND_ODB=$(ECO1_FLOW)/results/6_final.odb BOUND_OUT=build/eco1/coupling_bound NUM_CORES=$(BASE_CORES) || status=1; \

@@ -154,7 +154,8 @@ in the functional mode and at 100 MHz in scan shift, and ``ring_clk`` runs at
 100 MHz in both. Both enter on the south edge, near the middle. Your clock
 tree drives the pin of each instance, and the block's own tree takes each
 clock from there to its registers and SRAMs. You may stop ``ring_clk`` from one
-line time after an update. An update or a pixel reset needs it running.
+line time after an update. An update or a reset of either domain needs it
+running.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -1,40 +1,14 @@
 include = "signoff/tamworth_rms_eco1.limits.toml"
 design = "eco/eco1_design.json"
 
-# ECO 1 build folder, and the base block that it starts from
+# The 1.0 GHz block's build folder, built from ECO 1's patched RTL; -D flow=FOLDER judges another build
 [vars]
 flow = "build/eco1/flow"
-base = "build/flow"
 
-# The equivalence check compares the final netlist with the patched RTL's own synthesis
 [files]
-synth = "build/eco1/synth/results/1_2_yosys.v"
+synth = "$flow/results/1_2_yosys.v"
 odb = "$flow/results/6_final.odb"
 gds = "$flow/results/6_final.gds"
-
-# ECO 1 connects spare gates in metal on M1 to M5 and changes nothing else
-[frozen]
-start = "$base/results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 1 is a metal-only change on the base's routed database: it connects spare gates that the base already holds, routes only the nets that it connects and the tie nets that it opens, on M1 to M5, and leaves every cell, the fill, the clock tree and the upper layers as they are."
-
-# Metal-only by the counts of the frozen check
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 [[macro]]
 name = "fakeram7_256x256"
