@@ -719,6 +719,17 @@ the engine, and a pixel reset clears the register to 0.
 In scan capture the ten ``winner_value`` flops now take the non-directional
 value whenever the nine threshold flops hold ones. Shift is unchanged.
 
+From release 1.3.1 the 1.0 GHz block is no longer made by this metal-only
+change. The reset-pair mend changes the RTL of the base, and on the rebuilt
+base the change's second route round could not reach the spare ``AO22x1``
+that the edit had chosen for ``chosen[0]``, because the first round's keep-out
+lay over its pin. The 1.0 GHz block is therefore built anew from ECO 1's
+patched RTL with the base flow's settings (``make eco1-block``), as the grade
+is, and ECO 1's logic is synthesized. The metal-only stage (``make eco1`` and
+``flow/eco1*.tcl``) stays in the tree outside ``make signoff`` and CI. It
+runs at commit 1cf926a, whose ``make signoff-1000`` built the base and ECO 1 to
+``SIGNOFF PASS``.
+
 1.2 GHz speed grade
 -------------------
 

@@ -28,12 +28,57 @@ lassign [clock_port_place ring_clk] pin_x pin_y
 set root [list $pin_x [expr {$core_bottom + $row_height}]]
 set hub_y [lindex [clock_centroid [concat {*}[dict values $groups]]] 1]
 set hub [clock_run ring_clock_hub $root [list $pin_x $hub_y] 2 $ring_net]
+
+# Give a group that spreads wider than 40 um a leaf for each 30 um of its width
+# The reset synchronizers stand near the reset pins, and a middle leaf whose 65 pins spread over 53 um
+# put 61.4 ps of slew at TT on the clock pins of its far end, against 60. Leaves of 21 and 34 um kept
+# the limit. The extra leaves stand at the third stage, so every pin keeps the same depth.
+set leaf_span 40.0
+set cluster_width 30.0
 dict for {side pins} $groups {
-  set leaf [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 3 $hub]
+  set placed {}
   foreach pin $pins {
-    $pin connect $leaf
+    lassign [$pin getAvgXY] found x y
+    lappend placed [list [ord::dbu_to_microns $x] $pin]
   }
-  puts "clock: ring clock $side branch, [llength $pins] pins"
+  set placed [lsort -real -index 0 $placed]
+  set span [expr {[lindex $placed end 0] - [lindex $placed 0 0]}]
+  if {$span <= $leaf_span} {
+    set leaf [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 3 $hub]
+    foreach pin $pins {
+      $pin connect $leaf
+    }
+    puts "clock: ring clock $side branch, [llength $pins] pins over [format %.1f $span] um"
+    continue
+  }
+
+  # Cut the group west to east into clusters at most 30 um wide
+  set clusters {}
+  set cluster {}
+  foreach entry $placed {
+    lassign $entry x pin
+    if {[llength $cluster] > 0 && $x - $cluster_start > $cluster_width} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    if {[llength $cluster] == 0} {
+      set cluster_start $x
+    }
+    lappend cluster $pin
+  }
+  lappend clusters $cluster
+
+  # Run two stages toward the group, then a leaf at each cluster
+  set trunk [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 2 $hub]
+  set index 0
+  foreach cluster $clusters {
+    set leaf [clock_buffer ring_clock_${side}_3_$index {*}[clock_centroid $cluster] $trunk]
+    foreach pin $cluster {
+      $pin connect $leaf
+    }
+    incr index
+  }
+  puts "clock: ring clock $side branch, [llength $pins] pins over [format %.1f $span] um in $index leaves"
 }
 
 # SRAM clock branch

@@ -374,8 +374,11 @@ It runs two lanes side by side. The first takes the 1.2 GHz grade
 scan check and `signoff run signoff/tamworth_rms_1200.toml --early` on the
 placed database. The second runs
 `signoff run signoff/tamworth_rms.toml --only lock,design,bench,coverage,mutants`
-on the frozen RTL, `signoff run signoff/tamworth_rms_1200.toml --only lock,design,bench`
-on the grade's patched copy at 0.833 ns, and the three-instance test.
+on the base RTL, `signoff run signoff/tamworth_rms_1200.toml --only lock,design,bench`
+on the grade's patched copy at 0.833 ns, the three-instance test and the
+reset-pair test (`tests/reset_pair.sh`, about 30 s), which checks that the
+configuration applied after any pair of resets is the one that a later pixel
+reset reloads ([runs/reset_pair.rst](runs/reset_pair.rst)).
 `NUM_CORES` (8 by default) is split evenly between the lanes, so
 `NUM_CORES=15` gives the flow 8 threads. Each check's log is kept in
 `build/ci`, and the command ends with a line `ci: N passed, M failed`.
@@ -406,9 +409,9 @@ chains run side by side, each at its own pinned thread count, because the
 router's result depends on it:
 
 - at 10 threads (`BASE_CORES`): the 1.0 GHz base from synthesis to GDS in
-  `build/flow`, ECO round included; ECO 1 on its routed database in
-  `build/eco1/flow` (`make eco1`) and the patched RTL's synthesis in
-  `build/eco1/synth`; the ECO 1 block's hand-off in `build/eco1/handoff`; the
+  `build/flow`, ECO round included; the 1.0 GHz block from ECO 1's patched RTL,
+  from synthesis to GDS with the same settings, in `build/eco1/flow`
+  (`make eco1-block`); its hand-off in `build/eco1/handoff`; the
   sign-offs of `signoff/tamworth_rms.toml` and `signoff/tamworth_rms_eco1.toml`
   into `build/signoff`; the own checks on the ECO 1 block (`build/checks`);
   and the floorplan and scan check on the base's placed design;
