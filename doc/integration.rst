@@ -8,34 +8,37 @@ gives what you need to place, clock, power, reset, test and time the row. The
 ports and their cycle timing are in the interface specification
 (:doc:`interface`).
 
-Each figure names the build that produced it. The release 1.2 block is the
-ECO 1 block of commit b4a6bb6 (``runs/release-1.2.rst``), which is the block
-that you receive: its hand-off folder and the committed views come from the
-release 1.2 build, whose base was built from a clean checkout. Figures of the
-release 1.2 build come from its sign-off reports and own checks. Figures
-marked release 1.1 build come from the ``make signoff`` build of commit
-cda844a (``runs/release-1.1.rst``) and were not measured again; the ports,
-pins, outline and power grid are unchanged since, and the clock tree and the
-halo timing have changed. The closing build is the release 1.0 block: the ``make signoff`` build whose
-stages up to detailed routing ran at commit 55ca43f and whose ECO round ran
-at commit 5839624 (``runs/closing.rst``), which the release 1.0 build (commit
-4935f63, ``runs/release-1.0.rst``) repeated byte for byte. The release-2 build
-is the second rebuild from a clean checkout, of commit 4019230
-(``runs/release2.rst``).
+Each figure names the build that produced it. The blocks that you receive are
+those of release 1.3.1 (``runs/release-1.3.1.rst``): the 1.0 GHz block built
+from ECO 1's patched RTL with the reset-pair mend, and the 1.2 GHz grade
+built from the same RTL. Their hand-off folders and the committed views come
+from those builds. Figures marked release 1.2 build come from the ECO 1 block
+of commit b4a6bb6 (``runs/release-1.2.rst``), release 1.3 from the grade of
+commit 9669119 (``runs/release-1.3.rst``), and release 1.1 build from the
+``make signoff`` build of commit cda844a (``runs/release-1.1.rst``). They
+were not measured again on the release 1.3.1 blocks, whose ports, pins,
+outline and power grid are unchanged, and whose clock trees, placement and
+timing are new. The closing build is the release 1.0 block: the ``make
+signoff`` build whose stages up to detailed routing ran at commit 55ca43f and
+whose ECO round ran at commit 5839624 (``runs/closing.rst``), which the
+release 1.0 build (commit 4935f63, ``runs/release-1.0.rst``) repeated byte for
+byte. The release-2 build is the second rebuild from a clean checkout, of
+commit 4019230 (``runs/release2.rst``).
 
 Speed grades
 ------------
 
-Release 1.3 hands over the block in two speed grades. Both have one outline,
-one pin list in one order, the same pins on the same layers, the same supply
-straps and the same function (release 1.2's, with ECO 1), so either can stand
-in any slot of the row. Everything else in this note is the 1.0 GHz block's
-unless a paragraph names the grade.
+Release 1.3.1 hands over the block in two speed grades. Both have one
+outline, one pin list in one order, the same pins on the same layers, the same
+supply straps and the same function (release 1.2's, with ECO 1 and the
+reset-pair mend), so either can stand in any slot of the row. Everything else
+in this note is the 1.0 GHz block's unless a paragraph names the grade.
 
 =====================  ===========================================  ====================================================================
                        1.0 GHz                                      1.2 GHz grade
 =====================  ===========================================  ====================================================================
-Block                  ECO 1 block of release 1.2 (commit b4a6bb6)  ``tamworth_rms_1200``, built anew from ECO 1's patched RTL
+Block                  ``tamworth_rms_eco1``, built from ECO 1's    ``tamworth_rms_1200``, built from ECO 1's patched RTL
+                       patched RTL
 Views                  ``views/``                                   ``views/1200/``
 Hand-off               ``make handoff BUILD=build/eco1/flow``       ``make handoff GRADE=1200``
 Sign-off               ``signoff/tamworth_rms_eco1.toml``           ``signoff/tamworth_rms_1200.toml``

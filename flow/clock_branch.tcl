@@ -99,6 +99,53 @@ proc clock_gather_strays {limit} {
   puts "clock: $moved stray sinks moved"
 }
 
+# Move registers that hang on a branch net to the nearest leaf of their tree
+# The tree builder hung u_select.bayer_frame_start of the 1.0 GHz block on the net of the branch buffer
+# clkbuf_2_3__f_clk_regs, 106.7 um away, and its clock slew was 118.8 ps at TT against 60. Each register
+# on a net that a branch buffer (clkbuf_N_M__f_TREE) drives is moved to the nearest leaf buffer of the
+# same tree, which also puts it at the depth of the other registers.
+proc clock_gather_branch_registers {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName] all tree]} {
+      dict lappend leaves $tree $inst
+    } elseif {[regexp {^clkbuf_[0-9]+_[0-9]+__f_(.*)$} [$inst getName] all tree]} {
+      lappend branches [list $inst $tree]
+    }
+  }
+  set moved 0
+  foreach entry $branches {
+    lassign $entry buffer tree
+    if {![dict exists $leaves $tree]} {
+      continue
+    }
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+        continue
+      }
+      lassign [$sink getLocation] sx sy
+      set best ""
+      foreach leaf [dict get $leaves $tree] {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      puts [format "clock: register %s on the branch of %s, moved to %s at %.1f um" [$sink getName] \
+        [$buffer getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+  }
+  puts "clock: $moved registers moved off branch nets"
+}
+
 # Print the latency of each clock at each corner, flops and SRAMs apart
 proc clock_report {} {
   set srams {}

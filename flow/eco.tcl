@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] vt_order.tcl]
 source [file join [file dirname [info script]] eco_edits.tcl]
+source [file join [file dirname [info script]] clock_branch.tcl]
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
@@ -181,6 +182,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Apply the edits, or repair slew, capacitance, setup and hold
   global_route -start_incremental
+  clock_gather_branch_registers
   if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
     puts "eco: edits from $::env(ECO_EDITS)"

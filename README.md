@@ -383,11 +383,11 @@ reset reloads ([runs/reset_pair.rst](runs/reset_pair.rst)).
 `NUM_CORES=15` gives the flow 8 threads. Each check's log is kept in
 `build/ci`, and the command ends with a line `ci: N passed, M failed`.
 
-Two runs are left to `make signoff`: the base's flow, which shares its
-floorplan, scripts and constraint files with the grade, and ECO 1's testbench
-at 1.0 ns, which is the patched RTL and testbench that the grade's bench runs.
-`make signoff` also runs the floorplan and scan check on the base's placed
-design.
+Three runs are left to `make signoff`: the flows of the base and of the
+1.0 GHz block, which share their floorplan, scripts and constraint files with
+the grade, and ECO 1's testbench at 1.0 ns, which is the patched RTL and
+testbench that the grade's bench runs. `make signoff` also runs the floorplan
+and scan check on the base's placed design.
 
 On a clean clone of commit cba9772 with an empty HOME, `.ci/run` passed
 (4 of 4) in 13 min 43 s at nice 5 with the default 8 threads. The flow lane
