@@ -1096,7 +1096,10 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
 - Clock spacing. ``CLOCK_TRUNK_SPACING`` and ``CLOCK_LEAF_SPACING`` set the
   trunk's and the leaves' spacing on M4 to M7 (twice the kit's and none by
   default).
-- Hold repair under the bound, a corner at a time. The ECO round extracts the
+- Hold repair under the bound, a corner at a time, when make is given
+  ``ECO_COUPLING_BOUND=corners``. Its route does not yet end clean, so the
+  grade's default round repairs as the sign-off reads the wires, as in
+  release 1.3.1. The ECO round extracts the
   routed block with every coupling capacitor and writes a copy with every
   coupling capacitor doubled. A session of its own for each corner, FF then
   SS (``flow/eco_corner.tcl``), loads that corner alone, reads the early side

@@ -406,3 +406,47 @@ standard-cell area plus the SRAMs.
      - ``SIGNOFF PASS`` for both configurations
      - n/a
      - :doc:`grade-1200-bound`
+   * - base with the reset-pair mend
+     - 55bbad8, clock tree on at 901532f
+     - 5
+     - GDS, ``SIGNOFF PASS`` (28 passed); the first build failed ``clocks`` with 61.4 ps of ring clock slew at TT
+     - +62.8
+     - 0
+     - +5.1 ps at FF
+     - n/a
+     - 0
+     - 5,720.9 + 25,137
+     - :doc:`release-1.3.1`
+   * - ECO 1 metal-only on the mended base
+     - 55bbad8
+     - 5
+     - ECO 1's second route round; stopped with 2 violations against a keep-out over a spare's pin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 router violations
+     - n/a
+     - :doc:`release-1.3.1`
+   * - 1.0 GHz block from ECO 1's patched RTL
+     - 6d73bb3, ECO round again at e763c61
+     - 5
+     - GDS, own checks 11 of 11; the first build failed ``clocks`` with 118.8 ps on a register hung on a branch net
+     - +29.0
+     - 0
+     - +7.2 ps at FF
+     - n/a
+     - 0
+     - 5,723.2 + 25,137
+     - :doc:`release-1.3.1`
+   * - grade with the reset-pair mend
+     - 55bbad8
+     - 5
+     - GDS, own checks 11 of 12 (clock pin slew 55.9 ps at TT against the project's 54)
+     - +10.3
+     - 0
+     - +5.0 ps at FF
+     - n/a
+     - 0
+     - 5,730.4 + 25,137
+     - :doc:`release-1.3.1`

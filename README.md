@@ -7,337 +7,130 @@ of six line times plus 48 clocks. Eight abutted instances cover the array's
 16,320 columns and trade four edge columns a row with their neighbors. The
 block, `tamworth_rms`, is hardened flat on ASAP7 with nine `fakeram7_256x256`
 SRAMs (five hypotheses, `NUM_HYP` = 5), in two speed grades of one outline and
-one pin list: 1.0 GHz (release 1.2's ECO 1 block) and 1.2 GHz.
+one pin list: 1.0 GHz and 1.2 GHz.
 
-![Routed 1.2 GHz grade of release 1.3](runs/release-1.3-1200.png)
+![Routed 1.0 GHz block of release 1.3.1](runs/release-1.3.1.png)
+
+## Release 1.3.1
+
+Release 1.3.1 mends the configuration handshake between the ring and pixel
+domains and rebuilds both speed grades with it. Before the mend, a ring reset
+shortly after a pixel reset, or against an update in flight, could leave the
+pixel domain on one configuration and a later pixel reset on another, and a
+ring reset could change the holding register while the pixel domain copied
+it. The plan's section on resets now states which reset pairs clear the
+configuration and which keep it, and in every case the configuration that the
+pixel domain applies is the one that a later pixel reset reloads
+([runs/reset_pair.rst](runs/reset_pair.rst)). `tests/reset_pair.sh` checks
+this in CI.
+
+Both blocks carry the mend and ECO 1's function (threshold 511 selects the
+non-directional hypothesis). The 1.0 GHz block is now built from synthesis
+from ECO 1's patched RTL (`make eco1-block`), like the grade, because ECO 1's
+metal-only change could not be routed on the rebuilt base. The metal-only
+stage (`make eco1`, `flow/eco1*.tcl`, `flow/eco1.mk`) stays in the tree outside
+`make signoff` and CI, and runs at commit 1cf926a.
+
+Release 1.3.1 is signed off at commit 1e5798c: `tamworth_rms` (the base,
+the RTL without ECO 1's patch), `tamworth_rms_eco1` (the 1.0 GHz block) and
+`tamworth_rms_1200` (the grade) each reach `SIGNOFF PASS` with `--release`,
+and the own checks pass on the 1.0 GHz block (11 of 11) and on the grade but
+for its clock pin slew (11 of 12, below). How the builds were run, and what
+that leaves unproved, is in [runs/release-1.3.1.rst](runs/release-1.3.1.rst).
+
+| Figure | 1.0 GHz block | 1.2 GHz grade | Source |
+|---|---|---|---|
+| Pixel clock | 1.000 ns | 0.833 ns | specification |
+| Setup at SS (func) | +29.0 ps | +10.3 ps (`u_sequencer.fetch_word[8]` to `u_line_store.read_stage[148]`) | signoff `slack` |
+| Hold at FF | +7.2 ps | +5.0 ps (`u_select.pad[171]` to `u_select.bayer_pixel[1]`) | signoff `slack` |
+| Standard cells over the workload, TT (with the SRAMs) | 13.83 mW (32.55 mW) | 16.65 mW (38.87 mW) | signoff `power` |
+| Busy and idle, standard cells | 18.687 mW, idle 8.6% (limit 12%) | 22.570 mW, idle 8.2% | `tests/idle_power.tcl` |
+| Vt mix (SLVT, LVT, RVT) | 0.98%, 1.03%, 97.99% (SLVT limit 25%) | 0.30%, 11.15%, 88.55% | `tests/vt_mix.tcl` |
+| Standard cells placed, area | 38,082, 5,723.2 um2 | 38,259, 5,730.4 um2 | signoff `placement` |
+| Cells at synthesis | 35,815 | 35,815 | signoff `size` |
+| Clock insertion to the flops, SS, TT, FF, at most | 304.7, 230.1, 190.0 ps (limit 350) | 306.6, 231.9, 194.4 ps | `tests/clock_tree.tcl` |
+| Clock skew with the SRAM pins, SS, TT, FF | 62.8, 49.5, 42.4 ps (limit 80) | 64.8, 51.6, 47.4 ps | `tests/clock_tree.tcl` |
+| Clock pin slew at TT, at most | 46.2 ps (project 54, sign-off 60) | 55.9 ps, over the project's 54 | `tests/clock_tree.tcl` |
+| Halo links, three instances abutted | pass at 350 ps a side, seams pass at 1,000 ps | pass at 250 ps a side, seams pass at 833 ps | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
+| Liberty views against the block | every arc within 1.3 ps (limit 10) | within 2.9 ps | `tests/views_timing.tcl` |
+| Static IR drop, worst rail | 0.38% (limit 2%) | 0.45% | signoff `ir` |
+| Scan | 16 chains shift, longest 445 flops | the same | `tests/scan_shift.sh` |
+| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks (limit 15,408) | the same at 0.833 ns | bench `workload` |
+| Coverage and mutants | 100% lines, 99.6% branches; 28 of 30 and 16 of 20 caught (bars 26 and 14) | the same RTL | signoff `coverage`, `mutants` |
+| Layout rules, LVS, routing | 0 judged markers, clean | clean | signoff `drc`, `lvs`, `routing` |
+
+The sign-off figures come from each configuration's sign-off with
+`--record` (`runs/signoff.csv`), the rest from the own checks on each hand-off
+block. The base reads setup +62.8 ps at SS and hold +5.1 ps at FF. Leakage at
+SS and the hold buffer count were not measured on these blocks.
+
+Not judged by the sign-off, and known weaknesses:
+
+- `scan_en` and `test_mode` are not timed. The sign-off holds both by case
+  analysis in each of its modes (0 in `func`, 1 in `shift`), so no path from
+  them to the scan-enable pins, the clock gates' test pins or the resets'
+  test-mode selects is timed. The flow bounds these paths at 10 ns and
+  repairs their hold, but no sign-off figure covers them. The integration
+  notes list this with the rest of what the sign-off did not judge.
+- The reset-pair test sees only the bypass bit at the ports and runs on the
+  RTL, not on a netlist. A reset asserted within a flop's setup window is not
+  simulated.
+- SRAM figures rest on the typical-only view and are estimates.
+- Mutant survivors 6 (caught by `tests/reset_pair.sh`, which is not one of the
+  sign-off's benches), 104 and 107 are unproved
+  ([runs/function.rst](runs/function.rst)).
+- The grade's clock pin slew is 55.9 ps at TT on `u_reset_sync_ring.u_second`,
+  over the project's own 54 ps, within the sign-off's 60. The ring clock's
+  middle leaf spans 34 um there. The flow splits only leaves wider than 40 um,
+  which the base needed (53 um, 61.4 ps); a narrower split changes the grade's
+  tree and waits for its next build. `signoff/pending` lists it.
+- The three blocks were built in two clean clones, and the `--release` runs
+  ran on those builds at 1e5798c. The base and the grade were built from
+  55bbad8, the base again from its clock tree on at 901532f; the 1.0 GHz
+  block was built from 6d73bb3, its ECO round again at e763c61. The later
+  commits change nothing that each step read. No single clean checkout of
+  1e5798c has run `make signoff` yet.
 
 ## Toward release 1.4: the grade under the coupling bound
 
-Release 1.3 is still the signed-off release. The sign-off grounds every
-coupling capacitor once and analyzes no crosstalk, so the grade's thin margins
-(+4.3 ps of setup at SS, +2.7 ps of hold at FF) say nothing about a neighbor
-that switches against a path. `make coupling-bound` now times a routed block
-under a worst-case coupling bound: early paths read the extraction with every
-coupling capacitor removed, late paths with it doubled, the outside of every
-port stays at the nominal mean clock arrival, and the halo seams are timed flat
-with three instances ([runs/coupling_bound.rst](runs/coupling_bound.rst)). It
-fails the grade below 0 ps and only reports ECO 1's block.
+The sign-off grounds every coupling capacitor once and analyzes no crosstalk.
+`make coupling-bound` times a routed block under a worst-case coupling bound:
+early paths read the extraction with every coupling capacitor removed, late
+paths with it doubled, the outside of every port stays at the nominal mean
+clock arrival, and the halo seams are timed flat with three instances
+([runs/coupling_bound.rst](runs/coupling_bound.rst)). It fails the grade below
+0 ps and only reports the 1.0 GHz block, so `make signoff` fails on it, and
+`signoff/pending` lists it.
 
-| Block (check at 39aa01b, blocks rebuilt at 6ef8c9e) | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
+| Block of release 1.3.1 | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
 |---|---|---|---|
-| 1.0 GHz ECO 1 block | +49.2 / -137.7 ps (66 endpoints, TNS -2,490.7 ps) | -0.6 / -24.7 ps (408 endpoints) | +11.0 ps |
-| 1.2 GHz grade of release 1.3 | -4.9 / -234.3 ps (535 endpoints, TNS -25,763.2 ps) | -0.6 / -36.4 ps (459 endpoints) | -7.3 ps |
+| 1.0 GHz block | +44.7 / -196.2 ps (118 endpoints) | -1.4 / -22.8 ps (280 endpoints) | +13.9 ps |
+| 1.2 GHz grade | +0.2 / -241.4 ps (311 endpoints) | -5.3 / -27.8 ps (447 endpoints) | +0.6 ps |
 
 The nominal column keeps every coupling capacitor, where the sign-off drops
 those under 0.1 fF, and reads the ports against the mean arrival rather than
-a reference register, so it differs from the sign-off's figures. OpenSTA's
-`read_spef -coupling_reduction_factor` takes every factor but 0 as 1, so the
-bound is read from a copy of the extraction with the coupling doubled; a
-reading with the factor of 2 gave the grade -12.3 ps of setup, the early side
-only.
+a reference register, so it differs from the sign-off's figures.
 
-Done so far, each at its cause (the review table is
-[doc/design_review.rst](doc/design_review.rst), K1 to K6 and M1 to M12):
+The grade's ECO round can repair under the bound
+(`ECO_COUPLING_BOUND=corners` on make's command line, `flow/eco_corner.tcl`),
+but its route has not yet ended clean: every rebuild so far settled at 892 or
+1,423 violations beside the new hold buffers
+([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H). The
+grade of release 1.3.1 is therefore built with the round that repairs as the
+sign-off reads the wires. The review rows K1 to K6 and M1 to M12 of
+[doc/design_review.rst](doc/design_review.rst) give what is done and what is
+open.
 
-- K1: the check above, and the plan's section "Closing under the coupling
-  bound" in [doc/plan.rst](doc/plan.rst), with the budget by class.
-- K2: the grade's route stage checks the die for corners between two nets
-  after its own detailed route and after the ECO round's, by the database's
-  escaped names, blocks a corner that survives a round and fails on one that
-  remains. In the grade's rebuild of 2026-12-24 the route stage took 20
-  corners to 0 in one round ([runs/corner_repair.rst](runs/corner_repair.rst)
-  has the first run, on release 1.3's rebuilt grade).
-- K3: every setup repair of the grade runs without SLVT before it runs with
-  every flavor (`flow/vt_order.tcl`); the repair after the tree now makes
-  2,899 swaps to LVT first.
-- K4: every run time below names the machine and what ran beside it.
-- K5 and K6: the check lists the north input and the read-data select as
-  classes of their own, nominally and under the bound.
-- M1: the ECO round repairs hold under the bound in a session for each
-  corner, FF then SS, with every port's outside at the nominal mean arrival
-  as the check holds it (`flow/eco_corner.tcl`, `flow/fixed_arrival.tcl`),
-  and applies the sessions' netlist edits. On the grade's routed database its
-  FF session read the check's figures (-28.7 ps, 324 endpoints) and closed
-  them to +3.0 ps.
-- M6, in part: the round stops at 933 hold buffers (422 new ones in that
-  run), taking out the new ones with the most hold slack through them.
-- M2 and the first attempt at setup under the bound: the SS session repairs
-  setup under the bound after the hold buffers, which took its reading from
-  -139.2 to -39.9 ps by resizing alone, none of it to SLVT.
+## Releases
 
-Open:
-
-- The grade does not reach a final database at HEAD, so `make signoff` at
-  HEAD does not sign it off. In every rebuild so far the ECO round's
-  incremental route stopped on one scan-enable pin (DRT-1231 at
-  `g_hyp[1].u_recon_newest.g_slot[1].product_a[11]$_DFF_P_/SE`), and every
-  route after it settled at 892 or 1,423 violations between the wires that
-  the round keeps and the new hold buffers' pins; a route that leaves a
-  violation now stops the stage. Routing past the pin and opening the 1,002
-  nets of the violations left the same 1,423, so their cause lies in where
-  the new cells stand. Both causes are open
-  ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H).
-- Under the bound, after that route, the grade read -15.5 ps of hold at FF
-  (28 endpoints) and -91.2 ps of setup at SS in the ECO round's own sessions
-  (run F). Before the round, on the route stage's database,
-  `make coupling-bound` read -140.7 ps of setup at SS (348 endpoints) and
-  -28.7 ps of hold at FF. Spacing on the long nets of near-critical paths
-  (run G) has not finished its route, and cloning `fetch_word` and the grade
-  patch are not made.
-- The views and record of the grade are still release 1.3's, so
-  `signoff/pending` lists them and the bound for the grade.
-- ECO 1's block fails the bound (the table above; a rebuild of 2026-12-24
-  read the same figures). Its base layers are fixed, so a fix is a later
-  metal-only job. The 1.0 GHz chain, rebuilt from a clean clone at 1cf926a,
-  is still `SIGNOFF PASS` for both configurations with its record and views
-  unchanged.
-
-## Release 1.3
-
-Release 1.3 adds a 1.2 GHz speed grade, `tamworth_rms_1200`, beside release
-1.2's 1.0 GHz block. The grade has release 1.2's function (the frozen RTL
-with ECO 1's patch, synthesized on new base layers), a pixel clock of
-0.833 ns, and the same outline, pins, layers, port list and pin order, so
-that it takes the 1.0 GHz block's place in the array. Release 1.2's two
-configurations, `tamworth_rms` (the base) and `tamworth_rms_eco1` (ECO 1),
-stay buildable and signed off at HEAD beside it.
-
-Release 1.3 is commit 9669119, and it is signed off: a clean checkout of
-exactly that commit, with an empty build folder, ran `make signoff` to exit 0
-in 2 h 27 min 33 s (15 cores and 48 GB, its two chains side by side at 10 and
-5 threads; what else ran on the machine then was not recorded) and then `signoff run ... --release` on the three
-configurations, each to `SIGNOFF PASS` with nothing pending: `tamworth_rms`
-(29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (30
-passed), with the own checks passing on both hand-off blocks (11 of 11 on
-ECO 1, 12 of 12 on the grade). The record is
-[runs/release-1.3.rst](runs/release-1.3.rst).
-
-The two grades side by side. The release run repeated each sign-off's
-figures digit for digit; the rest come from the closing builds (the grade's:
-[runs/grade-1200.rst](runs/grade-1200.rst)):
-
-| Figure | 1.0 GHz, release 1.2 ECO 1 block | 1.2 GHz grade | Source |
-|---|---|---|---|
-| Pixel clock | 1.000 ns | 0.833 ns | specification |
-| Setup at SS (func) | +49.9 ps | +4.3 ps (`u_sequencer.fetch_word[8]` to `u_line_store.read_stage[149]`) | signoff `slack` |
-| Hold at FF | +5.7 ps | +2.7 ps (`halo_e_in_pixel[1]`) | signoff `slack` |
-| Standard cells over the workload, TT | 13.81 mW, 13.81 pJ a pixel | 16.68 mW, 13.89 pJ a pixel | signoff `power`, `make power-split` |
-| With the SRAMs | 32.53 mW | 38.89 mW | signoff `power` |
-| Full load (busy) and idle, standard cells | 18.655 mW, idle 8.6% | 22.577 mW, idle 8.5% | `tests/idle_power.tcl` |
-| Standard-cell leakage, SS | 0.172 mW | 0.471 mW | `make power-split` |
-| Vt mix (SLVT, LVT, RVT) | 0.82%, 1.04%, 98.14% | 8.13%, 1.11%, 90.76% | `tests/vt_mix.tcl` |
-| Standard cells routed, with spares | 37,968, 544 spares | 37,977, 544 spares (1.43%) | signoff `placement`, `flow/spares.tcl` |
-| Standard-cell area without and with the spares | 5,653.9 and 5,710.4 um2 | 5,629.3 and 5,685.8 um2 | signoff `placement`, odb count |
-| Hold buffers | 480 | 574 | `flow/hold_classes.tcl` |
-| Clock insertion to the flops, SS, TT, FF | 299.3, 224.9, 185.8 ps | 310.8, 234.3, 195.5 ps | `tests/clock_tree.tcl` |
-| Clock skew with the SRAM pins, SS, TT, FF | 54.9, 42.6, 37.2 ps | 68.5, 53.6, 48.2 ps | `tests/clock_tree.tcl` |
-| Clock pin slew, TT | 41.9 ps | 48.7 ps | `tests/clock_tree.tcl`, signoff `clocks` |
-| Halo links inside the block, SS | outputs 169.0 ps, inputs 224.2 ps | outputs 189.7 ps, inputs 218.5 ps | `tests/halo_budget.tcl` |
-| Three instances abutted, middle clocks 50 ps early or late | setup +551.9 ps, hold +31.3 ps | setup +369.5 ps, hold +17.9 ps | `tests/abutted_timing.tcl` |
-| Static IR drop, VDD and VSS | 0.38%, 0.35% (1.5 mW an SRAM) | 0.47%, 0.40% (1.8 mW an SRAM) | signoff `ir` |
-| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks | the same at 0.833 ns | bench `workload` |
-
-The 1.0 GHz column is release 1.2's release run of b4a6bb6, except leakage
-and hold buffers (its closing build). The grade's column is its closing
-build (sign-off with `--record` and the own checks on its hand-off), whose
-sign-off figures and own checks the release run of 9669119 repeated.
-
-Targets of release 1.3 (the locked limits are the specification's; the rest
-are the project's own):
-
-| Target | Measured | Status | Source |
-|---|---|---|---|
-| `tamworth_rms_1200` at `SIGNOFF PASS`, every own check passing on its hand-off block; `tamworth_rms` and `tamworth_rms_eco1` still at `SIGNOFF PASS`; the locked testbench on the base, the patched one on ECO 1 and the grade | release run of 9669119: `SIGNOFF PASS` with `--release` for `tamworth_rms` (29 passed), `tamworth_rms_eco1` (31 passed) and `tamworth_rms_1200` (30 passed); own checks 11 of 11 on the ECO 1 block and 12 of 12 on the grade; the locked bench passes on the base and the patched one on ECO 1 and on the grade at 0.833 ns | met | signoff, `tests/own_checks.sh` |
-| Drop-in: outline, 116 pins (place, layer, direction) and pin order equal release 1.2's views | 116 LEF pins and 124 ports in each of six models alike, size 345.6 x 172.8 um, supply straps included | met | `tests/pin_match_release.tcl` |
-| Every halo input and output at most 250 ps inside the block at SS; three grade instances abutted at 0.833 ns with the middle one's clocks 50 ps early or late | outputs 189.7 ps, inputs 218.5 ps; seams setup +369.5 ps (SS), hold +17.9 ps (FF) | met | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
-| Clock tree within 350 ps insertion and 80 ps skew at every corner with the SRAM pins; every clock pin's slew at most 54 ps at TT | 310.8 ps and 68.5 ps at most (SS); 48.7 ps at TT | met | `tests/clock_tree.tcl` |
-| SLVT at most 25% of cells, LVT and RVT beside it | 8.13%, LVT 1.11%, RVT 90.76% | met | `tests/vt_mix.tcl` |
-| Idle power at most 12% of full load at 1.2 GHz | 8.5% (1.914 of 22.577 mW) | met | `tests/idle_power.tcl` |
-| Standard cells over the workload at TT at most 20.57 mW at 1.2 GHz (release 1.0: 17.146 mW at 1.0 GHz), full load beside it | 16.68 mW; full load 22.577 mW | met | signoff `power`, `make power-split` |
-| Standard-cell leakage at SS at most 0.997 mW | 0.471 mW, 0.378 mW of it in 3,088 SLVT cells | met | `make power-split` |
-| Standard-cell area at most 5,800.7 um2 without the spares; spares 1 to 2%; at most 933 hold buffers | 5,629.3 um2; 544 spares, 1.43%; 574 hold buffers | met | signoff `placement`, `flow/hold_classes.tcl` |
-| One pixel per clock and latency within 15,408 clocks at 0.833 ns | 1,000 per 1,000 clocks, 15,408 clocks (bench at 834 ps) | met | bench `workload` |
-
-Closed in this release (the review table is [doc/design_review.rst](doc/design_review.rst)):
-
-- F5: release 1.3 ran whole at one commit. The closing runs' views and
-  `runs/signoff.csv` were committed first, and the clean-checkout
-  `make signoff` and `--release` ran on exactly that commit.
-- F6: the router's rule check ran over the whole routed block of release 1.2
-  and of the grade, classed by type, layer and net
-  ([runs/rule_check.rst](runs/rule_check.rst)). Most markers have one net on
-  both sides and are no break by the deck; the corners of two nets that the
-  detailed router leaves 19.7 nm apart (29 in release 1.2's base) are routed
-  again in the grade's ECO round, and 5 remain there.
-- F7: CI places only the grade and runs each bench once: 13 min 43 s on a
-  clean clone of cba9772 and 13 min 51 s on one of 92c28d8
-  ([runs/ci_time.rst](runs/ci_time.rst)).
-- F8: every figure of the README and the plan names the run that made it.
-- G1 to G5 and H1 to H9 of the grade's plan review, as the review table
-  gives them.
-
-Open:
-
-- The grade keeps only +4.3 ps of setup at SS and +2.7 ps of hold at FF.
-  The sign-off does not analyze crosstalk; release 1.2's clock coupling
-  bound ([runs/clock_coupling.rst](runs/clock_coupling.rst)) was not rerun on
-  the grade.
-- The grade's corner repair looks nets up by unescaped names, so it skipped
-  3 corners on nets with bus indices; 5 corners of two nets 19.7 nm apart
-  remain in the grade, against 29 in release 1.2's base. Neither the deck nor
-  the sign-off judges them. Mending the lookup changes the grade's build and
-  views and was left to the grade's next build.
-- Setup repair chose SLVT for almost every flavor swap, so LVT stayed near 1%
-  against the plan's 20 to 35%; leakage at SS rose from 0.172 to 0.471 mW,
-  within the target.
-- SRAM figures rest on the typical-only view and are estimates.
-
-Releases:
-
-| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Leakage, SS | Hold buffers | Cells, routed, with the SRAMs | Standard-cell area |
-|---|---|---|---|---|---|---|---|---|
-| 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW (35.87 mW with the SRAMs) | 0.997 mW | 1,866 | 39,086 | 5,800.7 um2 |
-| 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW (31.92 mW with the SRAMs) | 0.153 mW | 383 | 37,154 | 5,612.6 um2 |
-| 1.2 | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW (32.53 mW with the SRAMs) | 0.172 mW (spares 0.0008) | 480 | 37,977, 544 of them spares | 5,653.9 um2 (5,710.4 with the spares) |
-| 1.3, 1.2 GHz grade | 9669119 | +4.3 ps | +2.7 ps | 16.68 mW at 1.2 GHz (38.89 mW with the SRAMs) | 0.471 mW (spares 0.0008) | 574 | 37,986, 544 of them spares | 5,629.3 um2 (5,685.8 with the spares) |
-
-Release 1.3's 1.0 GHz block is release 1.2's, unchanged. Each row holds the
-figures of that release's run record. Release 1.2's row comes from its
-release run of b4a6bb6, except the leakage and the hold buffers, which
-`make power-split` and `flow/hold_classes.tcl` gave on the closing build's
-base. Release 1.1's leakage, hold buffers and cells come from the power and
-area recovery's closing run (146208d), which its release run repeated.
-Release 1.3's row is the grade's closing build, whose sign-off figures the release run of 9669119 repeated.
-
-## Release 1.2
-
-Release 1.2 is commit b4a6bb6, and it is signed off: `SIGNOFF PASS` for both
-of its configurations. Its base, `tamworth_rms`, is release 1.1's block with
-spare cells and a spacing rule for the clock trunk in the base layers, and
-with the halo inputs and the clock slew mended at their causes. ECO 1,
-`tamworth_rms_eco1`, is a metal-only change on the base's routed database:
-in a frame whose threshold is 511, every output pixel is the non-directional
-hypothesis' value (interface specification, configuration fields). The
-hand-off and the committed views are the ECO 1 block's. A clean clone ran
-`make signoff NUM_CORES=10` and then `signoff run ... --release` on both
-configurations, with nothing pending. The record is
-[runs/release-1.2.rst](runs/release-1.2.rst).
-
-The block goes to chip integration as the hand-off folder that `make handoff`
-builds from the ECO 1 block (GDS, LEF abstract, a late and an early Liberty
-model at SS, TT and FF, both netlists, SPEF, stand-alone constraints of `func`
-and `shift`, pin match). The abstract, the models, the constraints and the pin
-match are committed in `views/`, and the 1.2 GHz grade's, from
-`make handoff GRADE=1200`, in `views/1200/`. The integration notes
-([doc/integration.rst](doc/integration.rst)) give abutment, clocks, supplies,
-reset, scan and blockages, and say what the sign-off did not judge.
-
-Targets of release 1.2, which are the project's own and not limits of the
-specification:
-
-| Target | Release 1.1 (cda844a) | Release 1.2 (release run of b4a6bb6) | Source |
-|---|---|---|---|
-| Both configurations at `SIGNOFF PASS`, every own check passing on the hand-off block, the locked testbench passing on the base unchanged | one configuration | met: `SIGNOFF PASS` with `--release` for `tamworth_rms` (29 passed) and `tamworth_rms_eco1` (31 passed); 11 of 11 own checks on the ECO 1 block; the locked testbench passes on the base and the patched one on ECO 1 | signoff, `make checks` |
-| ECO 1 metal-only by `[frozen]`, M6 to M9 unchanged | no ECO | met: ports, pins, pin order, outline, base layers, clock tree and M6 to M9 with 0 changes; 0 cells added, removed, moved or resized | signoff `frozen`, `flow/eco1_check.tcl` |
-| `nets_rerouted` equal to the nets that the ECO script lists | no ECO | met: 62 rerouted, 62 listed (26 new, 29 joined, 7 tie nets opened) | signoff `frozen`, `eco1_nets.txt` |
-| Trunk rule held, 0 misses in a fresh router session on both final databases | no rule | `clock_trunk` on 92 nets; 0 misses after the router's 64 iterations, on the closing build's base and its ECO 1 database (met) | `flow/reroute_study.tcl` |
-| Every halo input at most 300 ps | 339.5 ps | 224.2 ps at most (`halo_e_in_pixel[0]`), `halo_e_in_valid` 221.3 ps (met) | `tests/halo_budget.tcl` |
-| Every clock pin's slew at most 54 ps at TT | 57.8 ps | 41.9 ps at TT (met); 55.3 ps at SS and 37.6 ps at FF beside it, not traced to a run of the release | signoff `clocks`, `electrical` |
-| Spare cells 1 to 2% of the standard cells, area and leakage stated | none | 544 cells in 34 clusters, 1.5% at placement and 1.45% routed; 56.5 um2; 0.0008 mW at SS (closing build) | `flow/spares.tcl`, `tests/floorplan_check.tcl`, `flow/power_split.tcl` |
-| Leakage at SS at least 40% below release 1.0 (0.997 mW) | 0.153 mW | 0.172 mW on the closing build, 82.7% below (met) | `flow/power_split.tcl` |
-| Busy power at least 10% below release 1.0 (23.055 mW) | 17.902 mW | 18.655 mW, 19.1% below (met) | `tests/idle_power.tcl` |
-| At most 933 hold buffers | 383 | 480 on the closing build (met) | `flow/hold_classes.tcl` |
-| Standard-cell area at most 5,800.7 um2 without the spares | 5,612.6 um2 | 5,653.9 um2 (met); 5,710.4 um2 with the spares | signoff `placement` |
-| Idle power at most 12%, clock tree within 350 ps and 80 ps at every corner with the SRAM pins | 7.8%; 321.6 ps, 65.2 ps | 8.6% (met); insertion to the flops at most 299.3, 224.9 and 185.8 ps and skew with the SRAM pins 54.9, 42.6 and 37.2 ps at SS, TT and FF (met) | `tests/idle_power.tcl`, `tests/clock_tree.tcl` |
-| Outline, pins and views' ports unchanged | met | met: die 345.6 x 172.8 um, 116 pins at the same places and layers, 116 of 116 ports alike in the abstract, models and netlist | `tests/pin_match.tcl`, signoff `frozen` |
-
-Closed in this release:
-
-- F1: spare clusters of 15 RVT gates and a tie cell, placed after global
-  placement by `flow/spares.tcl` on a grid over the rows and at the select,
-  configuration, sequencer and homogeneity units. No flop. The CI floorplan
-  check holds their count, mix, ties and spread.
-- F2: the trunk carries `clock_trunk`, twice the kit's spacing on M4 to M7 and
-  the kit's spacing on M1 to M3, where release 1.0's fresh-session misses lay
-  at the buffer pins. The route stage, the ECO round and ECO 1 hold it, and a
-  fresh router session reads 0 misses on both final databases. With the clock
-  nets' coupling counted twice or not at all, hold at FF keeps at least
-  +1.8 ps, against -1.5 ps on release 1.1
-  ([runs/clock_coupling.rst](runs/clock_coupling.rst)).
-- F3: the east halo leaf hung 135 um off its branch buffer, which put its
-  registers' clock 66 ps after the reference at FF (placement estimate of the
-  release 1.1 rebuild) and made hold repair put two `HB4xp67` before the east
-  valid input in release 1.1. Leaves farther than 60 um from their driver are
-  now repeated.
-- F4: leaves take at most 20 sinks.
-- ECO 1 is built by make from the base's routed database as a metal-only
-  stage, with its own sign-off configuration, and never routes nets that it
-  did not change.
-
-Open: the weaknesses listed under the targets table.
-
-The RTL is frozen: it has not changed since commit e4e97a3, and a change now
-needs a reason from a report, a review or a failing test. No power report of
-this release gave one, and the power and area recovery study found only 127
-registers idle over the workload on release 1.0's block (0.111 mW). The die
-and core are set as coordinates in `flow/floorplan.tcl`.
-
-## Targets and results
-
-This table is the 1.0 GHz block's. Its figures come from the release 1.2 run
-of the ECO 1 block (commit b4a6bb6,
-[runs/release-1.2.rst](runs/release-1.2.rst)), unless the row names another
-run. The base's own sign-off figures equal them where ECO 1 does not reach.
-The 1.2 GHz grade's figures are in the release 1.3 section above.
-
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Pixel clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | Routed, extracted: setup +49.9 ps (func SS, `g_hyp[2].u_homog.difference[85]`), +186.3 ps (shift SS); hold +5.7 ps (FF, a scan link into `u_line_store.column_pixels[61]`) | signoff `slack` |
-| Throughput | one pixel per clock, at least 1,000 pixels per 1,000 clocks | 1,000 | bench `workload` |
-| Latency | at most 15,408 clocks | 15,408 | bench `workload` |
-| Size | about 50,000 cells, 3 to 5 hypotheses | 35,833 cells at synthesis for the base and 35,668 for ECO 1's patched RTL (both sign-offs of the release run); 37,968 standard cells routed besides the nine SRAMs, 544 of them spares and 480 hold buffers (closing build); `NUM_HYP` 5; count by unit in [doc/plan.rst](doc/plan.rst) | signoff `size`, `placement`; `flow/hold_classes.tcl` |
-| Outline | 2:1 at 53% starting utilization | die 345.6 x 172.8 um (`die_area_um2` 59,720), 53.02% | signoff `goals`, `tests/outline.tcl` |
-| Vt mix | SLVT at most 25% of cells | SLVT 0.82%, LVT 1.04%, RVT 98.14% (spares counted, all RVT) | `tests/vt_mix.tcl` |
-| Abutment pins | each west pin at its east partner's offset and layer | 25 of 25 pairs on the database and on the LEF; 116 of 116 ports agree across LEF, six Liberty models and netlist | `tests/pin_match.tcl` |
-| Halo links | 350 ps each side, three instances abutted | outputs at most 169.0 ps, inputs at most 224.2 ps (SS); three instances flat with the middle one's clocks 50 ps early or late: setup +551.9 ps (SS) and hold +31.3 ps (FF) across the seams | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
-| Layers | signals M1 to M7, power M8 and M9 | no signal above M7, no supply above M9 | signoff `routing`; `tests/floorplan_check.tcl` on the placed block in CI |
-| Clock tree | at most 350 ps insertion, 80 ps skew, every corner | insertion to the flops at most 299.3 ps (SS), 224.9 (TT), 185.8 (FF); skew 54.9, 42.6 and 37.2 ps with the SRAM pins; clock slew 41.9 ps (TT), port skew 16.2 ps | `tests/clock_tree.tcl`, signoff `clocks` |
-| Idle power | at most 12% of full load | 8.6% (1.601 of 18.655 mW of the standard cells, routed) | `tests/idle_power.tcl` |
-| Static IR drop | at most 2% per rail | VDD 0.38%, VSS 0.35% (SRAM power estimated) | signoff `ir` |
-| Layout rules | deck, routing and LVS clean | 0 judged markers, 0 routing misses, 0 opens and shorts; the GDS holds every wire | signoff `drc`, `routing`, `lvs` |
-| Liberty views | SS, TT and FF, arcs within 10 ps of the block | a late and an early model at each corner; every late arc within 1.5 ps and every early arc within 0.1 ps | `make handoff`, `tests/views_timing.tcl` |
-| Hand-off constraints | stand alone, no helper | worst setup and hold of both modes at every corner equal to the project's own | `tests/handoff_sdc.tcl` in `make handoff` |
-| Scan | sixteen chains, shift through every chain | 16 of 16 chains shift, longest 445 flops | `tests/scan_shift.sh` |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches (ECO 1's patched RTL) | signoff `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 on the patched RTL | signoff `mutants`, [runs/function.rst](runs/function.rst) |
-
-`runs/signoff.csv` holds both configurations' figures, written by
-`signoff run --record` in the release run.
-
-Known weaknesses:
-
-- Hold at FF is still +5.7 ps, on a scan link. With every clock net's
-  coupling counted as zero it falls to +1.8 ps
-  ([runs/clock_coupling.rst](runs/clock_coupling.rst)); the sign-off does not
-  analyze crosstalk.
-- The SRAM clock schedule could not be moved earlier within the 80 ps skew
-  at SS ([runs/power_recovery.rst](runs/power_recovery.rst)).
-- SRAM figures rest on the typical-only view and are estimates.
-- Eleven spare clusters (the far grid points and most pin-channel ones) stand
-  where placement left almost no logic, and 37 spares of the kinds that ECO 1
-  needs lie within 25 um of the select registers. Neither count is traced to
-  a run of the release. ECO 1 used 26 spares in the release run.
-- ECO 1's route holds every other net as fixed shapes, which carry no
-  corner-to-corner spacing in the router. The stage finds such misses with a
-  rule check and routes again with keep-outs; in the release run the first
-  route left 8, the second none.
-- The release run built the base at commit a43afd9 and ran `make signoff` at
-  95a7f12, which differs only in ECO 1's rule check and documents; the
-  views and record it produced were committed as b4a6bb6, on which
-  `--release` ran.
-- Mutant survivors 104 and 107 are unproved ([runs/function.rst](runs/function.rst)).
-- CI places only the 1.2 GHz grade, so a change that breaks only the base's
-  placement shows first in `make signoff`.
+| Release | Commit | Setup, SS | Hold, FF | Standard cells over the workload, TT | Record |
+|---|---|---|---|---|---|
+| 1.0 | 4935f63 | +144.2 ps | +4.0 ps | 17.146 mW | [runs/release-1.0.rst](runs/release-1.0.rst) |
+| 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.2, 1.0 GHz | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW | [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.3, 1.2 GHz grade | 9669119 | +4.3 ps | +2.7 ps | 16.68 mW | [runs/release-1.3.rst](runs/release-1.3.rst) |
+| 1.3.1, 1.0 GHz block | 1e5798c | +29.0 ps | +7.2 ps | 13.83 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
+| 1.3.1, 1.2 GHz grade | 1e5798c | +10.3 ps | +5.0 ps | 16.65 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
 
 ## Layout of the repository
 
