@@ -558,6 +558,9 @@ SRAM and ring branches down to the leaf buffers' inputs. It carries the rule
 ``clock_trunk``, twice the kit's spacing on M4 to M7, where its long wires
 run, and the kit's own spacing on M1 to M3, where the buffer pins are reached.
 A leaf net spans its cluster, at most 30 um across, and keeps the kit's spacing.
+The flow builds the ring clock's branch itself, from SLVT ``BUFx12``: a run
+from the pin to each group of ring registers, and at the same depth a leaf for
+each cluster of at most 30 um across and 20 sinks.
 Release 1.0 gave the trunk double spacing on every layer, and a router session
 opened on its routed database found 56 spacing misses within 0.2 um of the
 trunk buffers' pins on M1 and M2, because the pin access that the route stage

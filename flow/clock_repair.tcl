@@ -29,13 +29,11 @@ set root [list $pin_x [expr {$core_bottom + $row_height}]]
 set hub_y [lindex [clock_centroid [concat {*}[dict values $groups]]] 1]
 set hub [clock_run ring_clock_hub $root [list $pin_x $hub_y] 2 $ring_net]
 
-# Give a group that spreads wider than 40 um a leaf for each 30 um of its width
-# The reset synchronizers stand near the reset pins, and a middle leaf whose 65 pins spread over 53 um
-# put 61.4 ps of slew at TT on the clock pins of its far end, against the sign-off's 60. A leaf of 21 um
-# kept 54 ps, and one of 34 um reached 55.9 ps, within 60 but over the 54 ps that the project holds the
-# clock pins to. The extra leaves stand at the third stage, so every pin keeps the same depth.
-set leaf_span 40.0
+# Give each group a leaf for each cluster of at most 30 um across and 20 sinks
+# The clusters keep the plan's leaf rule, which holds the clock pins' slew within 54 ps at TT. Every leaf
+# stands at the third stage, so every pin keeps the same depth.
 set cluster_width 30.0
+set cluster_sinks 20
 dict for {side pins} $groups {
   set placed {}
   foreach pin $pins {
@@ -43,31 +41,31 @@ dict for {side pins} $groups {
     lappend placed [list [ord::dbu_to_microns $x] $pin]
   }
   set placed [lsort -real -index 0 $placed]
+  set count [llength $placed]
   set span [expr {[lindex $placed end 0] - [lindex $placed 0 0]}]
-  if {$span <= $leaf_span} {
-    set leaf [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 3 $hub]
-    foreach pin $pins {
-      $pin connect $leaf
-    }
-    puts "clock: ring clock $side branch, [llength $pins] pins over [format %.1f $span] um"
-    continue
-  }
 
-  # Cut the group west to east into clusters at most 30 um wide
-  set clusters {}
-  set cluster {}
+  # Cut the group west to east where it grows wider than 30 um, then cut each part into the fewest runs
+  # of equal count with at most 20 sinks
+  set parts {}
+  set part {}
   foreach entry $placed {
-    lassign $entry x pin
-    if {[llength $cluster] > 0 && $x - $cluster_start > $cluster_width} {
-      lappend clusters $cluster
-      set cluster {}
+    if {[llength $part] > 0 && [lindex $entry 0] - [lindex $part 0 0] > $cluster_width} {
+      lappend parts $part
+      set part {}
     }
-    if {[llength $cluster] == 0} {
-      set cluster_start $x
-    }
-    lappend cluster $pin
+    lappend part $entry
   }
-  lappend clusters $cluster
+  lappend parts $part
+  set clusters {}
+  foreach part $parts {
+    set size [llength $part]
+    set leaves [expr {($size + $cluster_sinks - 1) / $cluster_sinks}]
+    for {set index 0} {$index < $leaves} {incr index} {
+      set first [expr {$index * $size / $leaves}]
+      set last [expr {($index + 1) * $size / $leaves - 1}]
+      lappend clusters [lmap entry [lrange $part $first $last] {lindex $entry 1}]
+    }
+  }
 
   # Run two stages toward the group, then a leaf at each cluster
   set trunk [clock_run ring_clock_$side [list $pin_x $hub_y] [clock_centroid $pins] 2 $hub]
@@ -79,7 +77,7 @@ dict for {side pins} $groups {
     }
     incr index
   }
-  puts "clock: ring clock $side branch, [llength $pins] pins over [format %.1f $span] um in $index leaves"
+  puts "clock: ring clock $side branch, $count pins over [format %.1f $span] um in $index leaves"
 }
 
 # SRAM clock branch
