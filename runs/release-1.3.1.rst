@@ -6,6 +6,11 @@ the reset-pair mend (:doc:`reset_pair`). The 1.0 GHz block is now built from
 synthesis from ECO 1's patched RTL (``make eco1-block``), where release 1.2 made
 it by ECO 1's metal-only change on the base.
 
+Release 1.3.1 is not signed off. Its grade's own clock tree check failed
+(55.9 ps of clock pin slew at TT against the project's 54 ps), and no single
+clean checkout ran ``make signoff`` on it. Release 1.3.2
+(:doc:`release-1.3.2`) replaces its 1.0 GHz block.
+
 .. image:: release-1.3.1.png
    :width: 100%
 

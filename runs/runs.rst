@@ -450,3 +450,36 @@ standard-cell area plus the SRAMs.
      - 0
      - 5,730.4 + 25,137
      - :doc:`release-1.3.1`
+   * - base, ring leaves of at most 30 um and 20 sinks
+     - e98e364
+     - 5
+     - GDS, ``SIGNOFF PASS`` (28 passed) in a clean checkout's ``make signoff``
+     - +61.7
+     - 0
+     - +5.3 ps at FF
+     - n/a
+     - 0
+     - 5,719.9 + 25,137
+     - :doc:`release-1.3.2`
+   * - 1.0 GHz block, ring leaves of at most 30 um and 20 sinks
+     - e98e364, views at 3450f04
+     - 5
+     - GDS, own checks 11 of 11, ``SIGNOFF PASS`` with ``--release`` at 3450f04
+     - +27.8
+     - 0
+     - +5.8 ps at FF
+     - n/a
+     - 0
+     - 5,722.2 + 25,137
+     - :doc:`release-1.3.2`
+   * - grade, ring leaves of at most 30 um and 20 sinks
+     - e98e364
+     - 5
+     - ECO round; stopped with 152 router violations and DRT-1231 after opening 1,507 nets
+     - +22.5 before the round (flow's reading)
+     - n/a
+     - +4.3 ps before the round (flow's reading)
+     - n/a
+     - 152 router violations
+     - n/a
+     - :doc:`release-1.3.2`

@@ -9,63 +9,79 @@ block, `tamworth_rms`, is hardened flat on ASAP7 with nine `fakeram7_256x256`
 SRAMs (five hypotheses, `NUM_HYP` = 5), in two speed grades of one outline and
 one pin list: 1.0 GHz and 1.2 GHz.
 
-![Routed 1.0 GHz block of release 1.3.1](runs/release-1.3.1.png)
+![Routed 1.0 GHz block of release 1.3.2](runs/release-1.3.2.png)
 
-## Release 1.3.1
+## Release 1.3.2: the 1.0 GHz block
 
-Release 1.3.1 mends the configuration handshake between the ring and pixel
-domains and rebuilds both speed grades with it. Before the mend, a ring reset
-shortly after a pixel reset, or against an update in flight, could leave the
-pixel domain on one configuration and a later pixel reset on another, and a
-ring reset could change the holding register while the pixel domain copied
-it. The plan's section on resets now states which reset pairs clear the
-configuration and which keep it, and in every case the configuration that the
-pixel domain applies is the one that a later pixel reset reloads
-([runs/reset_pair.rst](runs/reset_pair.rst)). `tests/reset_pair.sh` checks
-this in CI.
+Release 1.3.2 is the 1.0 GHz block alone. It is built with every ring clock
+leaf over a cluster of at most 30 um and 20 sinks, as the plan's leaf rule
+says, and carries ECO 1's function (threshold 511 selects the non-directional
+hypothesis) and the reset-pair mend of the configuration handshake
+([runs/reset_pair.rst](runs/reset_pair.rst)). It is built from synthesis from
+ECO 1's patched RTL (`make eco1-block`). ECO 1's metal-only stage (`make
+eco1`, `flow/eco1*.tcl`, `flow/eco1.mk`) stays in the tree outside `make
+signoff` and CI, and runs at commit 1cf926a.
 
-Both blocks carry the mend and ECO 1's function (threshold 511 selects the
-non-directional hypothesis). The 1.0 GHz block is now built from synthesis
-from ECO 1's patched RTL (`make eco1-block`), like the grade, because ECO 1's
-metal-only change could not be routed on the rebuilt base. The metal-only
-stage (`make eco1`, `flow/eco1*.tcl`, `flow/eco1.mk`) stays in the tree outside
-`make signoff` and CI, and runs at commit 1cf926a.
+The 1.0 GHz block is signed off at commit 3450f04. A clean checkout of
+e98e364 with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`.
+Its 1.0 GHz chain gave `SIGNOFF PASS` for `tamworth_rms` (the base, the RTL
+without ECO 1's patch), own checks 11 of 11 on the 1.0 GHz block and a
+passing floorplan check; `tamworth_rms_eco1` (the 1.0 GHz block) failed only
+`rebuilt`, because the committed views were the previous build's. 3450f04
+commits the new views and figures and changes nothing else, and `signoff run
+... --release` at 3450f04 on that build gave `SIGNOFF PASS` for both
+configurations. Later commits change only documents, records and the
+project's own rows of `signoff/pending`. The run is recorded in
+[runs/release-1.3.2.rst](runs/release-1.3.2.rst).
 
-Release 1.3.1 is signed off at commit 1e5798c: `tamworth_rms` (the base,
-the RTL without ECO 1's patch), `tamworth_rms_eco1` (the 1.0 GHz block) and
-`tamworth_rms_1200` (the grade) each reach `SIGNOFF PASS` with `--release`,
-and the own checks pass on the 1.0 GHz block (11 of 11) and on the grade but
-for its clock pin slew (11 of 12, below). How the builds were run, and what
-that leaves unproved, is in [runs/release-1.3.1.rst](runs/release-1.3.1.rst).
+The 1.2 GHz grade is not signed off, and release 1.3.2 has none. In the same
+`make signoff` its build stopped in the ECO round: the router left 152
+violations beside the rails' via stacks on M6 and M2 after rerouting 1,507
+nets, and its next pass stopped with DRT-1231 on a scan pin. The grade has
+therefore no hand-off, sign-off or own checks at e98e364. Before the round,
+its routed block meets the clock pin slew (`tests/clock_tree.tcl`: 39.6 ps
+at TT, within 54), but that is not a hand-off block. The
+views in `views/1200/` are release 1.3.1's grade, which is not signed off.
 
-| Figure | 1.0 GHz block | 1.2 GHz grade | Source |
-|---|---|---|---|
-| Pixel clock | 1.000 ns | 0.833 ns | specification |
-| Setup at SS (func) | +29.0 ps | +10.3 ps (`u_sequencer.fetch_word[8]` to `u_line_store.read_stage[148]`) | signoff `slack` |
-| Hold at FF | +7.2 ps | +5.0 ps (`u_select.pad[171]` to `u_select.bayer_pixel[1]`) | signoff `slack` |
-| Standard cells over the workload, TT (with the SRAMs) | 13.83 mW (32.55 mW) | 16.65 mW (38.87 mW) | signoff `power` |
-| Busy and idle, standard cells | 18.687 mW, idle 8.6% (limit 12%) | 22.570 mW, idle 8.2% | `tests/idle_power.tcl` |
-| Vt mix (SLVT, LVT, RVT) | 0.98%, 1.03%, 97.99% (SLVT limit 25%) | 0.30%, 11.15%, 88.55% | `tests/vt_mix.tcl` |
-| Standard cells placed, area | 38,082, 5,723.2 um2 | 38,259, 5,730.4 um2 | signoff `placement` |
-| Cells at synthesis | 35,815 | 35,815 | signoff `size` |
-| Clock insertion to the flops, SS, TT, FF, at most | 304.7, 230.1, 190.0 ps (limit 350) | 306.6, 231.9, 194.4 ps | `tests/clock_tree.tcl` |
-| Clock skew with the SRAM pins, SS, TT, FF | 62.8, 49.5, 42.4 ps (limit 80) | 64.8, 51.6, 47.4 ps | `tests/clock_tree.tcl` |
-| Clock pin slew at TT, at most | 46.2 ps (project 54, sign-off 60) | 55.9 ps, over the project's 54 | `tests/clock_tree.tcl` |
-| Halo links, three instances abutted | pass at 350 ps a side, seams pass at 1,000 ps | pass at 250 ps a side, seams pass at 833 ps | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
-| Liberty views against the block | every arc within 1.3 ps (limit 10) | within 2.9 ps | `tests/views_timing.tcl` |
-| Static IR drop, worst rail | 0.38% (limit 2%) | 0.45% | signoff `ir` |
-| Scan | 16 chains shift, longest 445 flops | the same | `tests/scan_shift.sh` |
-| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks (limit 15,408) | the same at 0.833 ns | bench `workload` |
-| Coverage and mutants | 100% lines, 99.6% branches; 28 of 30 and 16 of 20 caught (bars 26 and 14) | the same RTL | signoff `coverage`, `mutants` |
-| Layout rules, LVS, routing | 0 judged markers, clean | clean | signoff `drc`, `lvs`, `routing` |
+Release 1.3.1 is not signed off. Its grade's own clock tree check failed
+(55.9 ps of clock pin slew at TT, over the project's 54 ps), and no single
+clean checkout ran `make signoff` on it.
 
-The sign-off figures come from each configuration's sign-off with
-`--record` (`runs/signoff.csv`), the rest from the own checks on each hand-off
-block. The base reads setup +62.8 ps at SS and hold +5.1 ps at FF. Leakage at
-SS and the hold buffer count were not measured on these blocks.
+| Figure, 1.0 GHz block of release 1.3.2 | Value | Source |
+|---|---|---|
+| Pixel clock | 1.000 ns | specification |
+| Setup at SS (func) | +27.8 ps (`halo_e_in_valid` to `u_halo.east_pin_valid`) | signoff `slack` |
+| Hold at FF | +5.8 ps (`u_window.column_register[69]` to `u_line_store.write_stage[175]` SI) | signoff `slack` |
+| Standard cells over the workload, TT (with the SRAMs) | 13.83 mW (32.55 mW) | signoff `power` |
+| Busy and idle, standard cells | 18.685 mW, idle 1.616 mW, 8.6% (limit 12%) | `tests/idle_power.tcl` |
+| Vt mix (SLVT, LVT, RVT) | 0.99%, 1.02%, 97.99% (SLVT limit 25%) | `tests/vt_mix.tcl` |
+| Standard cells placed, area | 38,081, 5,722.2 um2 | signoff `placement` |
+| Cells at synthesis | 35,815 | signoff `size` |
+| Clock insertion to the flops, SS, TT, FF, at most | 304.6, 230.0, 190.0 ps (limit 350) | `tests/clock_tree.tcl` |
+| Clock skew with the SRAM pins, SS, TT, FF | 62.8, 49.6, 42.5 ps (limit 80) | `tests/clock_tree.tcl` |
+| Clock pin slew at TT, at most | 37.6 ps (project 54, sign-off 60) | `tests/clock_tree.tcl` |
+| Halo links, three instances abutted | worst input 322.2 ps and output 184.8 ps inside the block (limit 350), seams hold +34.8 ps at FF | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
+| Liberty views against the block | every arc within 1.3 ps (limit 10) | `tests/views_timing.tcl` |
+| Static IR drop, worst rail | 0.38% (limit 2%) | signoff `ir` |
+| Scan | 16 chains shift, 6,726 flops | `tests/scan_shift.sh` |
+| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks (limit 15,408) | bench `workload` |
+| Coverage and mutants | 100% lines, 99.6% branches; 28 of 30 and 16 of 20 caught (bars 26 and 14) | signoff `coverage`, `mutants` |
+| Layout rules, LVS, routing | 0 judged markers, clean | signoff `drc`, `lvs`, `routing` |
+
+The sign-off figures come from the `--record` run (`runs/signoff.csv`), the
+rest from the own checks on the hand-off block. The base reads setup +61.7 ps
+at SS and hold +5.3 ps at FF. Leakage at SS and the hold buffer count were not
+measured on these blocks. The grade's row of `runs/signoff.csv` is still
+release 1.3.1's.
 
 Not judged by the sign-off, and known weaknesses:
 
+- The 1.2 GHz grade has no signed-off build with the reset-pair mend (above),
+  and `signoff/pending` lists it as `grade_1200`. In its ECO round the
+  router's third pass stops with DRT-1231 on the scan input of
+  `g_hyp[0].u_recon_newest.g_slot[1].product_a[8]`, also when the round opens
+  only the nets of the pins that changed (12 violations left after the second
+  pass instead of 152). The cause is open.
 - `scan_en` and `test_mode` are not timed. The sign-off holds both by case
   analysis in each of its modes (0 in `func`, 1 in `shift`), so no path from
   them to the scan-enable pins, the clock gates' test pins or the resets'
@@ -79,17 +95,6 @@ Not judged by the sign-off, and known weaknesses:
 - Mutant survivors 6 (caught by `tests/reset_pair.sh`, which is not one of the
   sign-off's benches), 104 and 107 are unproved
   ([runs/function.rst](runs/function.rst)).
-- The grade's clock pin slew is 55.9 ps at TT on `u_reset_sync_ring.u_second`,
-  over the project's own 54 ps, within the sign-off's 60. The ring clock's
-  middle leaf spans 34 um there. The flow splits only leaves wider than 40 um,
-  which the base needed (53 um, 61.4 ps); a narrower split changes the grade's
-  tree and waits for its next build. `signoff/pending` lists it.
-- The three blocks were built in two clean clones, and the `--release` runs
-  ran on those builds at 1e5798c. The base and the grade were built from
-  55bbad8, the base again from its clock tree on at 901532f; the 1.0 GHz
-  block was built from 6d73bb3, its ECO round again at e763c61. The later
-  commits change nothing that each step read. No single clean checkout of
-  1e5798c has run `make signoff` yet.
 
 ## Toward release 1.4: the grade under the coupling bound
 
@@ -102,10 +107,10 @@ clock arrival, and the halo seams are timed flat with three instances
 0 ps and only reports the 1.0 GHz block, so `make signoff` fails on it, and
 `signoff/pending` lists it.
 
-| Block of release 1.3.1 | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
+| Block | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
 |---|---|---|---|
-| 1.0 GHz block | +44.7 / -196.2 ps (118 endpoints) | -1.4 / -22.8 ps (280 endpoints) | +13.9 ps |
-| 1.2 GHz grade | +0.2 / -241.4 ps (311 endpoints) | -5.3 / -27.8 ps (447 endpoints) | +0.6 ps |
+| 1.0 GHz block of release 1.3.2 | +35.1 / -176.8 ps (102 endpoints) | -1.8 / -25.9 ps (331 endpoints) | +13.3 ps |
+| 1.2 GHz grade of release 1.3.1 | +0.2 / -241.4 ps (311 endpoints) | -5.3 / -27.8 ps (447 endpoints) | +0.6 ps |
 
 The nominal column keeps every coupling capacitor, where the sign-off drops
 those under 0.1 fF, and reads the ports against the mean arrival rather than
@@ -116,8 +121,8 @@ The grade's ECO round can repair under the bound
 but its route has not yet ended clean: every rebuild so far settled at 892 or
 1,423 violations beside the new hold buffers
 ([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H). The
-grade of release 1.3.1 is therefore built with the round that repairs as the
-sign-off reads the wires. The review rows K1 to K6 and M1 to M12 of
+grade is therefore built with the round that repairs as the sign-off reads
+the wires. The review rows K1 to K6 and M1 to M12 of
 [doc/design_review.rst](doc/design_review.rst) give what is done and what is
 open.
 
@@ -129,8 +134,9 @@ open.
 | 1.1 | cda844a | +10.5 ps | +5.1 ps | 13.201 mW | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.2, 1.0 GHz | b4a6bb6 | +49.9 ps | +5.7 ps | 13.81 mW | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.3, 1.2 GHz grade | 9669119 | +4.3 ps | +2.7 ps | 16.68 mW | [runs/release-1.3.rst](runs/release-1.3.rst) |
-| 1.3.1, 1.0 GHz block | 1e5798c | +29.0 ps | +7.2 ps | 13.83 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
-| 1.3.1, 1.2 GHz grade | 1e5798c | +10.3 ps | +5.0 ps | 16.65 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
+| 1.3.1, 1.0 GHz block, not signed off (no clean-checkout run) | 1e5798c | +29.0 ps | +7.2 ps | 13.83 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
+| 1.3.1, 1.2 GHz grade, not signed off (own clock tree check failed) | 1e5798c | +10.3 ps | +5.0 ps | 16.65 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
+| 1.3.2, 1.0 GHz block | 3450f04 | +27.8 ps | +5.8 ps | 13.83 mW | [runs/release-1.3.2.rst](runs/release-1.3.2.rst) |
 
 ## Layout of the repository
 
