@@ -112,8 +112,20 @@ on:
 The register ``g_hyp[0].u_recon_newest.g_slot[1].product_a[8]`` stands at
 (196.1, 45.9) um, beside the M6 violations of ``_02722_``. Why the router
 finds no access point on its scan input in the third pass, when the first two
-went through, is open. The grade's next build has to route this round clean before the
-grade can be signed off.
+went through, is open. On the routed database before the round
+(``5_2_eco.odb``), a fresh session that opened only that pin's net
+``_05407_`` and ran ``detailed_route`` routed it with 0 violations and no
+DRT-1231, so the pin loses its access only after the round's changes. The
+grade's next build has to route this round clean before the grade can be
+signed off.
+
+Local CI
+--------
+
+``.ci/run`` on a clean clone of 89c1346 with an empty HOME and
+``NUM_CORES=15`` passed 5 of 5 (function, grade, abutted, reset_pair, flow)
+in about 15 minutes, from 02:39 to 02:54, beside one router session at 4
+threads.
 
 What was not run
 ----------------
