@@ -154,13 +154,81 @@ proc eco_corner_repair {round} {
   # 1,423 violations (687 of them shorts) that no iteration removed.
   global_connect
 }
+
+# Route in a probe session and return the pins that its router finds without access (DRT-1231)
+# The probe session reads a copy of the database and the global router's guides, so this session's
+# router state stays as it is. A probe that stops for any other cause stops the round, and so does
+# one that names pins and finishes.
+proc eco_route_probe {round probe arguments} {
+  set base $::env(RESULTS_DIR)/eco_probe_${round}_$probe
+  write_db $base.odb
+  write_guides $base.guide
+  set file [open $base.tcl w]
+  puts $file "read_db $base.odb"
+  puts $file "read_guides $base.guide"
+  puts $file [concat detailed_route $arguments]
+  close $file
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set failed [catch {exec $openroad -exit -no_init -threads $::env(NUM_CORES) $base.tcl >& $base.log} message]
+  set handle [open $base.log]
+  set log [read $handle]
+  close $handle
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    lappend pins $pin
+  }
+  if {$failed && [llength $pins] == 0} {
+    error "eco: the probe session $base.tcl stopped without naming a pin: $message, see $base.log"
+  }
+  if {!$failed && [llength $pins] > 0} {
+    error "eco: the probe session $base.tcl named pins without access but did not stop, see $base.log"
+  }
+  if {!$failed} {
+    set violations [regexp -all -inline {Number of violations = (\d+)} $log]
+    puts "eco: probe $probe of round $round finished with [lindex $violations end] violations"
+  } else {
+    puts "eco: probe $probe of round $round stopped on [llength $pins] pins without access"
+  }
+  return $pins
+}
+
+# Open every signal net of the cells of some pins and of every cell within 1 um of them, and return
+# the names of the nets opened
+proc eco_open_around {pins} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 1.0]
+  set opened {}
+  foreach pin $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: the router named the pin $pin, whose cell $name is not in the block"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+          || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend opened [$net getName]
+        }
+      }
+    }
+  }
+  return $opened
+}
+
 set ::eco_script [info script]
 set ::eco_spef $spef
 
 # Repair and route again, up to ECO_ROUNDS times while a slack stays below zero
 # Under the coupling bound a repaired net's estimated wire can read better than its routed one.
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-set rerouted_all 0
 for {set round 1} {$round <= $rounds} {incr round} {
 
   # Note each cell's master, place and nets, to find what the round changes
@@ -169,7 +237,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend nets [[$iterm getNet] getName]
+        lappend nets [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
       }
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
@@ -216,7 +284,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   check_placement
 
-  # Find the nets of every cell that was added, resized, moved or removed
+  # Find the nets that the round changed
+  # Every net of a cell that was added, resized, moved or removed, and of a cell that kept its master
+  # and place only the nets of its pins whose net changed. When every net of every touched cell was
+  # opened, the grade's round opened 1,507 nets for 22 buffers, because one buffer took 77 sinks of a
+  # net and every other net of those 77 cells went with them; this way it opens 38.
   set changed 0
   set touched [dict create]
   foreach inst [$block getInsts] {
@@ -224,7 +296,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend nets [[$iterm getNet] getName]
+        lappend nets [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
       }
     }
     set now [list [[$inst getMaster] getName] [$inst getLocation] $nets]
@@ -233,20 +305,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
       continue
     }
     incr changed
-    foreach net $nets {
-      dict set touched $net 1
-    }
     if {[dict exists $before $name]} {
-      foreach net [lindex [dict get $before $name] 2] {
-        dict set touched $net 1
-      }
+      lassign [dict get $before $name] old_master old_location old_nets
       dict unset before $name
+      if {$old_master eq [lindex $now 0] && $old_location eq [lindex $now 1]} {
+        set old_pins [dict create {*}[concat {*}$old_nets]]
+        set new_pins [dict create {*}[concat {*}$nets]]
+        foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+          set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+          set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+          if {$old_net ne $new_net} {
+            foreach net [list $old_net $new_net] {
+              if {$net ne ""} {
+                dict set touched $net 1
+              }
+            }
+          }
+        }
+        continue
+      }
+      foreach pair $old_nets {
+        dict set touched [lindex $pair 1] 1
+      }
+    }
+    foreach pair $nets {
+      dict set touched [lindex $pair 1] 1
     }
   }
   dict for {name old} $before {
     incr changed
-    foreach net [lindex $old 2] {
-      dict set touched $net 1
+    foreach pair [lindex $old 2] {
+      dict set touched [lindex $pair 1] 1
     }
   }
 
@@ -263,73 +352,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$changed > 0} {
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
       -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
-    set routed "[dict size $touched] nets routed again"
 
-    # Route the nets of a cell again whose pin the router finds without access, then every net
-    # The grade's router stopped with DRT-1231 on one scan-enable pin in every rebuild, on a net that the
-    # round had changed, and the route of every net then left 892 to 1,423 violations. The router names
-    # the pin only in its log, so the pins are read from the stage's log after the point where the route
-    # began, and every signal net of their cells and of the cells within 1 um is opened before one more
-    # try.
-    set log $::env(LOG_DIR)/5_3_fillcell.tmp.log
-    set log_start [expr {[file exists $log] ? [file size $log] : 0}]
-    set failed [catch {detailed_route {*}$route_args} message]
-    if {$failed && [file exists $log]} {
-      set handle [open $log]
-      seek $handle $log_start
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-      close $handle
-      set opened {}
-      foreach {- pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        # The cell and every cell within 1 um of it
-        set box [$inst getBBox]
-        set reach [ord::microns_to_dbu 1.0]
-        foreach other [$block getInsts] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-              || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              lappend opened [$net getName]
-            }
-          }
-        }
+    # Probe the route in a session of its own, and open the nets around each pin without access
+    # The router can stop with DRT-1231 on a pin of a net that the round left alone, and a route that
+    # follows in the same session keeps what the stopped route held: in the grade's round its first
+    # route stopped in its third pass on the SI pin of a register, and every later route of that
+    # session reported the 12 violations left at that point, at places where the written database and
+    # a fresh session's checker found none. So the route runs first in a probe session on a copy of
+    # the database and the guides. The router names such pins only in its log, so they are read from
+    # the probe's log, and every signal net of their cells and of the cells within 1 um is opened
+    # here before the probe runs again. The route in this session follows a probe that finished.
+    set routed "[dict size $touched] nets routed again"
+    set opened_count 0
+    set probe_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_probe_drc.rpt -droute_end_iter 64 -verbose 1]
+    for {set probe 1} {1} {incr probe} {
+      set pins [eco_route_probe $round $probe $probe_args]
+      if {[llength $pins] == 0} {
+        break
       }
-      if {[llength $opened]} {
-        puts "eco: the router found [expr {[llength $pins] / 2}] pins without access ($message), so [llength $opened] nets of their cells and neighbors are routed again too"
-        set failed [catch {detailed_route {*}$route_args} message]
-        set routed "$routed, and [llength $opened] nets at pins without access"
+      if {$probe == 3} {
+        error "eco: the probe's router still finds pins without access after $probe runs: [join $pins {, }]"
       }
+      set opened [eco_open_around $pins]
+      puts "eco: the probe's router found [llength $pins] pins without access ([join $pins {, }]), so [llength $opened] nets of their cells and neighbors are opened"
+      incr opened_count [llength $opened]
     }
-    if {$failed} {
-      puts "eco: the router stopped on the changed nets ($message), so every net is routed again"
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      detailed_route {*}$route_args
-      set routed "every net routed again"
-      set rerouted_all 1
+    if {$opened_count > 0} {
+      set routed "$routed, and $opened_count nets at pins without access"
     }
+    detailed_route {*}$route_args
+
     # Open the nets of what the route leaves and route once more, then stop on what is left
-    # The router keeps the wires that the round left alone, and in the grade's runs E and F it settled
-    # at 892 and 1,423 violations (shorts, end-of-line keep-outs and spacing) between kept wires and the
-    # pins of new cells, in the route of the changed nets as in the route of every net. The nets named
-    # in its report, supply nets aside, are opened and routed again once.
+    # The nets named in the router's report, supply nets aside, are opened and routed again once.
     set report [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
     set text [read $report]
     close $report
     set violations [regexp -all -line {^\s*violation type:} $text]
-    if {$violations > 0 && !$rerouted_all} {
+    if {$violations > 0} {
       set opened [dict create]
       foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
         set net [$block findNet $name]
@@ -356,14 +415,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: nothing to fix"
     break
   }
-  # Stop after a route of every net
-  # The global router's incremental state no longer matches the wires then, and the next round's
-  # repair stopped on it (RSZ-0074, a net whose global route reached 1 of its 2 pins).
-  if {$rerouted_all} {
-    puts "eco: every net was routed again, so no further round"
-    break
-  }
-
   # With corners the next round's sessions judge the bound, and stop when they change nothing
   if {$::eco_bound ne "corners" && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
     break
