@@ -8,16 +8,12 @@ gives what you need to place, clock, power, reset, test and time the row. The
 ports and their cycle timing are in the interface specification
 (:doc:`interface`).
 
-Each figure names the build that produced it. The 1.0 GHz block that you
-receive is that of release 1.3.2 (``runs/release-1.3.2.rst``), built from
-ECO 1's patched RTL with the reset-pair mend and signed off; its hand-off
-folder and the committed views in ``views/`` come from that build. The 1.2 GHz
-grade's views in ``views/1200/`` are those of release 1.3.1
-(``runs/release-1.3.1.rst``), built from the same RTL, and are not signed off:
-that grade's own clock tree check failed, and its rebuild for release 1.3.2
-stopped in the ECO round. Figures marked release 1.3.1 come from release
-1.3.1's blocks, those marked release 1.2 build from the ECO 1 block
-of commit b4a6bb6 (``runs/release-1.2.rst``), release 1.3 from the grade of
+Each figure names the build that produced it. The 1.0 GHz block and the
+1.2 GHz grade that you receive are those of release 1.3.3
+(``runs/release-1.3.3.rst``), built from ECO 1's patched RTL with the
+reset-pair mend and signed off; their hand-off folders and the committed views
+in ``views/`` and ``views/1200/`` come from that build. Figures marked
+release 1.2 build come from the ECO 1 block of commit b4a6bb6 (``runs/release-1.2.rst``), release 1.3 from the grade of
 commit 9669119 (``runs/release-1.3.rst``), and release 1.1 build from the
 ``make signoff`` build of commit cda844a (``runs/release-1.1.rst``). Figures of
 earlier builds were not measured again on the later blocks, whose ports, pins,
@@ -32,8 +28,8 @@ commit 4019230 (``runs/release2.rst``).
 Speed grades
 ------------
 
-The block comes in two speed grades: the 1.0 GHz block of release 1.3.2, signed
-off, and the 1.2 GHz grade of release 1.3.1, not signed off. Both have one
+The block comes in two speed grades, the 1.0 GHz block and the 1.2 GHz grade,
+both of release 1.3.3 and signed off. Both have one
 outline, one pin list in one order, the same pins on the same layers, the same
 supply straps and the same function (release 1.2's, with ECO 1 and the
 reset-pair mend), so either can stand in any slot of the row. Everything else

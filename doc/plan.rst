@@ -1100,9 +1100,9 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
   trunk's and the leaves' spacing on M4 to M7 (twice the kit's and none by
   default).
 - Hold repair under the bound, a corner at a time, when make is given
-  ``ECO_COUPLING_BOUND=corners``. Its route does not yet end clean, so the
-  grade's default round repairs as the sign-off reads the wires, as in
-  release 1.3.1. The ECO round extracts the
+  ``ECO_COUPLING_BOUND=corners``. Its route has not yet ended clean, and it
+  has not been run with the probe described below, so the grade's default
+  round repairs as the sign-off reads the wires. The ECO round extracts the
   routed block with every coupling capacitor and writes a copy with every
   coupling capacitor doubled. A session of its own for each corner, FF then
   SS (``flow/eco_corner.tcl``), loads that corner alone, reads the early side
@@ -1121,15 +1121,19 @@ flow. The rebuilds with them are recorded in ``runs/grade-1200-bound.rst``.
   once at both corners and repairs setup and hold with 3 ps of margin, so the
   hold buffers keep the sign-off's setup.
 - Up to two rounds, each legalizing only new and resized cells and routing
-  their nets again, and a last reading of the bound at each corner. A round
-  whose route leaves a violation stops the stage, and a route of every net
-  (the last fallback when the router stops on a pin) ends the rounds. On
-  DRT-1231 the round first opens the nets of the cell with the pin and of
-  its neighbors, and after a route that leaves violations it opens their
-  nets and routes once more. The incremental route has stopped on one
-  scan-enable pin in every rebuild so far, and every route then settled at
-  the same violations beside the new hold buffers, so the grade does not yet
-  reach a final database.
+  again the nets that it changed: every net of a new, resized or moved cell,
+  and of a cell that kept its master and place only the nets of its pins
+  whose net changed. The route runs first in a probe session on a copy of
+  the database and the guides. The router can stop with DRT-1231 on a pin of
+  a net that the round left alone, and a route that follows in the same
+  session keeps what the stopped route held, so the round never routes after
+  a stop: it opens the nets of the named pin's cell and of its neighbors
+  within 1 um and probes again, up to three probes, and routes in its own
+  session after a probe that finished. A route that leaves violations has
+  their nets opened and routed once more, and a violation left after that
+  stops the stage. On the grade the first probe stops on one scan input, and
+  the round then routes clean (``runs/release-1.3.3.rst``). A last reading of
+  the bound at each corner closes the rounds under the bound.
 - Corner repair in the route stage. The route stage checks the die for
   corners between two nets, routes both nets again, puts a blocking wire over
   a corner that survives a round, and fails on a corner that remains

@@ -6,6 +6,11 @@ e98e364: every ring clock leaf drives a cluster of at most 30 um across and 20
 sinks, as the plan's leaf rule says. The 1.2 GHz grade was built in the same
 run and is not part of the release, because its ECO round stopped.
 
+Release 1.3.3 (:doc:`release-1.3.3`) supersedes it. Its record shows that the
+152 violations below were not in the written database: after the route
+stopped, every later route in the same session reported what the stopped one
+held.
+
 .. image:: release-1.3.2.png
    :width: 100%
 

@@ -483,3 +483,47 @@ standard-cell area plus the SRAMs.
      - 152 router violations
      - n/a
      - :doc:`release-1.3.2`
+   * - grade, ECO round after a probe session, on a copy of release 1.3.2's routed grade
+     - e98e364, round as dee7b4a
+     - 5
+     - ECO round; the probe stopped with DRT-1231, the second probe and the round's route read 0 violations after opening 38 and 64 nets
+     - +19.6 after the round (flow's reading)
+     - n/a
+     - +5.0 ps after the round (flow's reading)
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.3.3`
+   * - base, ECO round after a probe session
+     - dee7b4a
+     - 5
+     - GDS, ``SIGNOFF PASS`` (28 passed) in a clean checkout's ``make signoff``
+     - +61.7
+     - 0
+     - +5.3 ps at FF
+     - n/a
+     - 0
+     - 5,719.9 + 25,137
+     - :doc:`release-1.3.3`
+   * - 1.0 GHz block, ECO round after a probe session
+     - dee7b4a, views at a64d889
+     - 5
+     - GDS, own checks 11 of 11, ``SIGNOFF PASS`` with ``--release`` at a64d889
+     - +28.1
+     - 0
+     - +5.8 ps at FF
+     - n/a
+     - 0
+     - 5,722.2 + 25,137
+     - :doc:`release-1.3.3`
+   * - grade, ECO round after a probe session
+     - dee7b4a, views at a64d889
+     - 5
+     - GDS, own checks 12 of 12, ``SIGNOFF PASS`` with ``--release`` at a64d889
+     - +19.6
+     - 0
+     - +3.0 ps at FF
+     - n/a
+     - 0
+     - 5,729.6 + 25,137
+     - :doc:`release-1.3.3`

@@ -9,79 +9,81 @@ block, `tamworth_rms`, is hardened flat on ASAP7 with nine `fakeram7_256x256`
 SRAMs (five hypotheses, `NUM_HYP` = 5), in two speed grades of one outline and
 one pin list: 1.0 GHz and 1.2 GHz.
 
-![Routed 1.0 GHz block of release 1.3.2](runs/release-1.3.2.png)
+![Routed 1.2 GHz grade of release 1.3.3](runs/release-1.3.3.png)
 
-## Release 1.3.2: the 1.0 GHz block
+## Release 1.3.3: the 1.0 GHz block and the 1.2 GHz grade
 
-Release 1.3.2 is the 1.0 GHz block alone. It is built with every ring clock
-leaf over a cluster of at most 30 um and 20 sinks, as the plan's leaf rule
-says, and carries ECO 1's function (threshold 511 selects the non-directional
-hypothesis) and the reset-pair mend of the configuration handshake
-([runs/reset_pair.rst](runs/reset_pair.rst)). It is built from synthesis from
-ECO 1's patched RTL (`make eco1-block`). ECO 1's metal-only stage (`make
-eco1`, `flow/eco1*.tcl`, `flow/eco1.mk`) stays in the tree outside `make
-signoff` and CI, and runs at commit 1cf926a.
+Release 1.3.3 is the 1.0 GHz block and the 1.2 GHz grade. Both are built
+with every ring clock leaf over a cluster of at most 30 um and 20 sinks, as
+the plan's leaf rule says, and carry ECO 1's function (threshold 511 selects
+the non-directional hypothesis) and the reset-pair mend of the configuration
+handshake ([runs/reset_pair.rst](runs/reset_pair.rst)). Both are built from
+synthesis from ECO 1's patched RTL (`make eco1-block`, `make finish
+GRADE=1200`). ECO 1's metal-only stage (`make eco1`, `flow/eco1*.tcl`,
+`flow/eco1.mk`) stays in the tree outside `make signoff` and CI, and runs at
+commit 1cf926a.
 
-The 1.0 GHz block is signed off at commit 3450f04. A clean checkout of
-e98e364 with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`.
-Its 1.0 GHz chain gave `SIGNOFF PASS` for `tamworth_rms` (the base, the RTL
-without ECO 1's patch), own checks 11 of 11 on the 1.0 GHz block and a
-passing floorplan check; `tamworth_rms_eco1` (the 1.0 GHz block) failed only
-`rebuilt`, because the committed views were the previous build's. 3450f04
-commits the new views and figures and changes nothing else, and `signoff run
-... --release` at 3450f04 on that build gave `SIGNOFF PASS` for both
-configurations. Later commits change only documents, records and the
-project's own rows of `signoff/pending`. The run is recorded in
-[runs/release-1.3.2.rst](runs/release-1.3.2.rst).
+Release 1.3.3 is signed off at commit a64d889. A clean checkout of dee7b4a
+with an empty build folder ran `make signoff SIGNOFF_ARGS=--record`. It gave
+`SIGNOFF PASS` for `tamworth_rms` (the base, the RTL without ECO 1's patch);
+`tamworth_rms_eco1` (the 1.0 GHz block) and `tamworth_rms_1200` (the grade)
+each failed only `rebuilt`, because the committed views were the previous
+builds'. The own checks passed on both hand-off blocks (11 of 11 on the
+1.0 GHz block, 12 of 12 on the grade), and the floorplan check passed.
+a64d889 commits the new views and the run's rows of `runs/signoff.csv` and
+changes nothing else, and `signoff run ... --release` at a64d889 on that build
+gave `SIGNOFF PASS` for all three configurations. Later commits change only
+documents, records and the project's own rows of `signoff/pending`. `make
+signoff` itself still fails, on the coupling bound of release 1.4 (below). The
+run is recorded in [runs/release-1.3.3.rst](runs/release-1.3.3.rst).
 
-The 1.2 GHz grade is not signed off, and release 1.3.2 has none. In the same
-`make signoff` its build stopped in the ECO round: the router left 152
-violations beside the rails' via stacks on M6 and M2 after rerouting 1,507
-nets, and its next pass stopped with DRT-1231 on a scan pin. The grade has
-therefore no hand-off, sign-off or own checks at e98e364. Before the round,
-its routed block meets the clock pin slew (`tests/clock_tree.tcl`: 39.6 ps
-at TT, within 54), but that is not a hand-off block. The
-views in `views/1200/` are release 1.3.1's grade, which is not signed off.
+The ECO round of dee7b4a is what lets the grade through. It opens only the
+nets that it changed, and routes them in its own session only after a probe
+session has routed them to the end: the router can stop with DRT-1231 on a
+pin, and a route that follows in the same session keeps what the stopped
+route held, which is how release 1.3.2's grade stopped in its round.
 
-Release 1.3.1 is not signed off. Its grade's own clock tree check failed
-(55.9 ps of clock pin slew at TT, over the project's 54 ps), and no single
-clean checkout ran `make signoff` on it.
+Releases 1.3.1 and 1.3.2 are superseded. Release 1.3.1 is not signed off:
+its grade's own clock tree check failed (55.9 ps of clock pin slew at TT,
+over the project's 54 ps), and no single clean checkout ran `make signoff` on
+it. Release 1.3.2 was the 1.0 GHz block alone.
 
-| Figure, 1.0 GHz block of release 1.3.2 | Value | Source |
-|---|---|---|
-| Pixel clock | 1.000 ns | specification |
-| Setup at SS (func) | +27.8 ps (`halo_e_in_valid` to `u_halo.east_pin_valid`) | signoff `slack` |
-| Hold at FF | +5.8 ps (`u_window.column_register[69]` to `u_line_store.write_stage[175]` SI) | signoff `slack` |
-| Standard cells over the workload, TT (with the SRAMs) | 13.83 mW (32.55 mW) | signoff `power` |
-| Busy and idle, standard cells | 18.685 mW, idle 1.616 mW, 8.6% (limit 12%) | `tests/idle_power.tcl` |
-| Vt mix (SLVT, LVT, RVT) | 0.99%, 1.02%, 97.99% (SLVT limit 25%) | `tests/vt_mix.tcl` |
-| Standard cells placed, area | 38,081, 5,722.2 um2 | signoff `placement` |
-| Cells at synthesis | 35,815 | signoff `size` |
-| Clock insertion to the flops, SS, TT, FF, at most | 304.6, 230.0, 190.0 ps (limit 350) | `tests/clock_tree.tcl` |
-| Clock skew with the SRAM pins, SS, TT, FF | 62.8, 49.6, 42.5 ps (limit 80) | `tests/clock_tree.tcl` |
-| Clock pin slew at TT, at most | 37.6 ps (project 54, sign-off 60) | `tests/clock_tree.tcl` |
-| Halo links, three instances abutted | worst input 322.2 ps and output 184.8 ps inside the block (limit 350), seams hold +34.8 ps at FF | `tests/halo_budget.tcl`, `tests/abutted_timing.tcl` |
-| Liberty views against the block | every arc within 1.3 ps (limit 10) | `tests/views_timing.tcl` |
-| Static IR drop, worst rail | 0.38% (limit 2%) | signoff `ir` |
-| Scan | 16 chains shift, 6,726 flops | `tests/scan_shift.sh` |
-| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks (limit 15,408) | bench `workload` |
-| Coverage and mutants | 100% lines, 99.6% branches; 28 of 30 and 16 of 20 caught (bars 26 and 14) | signoff `coverage`, `mutants` |
-| Layout rules, LVS, routing | 0 judged markers, clean | signoff `drc`, `lvs`, `routing` |
+| Figure | 1.0 GHz block | 1.2 GHz grade | Source |
+|---|---|---|---|
+| Pixel clock | 1.000 ns | 0.833 ns | specification, grade |
+| Setup at SS (func) | +28.1 ps | +19.6 ps | signoff `slack` |
+| Hold at FF | +5.8 ps | +3.0 ps | signoff `slack` |
+| Standard cells over the workload, TT (with the SRAMs) | 13.83 mW (32.55 mW) | 16.66 mW (38.88 mW) | signoff `power` |
+| Busy and idle, standard cells | 18.685 mW, idle 1.616 mW, 8.6% (limit 12%) | 22.569 mW, idle 1.851 mW, 8.2% (limit 12%) | `tests/idle_power.tcl` |
+| Vt mix (SLVT, LVT, RVT) | 0.99%, 1.02%, 97.99% (SLVT limit 25%) | 0.31%, 11.12%, 88.57% | `tests/vt_mix.tcl` |
+| Standard cell area | 5,722.2 um2 | 5,729.6 um2 | signoff `placement` |
+| Cells at synthesis | 35,815 | 35,815 | signoff `size` |
+| Clock insertion to the flops, SS, TT, FF, at most | 304.6, 230.0, 190.0 ps (limit 350) | 308.0, 232.0, 193.1 ps (limit 350) | `tests/clock_tree.tcl` |
+| Clock skew with the SRAM pins, SS, TT, FF | 63.5, 50.1, 43.0 ps (limit 80) | 66.7, 52.1, 46.4 ps (limit 80) | `tests/clock_tree.tcl` |
+| Clock pin slew at TT, at most | 37.6 ps (project 54, sign-off 60) | 39.6 ps (project 54, sign-off 60) | `tests/clock_tree.tcl` |
+| Halo links inside the block, worst input and output at SS | 321.9 and 185.0 ps (limit 350) | 224.6 and 159.0 ps (limit 250) | `tests/halo_budget.tcl` |
+| Seams, three instances abutted, hold at FF with the middle clocks 50 ps early or late | +34.8 ps | +15.6 ps | `tests/abutted_timing.tcl` |
+| Liberty views against the block | every arc within 1.3 ps (limit 10) | every arc within 2.9 ps (limit 10) | `tests/views_timing.tcl` |
+| Static IR drop, worst rail | 0.38% (limit 2%) | 0.45% (limit 2%) | signoff `ir` |
+| Scan | 16 chains shift, 6,726 flops | 16 chains shift, 6,726 flops | `tests/scan_shift.sh` |
+| Throughput and latency | 1,000 pixels per 1,000 clocks, 15,408 clocks (limit 15,408) | the same | bench `workload` |
+| Coverage and mutants | 100% lines, 99.6% branches; 28 of 30 and 16 of 20 caught (bars 26 and 14) | the same | signoff `coverage`, `mutants` |
+| Layout rules, LVS, routing | 0 judged markers, clean | 0 judged markers, clean | signoff `drc`, `lvs`, `routing` |
 
 The sign-off figures come from the `--record` run (`runs/signoff.csv`), the
-rest from the own checks on the hand-off block. The base reads setup +61.7 ps
-at SS and hold +5.3 ps at FF. Leakage at SS and the hold buffer count were not
-measured on these blocks. The grade's row of `runs/signoff.csv` is still
-release 1.3.1's.
+standard cells' share of the power from the sign-off's per-instance power
+table with the SRAMs taken out, and the rest from the own checks on the
+hand-off blocks. The base reads setup +61.7 ps at SS and hold +5.3 ps at FF.
+Leakage at SS and the hold buffer count were not measured on these blocks.
 
 Not judged by the sign-off, and known weaknesses:
 
-- The 1.2 GHz grade has no signed-off build with the reset-pair mend (above),
-  and `signoff/pending` lists it as `grade_1200`. In its ECO round the
-  router's third pass stops with DRT-1231 on the scan input of
-  `g_hyp[0].u_recon_newest.g_slot[1].product_a[8]`, also when the round opens
-  only the nets of the pins that changed (12 violations left after the second
-  pass instead of 152). The cause is open.
+- The ECO round works around the router rather than mending it. On the grade
+  the router stops with DRT-1231 on the scan input of
+  `g_hyp[0].u_recon_newest.g_slot[1].product_a[8]`, whose net the round
+  leaves alone, in its third pass; why it finds no access point there is not
+  known. The round's probe finds such pins and opens the nets around them
+  before its own route ([runs/release-1.3.3.rst](runs/release-1.3.3.rst)).
 - `scan_en` and `test_mode` are not timed. The sign-off holds both by case
   analysis in each of its modes (0 in `func`, 1 in `shift`), so no path from
   them to the scan-enable pins, the clock gates' test pins or the resets'
@@ -109,8 +111,8 @@ clock arrival, and the halo seams are timed flat with three instances
 
 | Block | Setup at SS, nominal / bound | Hold at FF, nominal / bound | Seams, hold at FF, bound |
 |---|---|---|---|
-| 1.0 GHz block of release 1.3.2 | +35.1 / -176.8 ps (102 endpoints) | -1.8 / -25.9 ps (331 endpoints) | +13.3 ps |
-| 1.2 GHz grade of release 1.3.1 | +0.2 / -241.4 ps (311 endpoints) | -5.3 / -27.8 ps (447 endpoints) | +0.6 ps |
+| 1.0 GHz block of release 1.3.3 | +35.1 / -177.7 ps (100 endpoints) | -1.8 / -26.1 ps (346 endpoints) | +13.4 ps |
+| 1.2 GHz grade of release 1.3.3 | +14.4 / -207.9 ps (270 endpoints) | -8.4 / -30.6 ps (437 endpoints) | -5.6 ps |
 
 The nominal column keeps every coupling capacitor, where the sign-off drops
 those under 0.1 fF, and reads the ports against the mean arrival rather than
@@ -120,9 +122,12 @@ The grade's ECO round can repair under the bound
 (`ECO_COUPLING_BOUND=corners` on make's command line, `flow/eco_corner.tcl`),
 but its route has not yet ended clean: every rebuild so far settled at 892 or
 1,423 violations beside the new hold buffers
-([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H). The
-grade is therefore built with the round that repairs as the sign-off reads
-the wires. The review rows K1 to K6 and M1 to M12 of
+([runs/grade-1200-bound.rst](runs/grade-1200-bound.rst), runs E to H). Those
+rebuilds ran the round of before dee7b4a, which routed every net again in the
+same session after a route that stopped, and such a route keeps what the
+stopped one held; the repair under the bound has not been run with the round
+of dee7b4a. The grade is therefore built with the round that repairs as the
+sign-off reads the wires. The review rows K1 to K6 and M1 to M12 of
 [doc/design_review.rst](doc/design_review.rst) give what is done and what is
 open.
 
@@ -137,6 +142,8 @@ open.
 | 1.3.1, 1.0 GHz block, not signed off (no clean-checkout run) | 1e5798c | +29.0 ps | +7.2 ps | 13.83 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
 | 1.3.1, 1.2 GHz grade, not signed off (own clock tree check failed) | 1e5798c | +10.3 ps | +5.0 ps | 16.65 mW | [runs/release-1.3.1.rst](runs/release-1.3.1.rst) |
 | 1.3.2, 1.0 GHz block | 3450f04 | +27.8 ps | +5.8 ps | 13.83 mW | [runs/release-1.3.2.rst](runs/release-1.3.2.rst) |
+| 1.3.3, 1.0 GHz block | a64d889 | +28.1 ps | +5.8 ps | 13.83 mW | [runs/release-1.3.3.rst](runs/release-1.3.3.rst) |
+| 1.3.3, 1.2 GHz grade | a64d889 | +19.6 ps | +3.0 ps | 16.66 mW | [runs/release-1.3.3.rst](runs/release-1.3.3.rst) |
 
 ## Layout of the repository
 
@@ -218,7 +225,7 @@ router's result depends on it:
   1.2 GHz grade from synthesis to GDS in `build/1200/flow`, its hand-off in
   `build/1200/handoff`, the sign-off of `signoff/tamworth_rms_1200.toml` and
   the own checks on the grade's block (`build/checks/1200`), which also
-  compare its abstract and models with release 1.2's views.
+  compare its abstract and models with the 1.0 GHz block's committed views in `views/`.
 
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A release then runs
 `signoff run ... --release` on the three configurations on the same build.
